@@ -6,7 +6,7 @@ module clock_gate (
     output wire gated_clk
 );
 
-    ICGx1_ASAP7_75t_R cell (
+    ICGx1_ASAP7_75t_R gate_cell (
         .CLK (clk),
         .ENA (enable),
         .SE  (test_enable),
