@@ -1,0 +1,206 @@
+# Malambo-CGRA physical design: ORFS synthesis, then the own Tcl stages in flow/scripts
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := tile-place
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS := 8
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+SCRIPTS := flow/scripts
+
+TILE := build/malambo_tile
+TOP := build/malambo_top
+TILE_SDC ?= constraints/malambo_tile.func.sdc
+TOP_SDC ?= constraints/malambo_top.func.sdc
+
+# Cells and views
+VT_LIST := LVT RVT SLVT
+# DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS itself, so it goes on the command line.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*
+TILE_SRAMS := fakeregfile_64x64 fakeram7_128x64
+TOP_SRAMS := fakeram_256x64
+
+# Tile floorplan
+TILE_UTILIZATION := 0.48
+TILE_ASPECT := 2.0
+TILE_MARGIN := 1.08
+FRAME_BUFFER_CHANNEL := 7.0
+TAP_DISTANCE := 30
+MACRO_HALO := 1.0 0.54
+PIN_PITCH := 0.096
+
+# Top floorplan
+TOP_MARGIN := 1.08
+TILE_CHANNEL := 10.0
+SPINE_WIDTH := 50.0
+STORE_CHANNEL := 8.0
+STORE_CLEARANCE := 2.0
+PIN_TRACK_STEP := 2
+
+# Power grid
+M5_STRAP_PITCH := 5.4
+M6_STRAP_PITCH := 21.6
+M7_STRAP_PITCH := 5.4
+
+# Placement and scan
+PLACE_DENSITY := 0.60
+SCAN_CHAINS := 8
+SCAN_STRIP := 10
+
+# A stage runs when the hash of its input files and settings differs from its stamp, or when one of
+# its outputs is missing. The settings are exported to the stage's commands.
+# $(1) folder, $(2) stage, $(3) input files, $(4) settings, $(5) commands, $(6) outputs
+define stage
+	@mkdir -p $(1)
+	@stamp=$$( { sha256sum $(3) | cut -d' ' -f1; echo "$(4)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1)/$(2).stamp ] && [ "$$(cat $(1)/$(2).stamp)" = "$$stamp" ] && ls $(6) > /dev/null 2>&1; then \
+	  echo "$(2): inputs unchanged"; \
+	else \
+	  rm -f $(1)/$(2).stamp; \
+	  echo "$(2): running, log in $(1)/$(2).log"; \
+	  start=$$(date +%s); \
+	  if ! ( export $(4); $(5) ) > $(1)/$(2).log 2>&1; then tail -25 $(1)/$(2).log; exit 1; fi; \
+	  echo "$(2): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$stamp > $(1)/$(2).stamp; \
+	fi
+endef
+
+COMMON_TCL := $(SCRIPTS)/common.tcl
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS)
+ORFS_SETTINGS := ASAP7_USE_VT='$(VT_LIST)' DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+TILE_SETTINGS := DESIGN_NAME=malambo_tile BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) ASAP7_USE_VT='$(VT_LIST)' \
+  SRAM_MACROS='$(TILE_SRAMS)' DONT_USE_CELLS='$(PLACE_DONT_USE)'
+TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASAP7_USE_VT='$(VT_LIST)' \
+  SRAM_MACROS='$(TOP_SRAMS)' DONT_USE_CELLS='$(PLACE_DONT_USE)' BLOCKS=malambo_tile BLOCK_DIR=$(TILE)
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-abstract
+.PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place clean
+
+# Tile
+
+tile-synth:
+	$(call stage,$(TILE),1_synth,\
+	  flow/malambo_tile/config.mk rtl/common/*.v rtl/tile/*.v $(TILE_SDC) $(SCRIPTS)/synth_report.tcl,\
+	  $(ORFS_SETTINGS),\
+	  rm -rf $(TILE)/orfs && \
+	  $(ORFS) DESIGN_CONFIG=$(abspath flow/malambo_tile/config.mk) WORK_HOME=$(abspath $(TILE)/orfs) \
+	    SDC_FILE=$(abspath $(TILE_SDC)) DONT_USE_CELLS="$$DONT_USE_CELLS" \
+	    $(abspath $(TILE))/orfs/results/asap7/malambo_tile/base/1_2_yosys.v && \
+	  cp $(TILE)/orfs/results/asap7/malambo_tile/base/1_2_yosys.v $(TILE)/1_synth.v && \
+	  tclsh $(SCRIPTS)/synth_report.tcl $(TILE)/orfs/reports/asap7/malambo_tile/base/synth_stat.txt $(TILE)/1_synth.rpt,\
+	  $(TILE)/1_synth.v)
+
+tile-floorplan: tile-synth
+	$(call stage,$(TILE),2_floorplan,\
+	  $(TILE)/1_synth.v $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/floorplan_tile.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/1_synth.v OUTPUT=$(TILE)/2_floorplan.odb \
+	  CORE_UTILIZATION=$(TILE_UTILIZATION) CORE_ASPECT=$(TILE_ASPECT) CORE_MARGIN=$(TILE_MARGIN) \
+	  FRAME_BUFFER_CHANNEL=$(FRAME_BUFFER_CHANNEL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO='$(MACRO_HALO)' \
+	  PIN_PITCH=$(PIN_PITCH),\
+	  $(OPENROAD) $(SCRIPTS)/floorplan_tile.tcl,\
+	  $(TILE)/2_floorplan.odb)
+
+tile-scan: tile-floorplan
+	$(call stage,$(TILE),2_scan,\
+	  $(TILE)/2_floorplan.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/scan_swap.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/2_floorplan.odb OUTPUT=$(TILE)/2_scan.odb,\
+	  $(OPENROAD) $(SCRIPTS)/scan_swap.tcl,\
+	  $(TILE)/2_scan.odb)
+
+tile-pdn: tile-scan
+	$(call stage,$(TILE),3_pdn,\
+	  $(TILE)/2_scan.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/pdn_tile.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/2_scan.odb OUTPUT=$(TILE)/3_pdn.odb \
+	  M5_STRAP_PITCH=$(M5_STRAP_PITCH) M6_STRAP_PITCH=$(M6_STRAP_PITCH),\
+	  $(OPENROAD) $(SCRIPTS)/pdn_tile.tcl,\
+	  $(TILE)/3_pdn.odb)
+
+tile-gpl: tile-pdn
+	$(call stage,$(TILE),3_gpl,\
+	  $(TILE)/3_pdn.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/3_pdn.odb OUTPUT=$(TILE)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP),\
+	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
+	  $(TILE)/3_gpl.odb $(TILE)/3_gpl.chains.txt)
+
+tile-place: tile-gpl
+	$(call stage,$(TILE),3_place,\
+	  $(TILE)/3_gpl.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_place.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/3_gpl.odb OUTPUT=$(TILE)/3_place.odb,\
+	  $(OPENROAD) $(SCRIPTS)/detail_place.tcl,\
+	  $(TILE)/3_place.odb)
+	$(call stage,$(TILE),3_congestion,\
+	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/congestion.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb TOP_ROUTING_LAYER=M6,\
+	  $(OPENROAD) $(SCRIPTS)/congestion.tcl,\
+	  $(TILE)/3_congestion.rpt)
+
+# Each corner's view is written in a session of its own, so that no view takes another corner's delays
+tile-abstract: tile-place
+	$(call stage,$(TILE),4_abstract,\
+	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb,\
+	  for corner in slow typical fast; do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
+	  $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib)
+
+# Top
+
+top-synth:
+	$(call stage,$(TOP),1_synth,\
+	  flow/malambo_top/config.mk rtl/common/*.v rtl/top/*.v rtl/tile/*.v $(TOP_SDC) $(SCRIPTS)/synth_report.tcl \
+	  $(SCRIPTS)/synth_blackbox.tcl,\
+	  $(ORFS_SETTINGS),\
+	  rm -rf $(TOP)/orfs && \
+	  $(ORFS) DESIGN_CONFIG=$(abspath flow/malambo_top/config.mk) WORK_HOME=$(abspath $(TOP)/orfs) \
+	    SDC_FILE=$(abspath $(TOP_SDC)) DONT_USE_CELLS="$$DONT_USE_CELLS" \
+	    $(abspath $(TOP))/orfs/results/asap7/malambo_top/base/1_2_yosys.v && \
+	  cp $(TOP)/orfs/results/asap7/malambo_top/base/1_2_yosys.v $(TOP)/1_synth.v && \
+	  tclsh $(SCRIPTS)/synth_report.tcl $(TOP)/orfs/reports/asap7/malambo_top/base/synth_stat.txt $(TOP)/1_synth.rpt,\
+	  $(TOP)/1_synth.v)
+
+TILE_VIEWS := $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib
+
+top-floorplan: top-synth tile-abstract
+	$(call stage,$(TOP),2_floorplan,\
+	  $(TOP)/1_synth.v $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/floorplan_top.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb CORE_MARGIN=$(TOP_MARGIN) \
+	  TILE_CHANNEL=$(TILE_CHANNEL) SPINE_WIDTH=$(SPINE_WIDTH) STORE_CHANNEL=$(STORE_CHANNEL) \
+	  STORE_CLEARANCE=$(STORE_CLEARANCE) PIN_TRACK_STEP=$(PIN_TRACK_STEP) TAP_DISTANCE=$(TAP_DISTANCE) \
+	  MACRO_HALO='$(MACRO_HALO)',\
+	  $(OPENROAD) $(SCRIPTS)/floorplan_top.tcl,\
+	  $(TOP)/2_floorplan.odb)
+
+top-scan: top-floorplan
+	$(call stage,$(TOP),2_scan,\
+	  $(TOP)/2_floorplan.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/scan_swap.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/2_scan.odb,\
+	  $(OPENROAD) $(SCRIPTS)/scan_swap.tcl,\
+	  $(TOP)/2_scan.odb)
+
+top-pdn: top-scan
+	$(call stage,$(TOP),3_pdn,\
+	  $(TOP)/2_scan.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/pdn_top.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/2_scan.odb OUTPUT=$(TOP)/3_pdn.odb M7_STRAP_PITCH=$(M7_STRAP_PITCH),\
+	  $(OPENROAD) $(SCRIPTS)/pdn_top.tcl,\
+	  $(TOP)/3_pdn.odb)
+
+top-gpl: top-pdn
+	$(call stage,$(TOP),3_gpl,\
+	  $(TOP)/3_pdn.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) \
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8',\
+	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
+	  $(TOP)/3_gpl.odb $(TOP)/3_gpl.chains.txt)
+
+top-place: top-gpl
+	$(call stage,$(TOP),3_place,\
+	  $(TOP)/3_gpl.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_place.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/3_gpl.odb OUTPUT=$(TOP)/3_place.odb,\
+	  $(OPENROAD) $(SCRIPTS)/detail_place.tcl,\
+	  $(TOP)/3_place.odb)
+
+clean:
+	rm -rf $(TILE) $(TOP)

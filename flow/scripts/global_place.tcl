@@ -1,0 +1,138 @@
+# Global placement with design repair, then the scan chains stitched by flop location
+
+# Placement repairs setup and transitions, which the slow corner bounds. With the fast corner loaded
+# as well, the first repair_design of the tile ran more than three times as long.
+set ::env(CORNERS) slow
+source [file dirname [info script]]/common.tcl
+load_design $::env(INPUT)
+set block [ord::get_db_block]
+
+# The placer's timing-driven mode rebuffers every net at each reweighting and took about 30 minutes
+# on the tile, so the nets are buffered once here and the placement is refined from there.
+global_placement -routability_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+
+# Clock port behind a flop's clock pin, through clock gates and buffers
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    set cell [$driver getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell getFirstInput]
+    }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Flops in a serpentine over strips of the core, west to east and back, so that a chain is a
+# contiguous piece of the die and each hop is short
+proc serpentine {flops} {
+  set strip [dbu $::env(SCAN_STRIP)]
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $flop]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# First stages of the synchronizers must never drive a scan output
+proc move_off_end {chain} {
+  set last [expr {[llength $chain] - 1}]
+  for {set i $last} {$i > 0 && [string match *first_stage* [[lindex $chain $i] getName]]} {incr i -1} {}
+  if {$i == $last} {
+    return $chain
+  }
+  set flop [lindex $chain $i]
+  return [linsert [lreplace $chain $i $i] end $flop]
+}
+
+# The scan input feeds the first SI and each QN the next SI. The last QN drives the end: a scan_out
+# port, whose old driver goes, or the scan input of the first hardened block.
+proc stitch {chain start end} {
+  set block [ord::get_db_block]
+  set old [$end getNet]
+  $end disconnect
+  remove_dangling_driver $old
+  set net [$start getNet]
+  foreach flop $chain {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  $end connect $net
+}
+
+# A tie cell or buffer left driving nothing
+proc remove_dangling_driver {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+
+# Flops by clock port
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend flops [clock_root $inst] $inst
+  }
+}
+set own_chains [dict create {*}[env_list SCAN_CLOCK_CHAINS]]
+set core_flops {}
+dict for {clock members} $flops {
+  if {![dict exists $own_chains $clock]} {
+    lappend core_flops {*}$members
+  }
+}
+
+# Chains 0 to SCAN_CHAINS-1 share the core flops in balanced pieces of the serpentine
+set chains [dict create]
+set ordered [serpentine $core_flops]
+set count $::env(SCAN_CHAINS)
+set total [llength $ordered]
+for {set k 0} {$k < $count} {incr k} {
+  set piece [lrange $ordered [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  if {[info exists ::env(SCAN_FIRST_BLOCK)]} {
+    set end [[$block findInst $::env(SCAN_FIRST_BLOCK)] findITerm "scan_in\[$k\]"]
+  } else {
+    set end [$block findBTerm "scan_out\[$k\]"]
+  }
+  dict set chains $k [list [move_off_end $piece] [$block findBTerm "scan_in\[$k\]"] $end]
+}
+
+# A clock of its own gets a chain of its own
+dict for {clock k} $own_chains {
+  set piece [serpentine [dict get $flops $clock]]
+  dict set chains $k [list [move_off_end $piece] [$block findBTerm "scan_in\[$k\]"] \
+    [$block findBTerm "scan_out\[$k\]"]]
+}
+
+set report [open $build_dir/3_gpl.chains.txt w]
+puts $report "# chain position instance; every SDFH has only QN, so each hop inverts"
+dict for {k chain} $chains {
+  lassign $chain members start end
+  stitch $members $start $end
+  set position 0
+  foreach flop $members {
+    puts $report "$k [incr position] [$flop getName]"
+  }
+}
+close $report
+
+write_db $::env(OUTPUT)
+estimate_parasitics -placement
+set lengths [lmap {k chain} $chains {llength [lindex $chain 0]}]
+report_stage 3_gpl [list "scan chains" [dict size $chains] "chain lengths" [join $lengths " "]]

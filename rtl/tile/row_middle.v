@@ -1,0 +1,143 @@
+// Middle row: eight ALUs whose "near" and "broadcast" operands come from the
+// result registers of the row before.
+module row_middle (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+    input  wire         start,
+    input  wire [12:0]  count,
+    input  wire         context_write,
+    input  wire         context_read,
+    input  wire         control_write,
+    input  wire [6:0]   config_index,
+    input  wire [63:0]  config_data,
+    output wire [63:0]  context_data,
+    input  wire [127:0] previous,
+    output wire [127:0] results,
+    output wire         active
+);
+
+    wire        row_clk;
+    wire [46:0] word;
+    wire        sequencer_active;
+    wire        staged;
+    wire [46:0] staged_word;
+    wire [7:0]  alu_busy;
+
+    // row clock, held open during reset so every flop sees it
+    wire        clock_enable = sequencer_active | (|alu_busy) | control_write | ~rst_n;
+
+    clock_gate row_gate (
+        .clk        (clk),
+        .enable     (clock_enable),
+        .test_enable(scan_en),
+        .gated_clk  (row_clk)
+    );
+
+    row_sequencer sequencer (
+        .clk          (clk),
+        .row_clk      (row_clk),
+        .rst_n        (rst_n),
+        .start        (start),
+        .count        (count),
+        .context_write(context_write),
+        .context_read (context_read),
+        .control_write(control_write),
+        .config_index (config_index),
+        .config_data  (config_data),
+        .context_data (context_data),
+        .staged_valid (staged),
+        .staged_word  (staged_word),
+        .word         (word),
+        .active       (sequencer_active)
+    );
+
+    // context word fields
+    wire [2:0]  offset_a = word[9:7];
+    wire [2:0]  offset_b = word[16:14];
+    wire [15:0] immediate = word[37:22];
+
+    // The near operands of the eight ALUs are the previous results rotated by
+    // the offset, and the broadcast operand is what ALU 0 sees.
+    wire [127:0] rotate_a_1 = offset_a[0] ? {previous[15:0], previous[127:16]} : previous;
+    wire [127:0] rotate_a_2 = offset_a[1] ? {rotate_a_1[31:0], rotate_a_1[127:32]} : rotate_a_1;
+    wire [127:0] rotated_a = offset_a[2] ? {rotate_a_2[63:0], rotate_a_2[127:64]} : rotate_a_2;
+    wire [127:0] rotate_b_1 = offset_b[0] ? {previous[15:0], previous[127:16]} : previous;
+    wire [127:0] rotate_b_2 = offset_b[1] ? {rotate_b_1[31:0], rotate_b_1[127:32]} : rotate_b_1;
+    wire [127:0] rotated_b = offset_b[2] ? {rotate_b_2[63:0], rotate_b_2[127:64]} : rotate_b_2;
+    wire [15:0]  broadcast_a = rotated_a[15:0];
+    wire [15:0]  broadcast_b = rotated_b[15:0];
+
+    genvar i;
+
+    generate
+        for (i = 0; i < 8; i = i + 1) begin : lane
+            wire [15:0] near_a = rotated_a[16 * i +: 16];
+            wire [15:0] near_b = rotated_b[16 * i +: 16];
+            wire [15:0] own = results[16 * i +: 16];
+            // Each lane keeps its own copy of the word's op and source selects,
+            // loaded from the staged word, to keep their fan-out local. The
+            // copies are marked keep because synthesis would merge them.
+            reg  [3:0]  lane_op;
+            reg  [2:0]  lane_source_a;
+            reg  [2:0]  lane_source_b;
+
+            (* keep *)
+            always @(posedge row_clk) begin
+                if (!rst_n) begin
+                    lane_op <= 4'd0;
+                end
+                else begin
+                    lane_op <= staged_word[3:0];
+                end
+            end
+
+            (* keep *)
+            always @(posedge row_clk) begin
+                if (staged) begin
+                    lane_source_a <= staged_word[6:4];
+                    lane_source_b <= staged_word[13:11];
+                end
+            end
+
+            wire [15:0] operand_a;
+            wire [15:0] operand_b;
+
+            operand_select select_a (
+                .source     (lane_source_a),
+                .near       (near_a),
+                .broadcast  (broadcast_a),
+                .own        (own),
+                .immediate  (immediate),
+                .local_value(16'd0),
+                .operand    (operand_a)
+            );
+
+            operand_select select_b (
+                .source     (lane_source_b),
+                .near       (near_b),
+                .broadcast  (broadcast_b),
+                .own        (own),
+                .immediate  (immediate),
+                .local_value(16'd0),
+                .operand    (operand_b)
+            );
+
+            alu #(
+                .ACCUMULATOR(0)
+            ) unit (
+                .clk              (row_clk),
+                .rst_n            (rst_n),
+                .op               (lane_op),
+                .operand_a        (operand_a),
+                .operand_b        (operand_b),
+                .accumulator_value(16'd0),
+                .result           (results[16 * i +: 16]),
+                .busy             (alu_busy[i])
+            );
+        end
+    endgenerate
+
+    assign active = sequencer_active | (|alu_busy);
+
+endmodule

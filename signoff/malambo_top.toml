@@ -1,0 +1,104 @@
+# Malambo-CGRA top, with the four hardened tiles
+include = "signoff/malambo_top.limits.toml"
+design = "designs/malambo_top.json"
+
+[files]
+synth = "build/malambo_top/1_synth.v"
+odb = "build/malambo_top/3_place.odb"
+gds = "build/malambo_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/malambo_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/malambo_top.shift.sdc"]
+
+# axil_phase sets the phase of axil_clk and is captured in the next core cycle, so it gets the
+# result port's core-clock budget.
+[[timing.port]]
+name = "axil_phase"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.380]
+
+# The scan ports get 40% of their clock's period in func too.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# The functional ports keep their functional budgets in shift.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.675]
+output_ns = [0.0, 0.675]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+# SRAMs, with the power-free run-time views of the flow; the tile's own SRAMs are listed too
+[[macro]]
+name = "fakeram_256x64"
+lib = "build/views/fakeram_256x64.lib"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = "build/views/fakeregfile_64x64.lib"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = "build/views/fakeram7_128x64.lib"
+model = ["rtl/models/fakeram7_128x64.v"]
+
+# hardened tile, from its own run
+[[macro]]
+name = "malambo_tile"
+lef = "build/malambo_tile/malambo_tile.lef"
+gds = "build/malambo_tile/6_final.gds"
+lib = { slow = "build/malambo_tile/malambo_tile_slow.lib", typical = "build/malambo_tile/malambo_tile_typical.lib", fast = "build/malambo_tile/malambo_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Crossings: every input that the specification calls asynchronous, and every synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axil_rst_n", "fab_rst_n"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*fifo*write_gray*", "*fifo*read_gray*"]
+reason = "Gray-coded stream FIFO pointers, one two-flop synchronizer per bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*fifo*write_held*", "*fifo*flush_done*", "*resets*hold_request*"]
+reason = "levels of the FIFO flush and of the core reset handshake, which stay put until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*fifo*entry*"]
+reason = "FIFO entries, read on core_clk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "other"
+from = ["*resets*tready_block*"]
+reason = "core_clk level that masks s_axis_tready at the port after a core reset timed out on a stopped fab_clk; it rises while fab_clk is stopped and falls only while the fab_clk ready register is low, and no fab_clk flop samples it"
