@@ -472,12 +472,20 @@ order, the last with ``out_last``.
 Kernels
 ~~~~~~~
 
-The search kernel for ``ROWS = 4`` runs 16 words a candidate in each row. Row 0 executes ABSD with
-``A = L[i + 8 (j mod 2)]`` and ``B`` from local register ``j`` in step ``j`` of each candidate, so that it
-compares the current block with the window half that is on the bus. Row 1 adds neighbouring results
-(``P[i] + P[i+1]``), row 2 passes them on, and row 3 accumulates the sixteen partial sums of each
-candidate and scores on the last. The current block must then be loaded so that beat ``j`` holds
-window ``j`` of the block in bus order (see Current block). The bench holds the exact programs.
+The search kernel for ``ROWS`` = 3 runs 16 words a candidate in row 0. In step ``j`` of each candidate
+row 0 executes ABSD with ``A = L[i + 8 (j mod 2)]`` and ``B`` from local register ``j``, so that it
+compares the current block with the window half on the bus. Row 1 adds neighbouring results
+(``P[i] + P[i+1]``), and the last row accumulates the sixteen partial sums of each candidate and scores
+on the last. Since the ABSD result lands a step late, rows 1 and 2 see row 0's step ``j - 1`` in their
+step ``j``: they run one word first and then loop over words 1 to 16, so that they take ``1 + 16 n``
+steps. Rows between row 1 and the last row, where ``ROWS`` is larger, pass the sums on. The current
+block must be loaded so that beat ``j`` holds window ``j`` of the block in bus order (see Current
+block). The bench holds the exact programs.
+
+A word with ``mark`` that writes no result register (HOLD, a multiplier word, or the word after an
+ABSD) scores or emits ``R`` as it stands at the end of its cycle. A marked ABSD scores what it writes,
+one cycle later, so a marked ABSD followed by a marked word gives two scores of the same value in that
+cycle, in that order.
 
 Stream input
 ------------

@@ -1,9 +1,9 @@
 // Reference model of malambo_top, bit exact at the ports and in the order of results
 package malambo_model;
 
-  // ROWS cannot be read from the design, so the model assumes the RTL default of four rows
+  // ROWS cannot be read from the design, so the model assumes the RTL default of three rows
   localparam int TILES = 4;
-  localparam int ROWS = 4;
+  localparam int ROWS = 3;
   localparam int LAST_ROW = ROWS - 1;
   localparam int ALUS = 8;
 

@@ -27,25 +27,39 @@ package malambo_programs;
   // vertical half-pel taps over window rows 0 to 3
   localparam int HALFPEL_TAPS [4] = '{-1, 9, 9, -1};
 
-  // One program: the words of every row and its control word
+  // One program: the words of every row and its control word. The words sit in fixed arrays,
+  // since Verilator 5.046 loses pushes to an element of an array of queues.
   class kernel;
-    logic [63:0] words [ROWS][$];
+    logic [63:0] words [ROWS][128];
+    int length [ROWS];
     logic [63:0] control [ROWS];
 
     function new();
-      for (int r = 0; r < row_count; r++) control[r] = 64'd0;
+      for (int r = 0; r < row_count; r++) begin
+        control[r] = 64'd0;
+        length[r] = 0;
+      end
     endfunction
 
     function void add(int row, logic [63:0] word);
-      words[row].push_back(word);
+      words[row][length[row]] = word;
+      length[row]++;
     endfunction
 
     function void repeat_word(int row, logic [63:0] word, int times);
-      for (int k = 0; k < times; k++) words[row].push_back(word);
+      for (int k = 0; k < times; k++) add(row, word);
     endfunction
 
     function void set_control(int row, int loop_start, int loop_end, int end_word);
       control[row] = make_control(loop_start, loop_end, end_word);
+    endfunction
+
+    function bit same_words(int row, int other);
+      if (length[row] != length[other]) return 0;
+      for (int w = 0; w < length[row]; w++) begin
+        if (words[row][w] != words[other][w]) return 0;
+      end
+      return 1;
     endfunction
   endclass
 
@@ -61,9 +75,9 @@ package malambo_programs;
     return make_word(op, src_a, off_a, SRC_LOCAL, 0, lidx, 0, byte_a, sign_a, 1, 0, 0);
   endfunction
 
-  // SAD search for ROWS = 4, one candidate every 16 cycles. Row 0 compares the window half
-  // on the bus with local register j in step j, row 1 adds neighbours, row 2 passes them on
-  // and row 3 sums the sixteen partial results of a candidate. Rows 1 to 3 run one step more
+  // SAD search, one candidate every 16 cycles. Row 0 compares the window half on the bus with
+  // local register j in step j, row 1 adds neighbours, the rows between pass them on and the
+  // last row sums the sixteen partial results of a candidate. Rows from 1 on run one step more
   // than row 0 because the ABSD result lands a cycle late, so their loop starts at word 1.
   function automatic kernel search_kernel();
     kernel code;
@@ -74,21 +88,23 @@ package malambo_programs;
     code.set_control(0, 0, 15, 15);
     code.repeat_word(1, alu_word(OP_ADD, SRC_NEAR, 0, SRC_NEAR, 1), 17);
     code.set_control(1, 1, 16, 16);
-    code.repeat_word(2, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), 17);
-    code.set_control(2, 1, 16, 16);
-    code.add(3, hold_word());
-    code.add(3, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0));
-    for (int j = 2; j < 17; j++) begin
-      code.add(3, make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, j == 16));
+    for (int r = 2; r < LAST_ROW; r++) begin
+      code.repeat_word(r, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), 17);
+      code.set_control(r, 1, 16, 16);
     end
-    code.set_control(3, 1, 16, 16);
+    code.add(LAST_ROW, hold_word());
+    code.add(LAST_ROW, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0));
+    for (int j = 2; j < 17; j++) begin
+      code.add(LAST_ROW, make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, j == 16));
+    end
+    code.set_control(LAST_ROW, 1, 16, 16);
     return code;
   endfunction
 
   // Vertical four-tap half-pel filter, one output row per window. ALU i (i < 4) filters the
-  // low byte of lane i and ALU i + 4 its high byte. Both see rows 0 and 1 of the window through
-  // offsets 0 and 4 of row 2, then rows 2 and 3, and the coefficients that belong to the other
-  // byte are 0. The result is the half-row between window rows 1 and 2.
+  // low byte of lane i and ALU i + 4 its high byte. Both see window rows 0 and 1 through
+  // offsets 0 and 4 of the row before the last, then rows 2 and 3, and the coefficients that
+  // belong to the other byte are 0. The result is the half-row between window rows 1 and 2.
   function automatic kernel halfpel_kernel();
     kernel code;
     code = new();
@@ -97,17 +113,17 @@ package malambo_programs;
     code.add(0, alu_word(OP_PASS, SRC_NEAR, 2, SRC_NEAR, 0));
     code.repeat_word(0, hold_word(), 7);
     code.set_control(0, 0, 11, 11);
-    for (int r = 1; r < 3; r++) begin
+    for (int r = 1; r < LAST_ROW; r++) begin
       code.repeat_word(r, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), 12);
       code.set_control(r, 0, 11, 11);
     end
     for (int k = 0; k < alu_count; k++) begin
-      code.add(3, mac_word(k == 0 ? OP_MUL : OP_MAC, SRC_NEAR, 4 * (k % 2), k, (k / 2) % 2, 0));
+      code.add(LAST_ROW, mac_word(k == 0 ? OP_MUL : OP_MAC, SRC_NEAR, 4 * (k % 2), k, (k / 2) % 2, 0));
     end
-    code.repeat_word(3, hold_word(), 2);
-    code.add(3, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 4, 0));
-    code.add(3, make_word(OP_CLIP, SRC_OWN, 0, SRC_IMM, 0, 0, 255, 0, 0, 0, 0, 1));
-    code.set_control(3, 0, 11, 11);
+    code.repeat_word(LAST_ROW, hold_word(), 2);
+    code.add(LAST_ROW, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 4, 0));
+    code.add(LAST_ROW, make_word(OP_CLIP, SRC_OWN, 0, SRC_IMM, 0, 0, 255, 0, 0, 0, 0, 1));
+    code.set_control(LAST_ROW, 0, 11, 11);
     return code;
   endfunction
 
@@ -138,24 +154,24 @@ package malambo_programs;
     code.add(0, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0));
     code.repeat_word(0, hold_word(), 11);
     code.set_control(0, 0, 11, 11);
-    for (int r = 1; r < 3; r++) begin
+    for (int r = 1; r < LAST_ROW; r++) begin
       code.repeat_word(r, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), 12);
       code.set_control(r, 0, 11, 11);
     end
     for (int k = 0; k < alu_count; k++) begin
-      code.add(3, mac_word(k == 0 ? OP_MUL : OP_MAC, SRC_BROADCAST, k / 2, k, k % 2, 0));
+      code.add(LAST_ROW, mac_word(k == 0 ? OP_MUL : OP_MAC, SRC_BROADCAST, k / 2, k, k % 2, 0));
     end
-    code.repeat_word(3, hold_word(), 2);
-    code.add(3, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, ROW_PASS_SHIFT, 1));
-    code.add(3, hold_word());
-    code.set_control(3, 0, 11, 11);
+    code.repeat_word(LAST_ROW, hold_word(), 2);
+    code.add(LAST_ROW, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, ROW_PASS_SHIFT, 1));
+    code.add(LAST_ROW, hold_word());
+    code.set_control(LAST_ROW, 0, 11, 11);
     return code;
   endfunction
 
   // Transform column pass over four columns: column u is read from windows 2v (lanes 0 to 7
   // hold its eight 16-bit inputs), and every input takes a MAC on its low byte (unsigned) and a
   // MACH on its high byte (signed). Sixteen products and the RDACC need more than one window,
-  // so rows 0 and 3 run straight through two windows a column.
+  // so row 0 and the last row run straight through two windows a column.
   function automatic kernel column_pass_kernel();
     kernel code;
     int length;
@@ -165,16 +181,16 @@ package malambo_programs;
       code.add(0, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0));
       code.repeat_word(0, hold_word(), 2 * COLUMN_PASS_PERIOD - 1);
       for (int r = 0; r < alu_count; r++) begin
-        code.add(3, mac_word(r == 0 ? OP_MUL : OP_MAC, SRC_BROADCAST, r, r, 0, 0));
-        code.add(3, mac_word(OP_MACH, SRC_BROADCAST, r, r, 1, 1));
+        code.add(LAST_ROW, mac_word(r == 0 ? OP_MUL : OP_MAC, SRC_BROADCAST, r, r, 0, 0));
+        code.add(LAST_ROW, mac_word(OP_MACH, SRC_BROADCAST, r, r, 1, 1));
       end
-      code.repeat_word(3, hold_word(), 2);
-      code.add(3, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, COLUMN_PASS_SHIFT, 1));
-      code.repeat_word(3, hold_word(), 2 * COLUMN_PASS_PERIOD - 19);
+      code.repeat_word(LAST_ROW, hold_word(), 2);
+      code.add(LAST_ROW, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, COLUMN_PASS_SHIFT, 1));
+      code.repeat_word(LAST_ROW, hold_word(), 2 * COLUMN_PASS_PERIOD - 19);
     end
     code.set_control(0, 0, 127, length - 1);
-    code.set_control(3, 0, 127, length - 1);
-    for (int r = 1; r < 3; r++) begin
+    code.set_control(LAST_ROW, 0, 127, length - 1);
+    for (int r = 1; r < LAST_ROW; r++) begin
       code.repeat_word(r, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), COLUMN_PASS_PERIOD);
       code.set_control(r, 0, COLUMN_PASS_PERIOD - 1, COLUMN_PASS_PERIOD - 1);
     end
@@ -182,20 +198,21 @@ package malambo_programs;
   endfunction
 
   // Lane pass of one window that shows what the rows hold from before it: the last row's
-  // results, its accumulators, then the results of rows 2, 1 and 0, each as one record. No row
-  // reads the window bus.
+  // results, its accumulators, then the results of every other row from the last but one down
+  // to row 0, each as one record. Row r passes its neighbour on from step LAST_ROW - r + 2, so
+  // that the last row sees every held row in turn. No row reads the window bus.
   function automatic kernel state_kernel();
     kernel code;
     code = new();
-    code.repeat_word(0, hold_word(), 5);
-    code.repeat_word(1, hold_word(), 4);
-    code.add(1, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0));
-    code.repeat_word(2, hold_word(), 3);
-    code.repeat_word(2, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), 2);
-    code.add(3, make_word(OP_PASS, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
-    code.add(3, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
-    for (int k = 0; k < 3; k++) code.add(3, make_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1));
-    for (int r = 0; r < row_count; r++) code.set_control(r, 0, 127, 4);
+    code.repeat_word(0, hold_word(), ROWS + 1);
+    for (int r = 1; r < LAST_ROW; r++) begin
+      code.repeat_word(r, hold_word(), LAST_ROW - r + 2);
+      code.repeat_word(r, alu_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0), r);
+    end
+    code.add(LAST_ROW, make_word(OP_PASS, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
+    code.add(LAST_ROW, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
+    for (int k = 0; k < LAST_ROW; k++) code.add(LAST_ROW, make_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1));
+    for (int r = 0; r < row_count; r++) code.set_control(r, 0, 127, ROWS);
     return code;
   endfunction
 
@@ -213,9 +230,8 @@ package malambo_programs;
   endfunction
 
   // Random program for the ALU checks. Row 0 keeps one window per loop body, so that it reads
-  // the bus only while the pass shows a window. No marked word follows an ABSD, and no
-  // multiplier word follows an ABSD in the last row, since neither case has a defined result.
-  // Operands come mostly from the previous row, so that every row shows in the records.
+  // the bus only while the pass shows a window. Operands come mostly from the previous row, so
+  // that every row shows in the records.
   function automatic int random_source();
     int pick;
     pick = $urandom_range(0, 99);
@@ -238,15 +254,14 @@ package malambo_programs;
 
   function automatic kernel random_kernel(int period, int marks_per_window, int seed_value);
     kernel code;
-    int marked;
+    int loop_start;
+    int loop_end;
+    int end_word;
     code = new();
     void'($urandom(seed_value));
     for (int r = 0; r < row_count; r++) begin
       int length;
-      int previous_op;
-      int loop_start;
-      int loop_end;
-      int end_word;
+      int marked;
       if (r == 0) begin
         loop_start = 0;
         loop_end = period - 1;
@@ -259,57 +274,40 @@ package malambo_programs;
         if (r == 2 && loop_end > loop_start && $urandom_range(0, 3) == 0) end_word = loop_end - 1;
       end
       length = (end_word > loop_end ? end_word : loop_end) + 1;
-      previous_op = OP_HOLD;
       marked = 0;
       for (int w = 0; w < length; w++) begin
         logic [63:0] word;
         int op;
-        bit mark;
         word = {$urandom(), $urandom()};
-        word[63:47] = 17'd0;
+        word[63:46] = 18'd0;
         op = random_op(r);
-        if (r == LAST_ROW && previous_op == OP_ABSD && op >= OP_MUL && op <= OP_RDACC) op = OP_ADD;
         word[3:0] = 4'(op);
         word[6:4] = 3'(random_source());
         word[13:11] = 3'(random_source());
-        mark = 0;
-        if (r == LAST_ROW && w >= loop_start && w <= loop_end && marked < marks_per_window) begin
-          bit writes;
-          writes = (op >= OP_PASS && op <= OP_CLIP && op != OP_ABSD) || op == OP_RDACC;
-          if (writes && previous_op != OP_ABSD && $urandom_range(0, 1) == 0) begin
-            mark = 1;
+        if (r == LAST_ROW && w >= loop_start && w <= loop_end && marked < marks_per_window && $urandom_range(0, 1) == 0) begin
+          if ((op >= OP_PASS && op <= OP_CLIP && op != OP_ABSD) || op == OP_RDACC) begin
+            word[46] = 1;
             marked++;
           end
         end
-        word[46] = mark;
         code.add(r, word);
-        previous_op = op;
       end
       code.set_control(r, loop_start, loop_end, end_word);
+      // a last-row PASS from the previous row writes and can always carry a mark
       if (r == LAST_ROW && marked < marks_per_window) begin
-        // a last-row PASS from the previous row writes and can always carry a mark
         code.words[r][loop_end] = make_word(OP_PASS, SRC_NEAR, $urandom_range(0, 7), SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1);
-        if (loop_end + 1 < code.words[r].size()) begin
-          int next_op;
-          next_op = int'(code.words[r][loop_end + 1][3:0]);
-          if (next_op == OP_ABSD) code.words[r][loop_end + 1][3:0] = 4'(OP_SUB);
-        end
       end
     end
-    // a word whose predecessor is an ABSD must not carry a mark or a multiplier op, and the
-    // first word of the loop body follows the last one
-    begin
-      int loop_start;
-      int loop_end;
-      loop_start = int'(code.control[LAST_ROW][6:0]);
-      loop_end = int'(code.control[LAST_ROW][14:8]);
-      for (int w = 0; w < code.words[LAST_ROW].size(); w++) begin
-        int op;
-        op = int'(code.words[LAST_ROW][w][3:0]);
-        if (code.words[LAST_ROW][w][46] || (op >= OP_MUL && op <= OP_RDACC)) begin
-          if (w > 0 && code.words[LAST_ROW][w - 1][3:0] == 4'(OP_ABSD)) code.words[LAST_ROW][w - 1][3:0] = 4'(OP_SHRA);
-          if (w == loop_start && code.words[LAST_ROW][loop_end][3:0] == 4'(OP_ABSD)) code.words[LAST_ROW][loop_end][3:0] = 4'(OP_SHRA);
-        end
+
+    // A marked word or a multiplier word must not follow an ABSD, where the specification
+    // gives no result, so such an ABSD becomes a shift. The first word of the loop body also
+    // follows the last one.
+    for (int w = 0; w < code.length[LAST_ROW]; w++) begin
+      int op;
+      op = int'(code.words[LAST_ROW][w][3:0]);
+      if (code.words[LAST_ROW][w][46] || (op >= OP_MUL && op <= OP_RDACC)) begin
+        if (w > 0 && code.words[LAST_ROW][w - 1][3:0] == 4'(OP_ABSD)) code.words[LAST_ROW][w - 1][3:0] = 4'(OP_SHRA);
+        if (w == loop_start && code.words[LAST_ROW][loop_end][3:0] == 4'(OP_ABSD)) code.words[LAST_ROW][loop_end][3:0] = 4'(OP_SHRA);
       end
     end
     return code;

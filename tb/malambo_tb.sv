@@ -13,24 +13,26 @@ typedef struct {
     logic [11:0] read_address;
     bit          checked;
     int          address_delay;
+    int          data_delay;
     logic [3:0]  strobe;
     logic [31:0] mask;
     logic [3:0]  busy;
 } axi_request_t;
 
+// STATUS bits that a checked read compares: busy, pending and window_half move with timing,
+// so settle() checks window_half on its own
+localparam logic [31:0] STATUS_COMPARED = ~32'h7F;
+
+localparam logic [4:0] LAST_ROW_MASK = 5'(1 << LAST_ROW);
+
 class access_queue;
   axi_request_t pending [$];
   int issued;
-  // STATUS bits that a checked read compares: busy, pending and window_half move with timing,
-  // so settle() checks window_half on its own
-  logic [31:0] status_mask;
   // tiles that the bench knows to be busy when a RUN acts
   logic [3:0] run_busy;
-  // tiles that the bench knows to be busy when a RUN acts
 
   function new();
     issued = 0;
-    status_mask = ~32'h7F;
     run_busy = 4'd0;
   endfunction
 
@@ -43,8 +45,9 @@ class access_queue;
     value.read_address = address;
     value.checked = checked;
     value.address_delay = 0;
+    value.data_delay = 0;
     value.strobe = 4'hF;
-    value.mask = (address == REG_STATUS) ? status_mask : 32'hFFFFFFFF;
+    value.mask = (address == REG_STATUS) ? STATUS_COMPARED : 32'hFFFFFFFF;
     value.busy = run_busy;
     return value;
   endfunction
@@ -101,13 +104,13 @@ class access_queue;
       if (written[r]) continue;
       rows = 5'(1 << r);
       for (int other = r + 1; other < row_count; other++) begin
-        if (code.words[other] == code.words[r]) begin
+        if (code.same_words(other, r)) begin
           rows[other] = 1;
           written[other] = 1;
         end
       end
       select(tiles, rows, 0, 0);
-      foreach (code.words[r][w]) begin
+      for (int w = 0; w < code.length[r]; w++) begin
         void'(write(REG_CFG_DATA_LO, code.words[r][w][31:0]));
         void'(write(REG_CFG_DATA_HI, code.words[r][w][63:32]));
       end
@@ -116,7 +119,7 @@ class access_queue;
   endfunction
 
   function void install_coefficients(logic [3:0] tiles, bit transform);
-    select(tiles, 5'b01000, 2, 0);
+    select(tiles, LAST_ROW_MASK, 2, 0);
     for (int k = 0; k < coefficient_count; k++) begin
       logic [63:0] word;
       word = transform ? transform_coefficient_word(k) : halfpel_coefficient_word(k);
@@ -314,6 +317,7 @@ module malambo_tb;
   bit write_noted;
   bit read_noted;
   int address_wait;
+  int data_wait;
   logic [1:0] expected_bresp;
   logic [1:0] expected_rresp;
   logic [31:0] expected_rdata;
@@ -435,7 +439,17 @@ module malambo_tb;
       end
       if (address_wait > 0) begin
         address_wait--;
-        if (address_wait == 0) s_axil_awvalid <= 1;
+        if (address_wait == 0) begin
+          s_axil_awaddr <= axi_current.write_address;
+          s_axil_awvalid <= 1;
+        end
+      end
+      if (data_wait > 0) begin
+        data_wait--;
+        if (data_wait == 0) begin
+          s_axil_wdata <= axi_current.write_data;
+          s_axil_wvalid <= 1;
+        end
       end
       if (axi_current.write && aw_taken && w_taken && !write_noted) begin
         write_noted = 1;
@@ -489,14 +503,17 @@ module malambo_tb;
       seen_bresp = 2'bxx;
       seen_rresp = 2'bxx;
       seen_rdata = 32'hx;
+      // an address or data that comes late shows another value until its valid rises
       address_wait = 0;
+      data_wait = 0;
       if (axi_current.write) begin
-        s_axil_awaddr <= axi_current.write_address;
-        s_axil_wdata <= axi_current.write_data;
-        s_axil_wstrb <= axi_current.strobe;
-        s_axil_wvalid <= 1;
         address_wait = axi_current.address_delay;
+        data_wait = axi_current.data_delay;
+        s_axil_awaddr <= (address_wait == 0) ? axi_current.write_address : REG_RUN_POSITION;
         s_axil_awvalid <= (address_wait == 0);
+        s_axil_wdata <= (data_wait == 0) ? axi_current.write_data : ~axi_current.write_data;
+        s_axil_wvalid <= (data_wait == 0);
+        s_axil_wstrb <= axi_current.strobe;
       end
       if (axi_current.read) begin
         s_axil_araddr <= axi_current.read_address;
@@ -1103,14 +1120,12 @@ module malambo_tb;
     axi.check(REG_CFG_SELECT);
     axi.check(REG_RUN_POSITION);
     // whether a core reset leaves load_aborted set is left open
-    axi.status_mask = ~(32'h7F | (32'd1 << STATUS_LOAD_ABORTED));
-    axi.check(REG_STATUS);
+    axi.check_bits(REG_STATUS, ~32'h130);
 
     // the tail of the cut load is dropped, the block behind it loads, then a fresh window
     window = new();
     load_window(window);
     settle();
-    axi.status_mask = ~32'h7F;
     void'(axi.write(REG_STATUS, 32'hF00));
     axi.check(REG_STATUS);
     axi.install_controls(search_kernel(), 4'b0111);
@@ -1261,6 +1276,7 @@ module malambo_tb;
       tries++;
       if (tries > 100) fail($sformatf("STATUS %h: tile 0 never freed while its search record waits", data));
     end
+    if (data[2:1] != 2'b11) fail($sformatf("STATUS %h: tiles 1 and 2 are not busy while their records wait", data));
     duplicate_allowed = 1;
     duplicate_record = model.expected_search[model.expected_search.size() - 1];
     axi.search(4'b0001, 10, 38, 4, 4);
@@ -1308,8 +1324,14 @@ module malambo_tb;
     axi.check(12'h200);
     axi.check(12'hFFC);
     axi.check(REG_CFG_DATA_HI);
+    void'(axi.write(REG_RUN_POSITION, 32'h00000101));
     split = axi.request(1, 0, REG_SCRATCH, 32'h0F0F0F0F, 1);
     split.address_delay = 3;
+    void'(axi.submit(split));
+    axi.check(REG_SCRATCH);
+    axi.check(REG_RUN_POSITION);
+    split = axi.request(1, 0, REG_SCRATCH, 32'h3C3C5A5A, 1);
+    split.data_delay = 2;
     void'(axi.submit(split));
     axi.check(REG_SCRATCH);
     // wstrb is taken as all ones
@@ -1332,7 +1354,7 @@ module malambo_tb;
     axi.fill_words(4'b1001, 5'b00101, 120, 16);
     axi.fill_words(4'b0010, 5'b10000, 0, 4);
     axi.read_words(0, 0, 0, 128);
-    axi.read_words(3, 3, 0, 128);
+    axi.read_words(3, LAST_ROW, 0, 128);
     for (int t = 0; t < TILES; t++) begin
       for (int r = 0; r < ROWS; r++) axi.read_words(t, r, 36, 28);
     end
@@ -1346,7 +1368,7 @@ module malambo_tb;
     axi.check(REG_CFG_READ_LO);
     axi.check(REG_CFG_READ_HI);
     axi.check(REG_CFG_SELECT);
-    axi.select(4'b0001, 5'b01000, 2, 3);
+    axi.select(4'b0001, LAST_ROW_MASK, 2, 3);
     axi.check(REG_CFG_READ_LO);
     axi.check(REG_CFG_READ_HI);
     axi.check(REG_CFG_SELECT);
@@ -1366,7 +1388,7 @@ module malambo_tb;
     axi.search(4'b0001, 0, 0, 8, 8);
     // the read of CFG_SELECT in the same cycle waits for the write under way
     word = make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 1, 0, 0, 0, 0, 0, 0, 1);
-    axi.select(4'b0001, 5'b01000, 0, 16);
+    axi.select(4'b0001, LAST_ROW_MASK, 0, 16);
     void'(axi.write(REG_CFG_DATA_LO, word[31:0]));
     split = axi.request(1, 1, REG_CFG_DATA_HI, word[63:32], 1);
     split.read_address = REG_CFG_SELECT;
@@ -1374,7 +1396,7 @@ module malambo_tb;
     sync();
     if (search_records == records_before) fail("the configuration write to a busy tile was answered before its search record");
     axi.read_words(0, 3, 15, 3);
-    axi.configure_word(4'b0001, 5'b01000, 0, 16, make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1));
+    axi.configure_word(4'b0001, LAST_ROW_MASK, 0, 16, make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1));
     wait_idle();
     axi.search(4'b0011, 1, 2, 3, 4);
     wait_idle();
@@ -1485,6 +1507,24 @@ module malambo_tb;
     axi.search(4'b1110, 20, 5, 18, 1);
     sync();
     if (model.expected_search[0].tile != 2'd1 || model.expected_search[0].data[47:32] != 16'd1) fail("the model breaks the tie the wrong way");
+    wait_idle();
+
+    // Tiles 1 and 2 lose the mark on their last word and give no score. The pass starts at
+    // (0, 0) so that candidate 0 has the same fields whichever way its position is read.
+    axi.configure_word(4'b0110, LAST_ROW_MASK, 0, 16, make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 0));
+    axi.search(4'b0110, 0, 0, 2, 2);
+    sync();
+    if (model.expected_search[0].data != 128'hFFFF) fail("the model gives a score to a pass without marks");
+    wait_idle();
+    axi.search(4'b0011, 0, 0, 3, 1);
+    wait_idle();
+
+    // candidate numbers past 255
+    axi.configure_word(4'b0110, LAST_ROW_MASK, 0, 16, make_word(OP_ADD, SRC_OWN, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1));
+    block.copy_from(second, 1, 17, 41);
+    load_block(block);
+    settle();
+    axi.search(4'b0010, 5, 37, 0, 8);
     wait_idle();
   endtask
 
@@ -1634,7 +1674,7 @@ module malambo_tb;
     block = new();
     load_window(window);
     load_block(block);
-    for (int k = 0; k < 8; k++) axi.configure_word(4'hF, 5'b01000, 2, k, {$urandom(), $urandom()});
+    for (int k = 0; k < 8; k++) axi.configure_word(4'hF, LAST_ROW_MASK, 2, k, {$urandom(), $urandom()});
     settle();
 
     // the reset left every result and accumulator at 0
@@ -1660,6 +1700,19 @@ module malambo_tb;
 
       // a stopped row keeps its results and accumulators into the next pass
       if (round % 2 == 1) dump_state(4'hF);
+    end
+
+    // random programs in search passes, one score a candidate from any results, so that the
+    // score wraps at 16 bits and ties are rare
+    for (int round = 0; round < 2; round++) begin
+      kernel first;
+      kernel second;
+      first = random_kernel(16, 1, seed * 10 + 20 + round);
+      second = random_kernel(16, 1, seed * 10 + 30 + round);
+      axi.install(first, 4'b0011);
+      axi.install(second, 4'b1100);
+      axi.search(4'hF, $urandom_range(0, 31), $urandom_range(0, 63), 3, 2);
+      wait_idle();
     end
   endtask
 
@@ -1837,7 +1890,10 @@ module malambo_tb;
       "loader": test_loader();
       default: fail($sformatf("no run named %s", test_name));
     endcase
-        axi.check(REG_LOADS);
+
+    // nothing may be left over: every load done, every result out, the tiles idle
+    settle();
+    wait_idle();
     $display("%s: %0d search and %0d lane records checked, %0d AXI4-Lite accesses, %0d stream beats, %0d core cycles",
              test_name, search_records, lane_records, axi_finished, stream_taken, core_cycle);
     if (!failed) $display("BENCH PASS");

@@ -1,11 +1,16 @@
-# Design repair against the SDC's transition limit, then detailed placement
+# Design repair against the SDC's transition limit, setup repair, then detailed placement
 
 set ::env(CORNERS) slow
 source [file dirname [info script]]/common.tcl
 load_design $::env(INPUT)
+unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
+
+# The row stage misses by up to 143 ps after repair_design alone (runs/002_tile_placement.rst);
+# sizing and buffering at placement closes it for 0.4% of area
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 
 detailed_placement
 optimize_mirroring

@@ -2,8 +2,10 @@
 // Every functional input and output meets a flop at the port, and scan_en goes
 // to the clock gates. The row operations follow the VORC cell (Design of a
 // Coarse-grain Reconfigurable Cell for Video Processing, section 2.2).
+// ROWS = 3 comes nearest the 27,000-cell estimate: the first synthesis gave 84,440 logic cells at
+// ROWS = 4, about 11,500 of them in each middle row (runs/001_first_synthesis.rst).
 module malambo_tile #(
-    parameter ROWS = 4
+    parameter ROWS = 3
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,

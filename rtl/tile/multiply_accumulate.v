@@ -98,9 +98,8 @@ module multiply_accumulate (
     end
 
     // Round half up as (ACC >>> s) + ACC[s-1], which equals (ACC + 2^(s-1)) >>> s
-    // without the 33-bit add. Only the low 16 bits of the quotient are formed,
-    // and the increment carries through a prefix AND rather than a chain. The
-    // quotient fits 16 bits when ACC[30:15+s] all equal the sign, which is
+    // without the 33-bit add. Only the low 16 bits of the quotient are formed.
+    // The quotient fits 16 bits when ACC[30:15+s] all equal the sign, which is
     // checked on ACC beside the shifter, not after it.
     wire        negative = accumulator[31];
     wire [47:0] extended = {{15{negative}}, accumulator, 1'b0};
@@ -108,15 +107,7 @@ module multiply_accumulate (
     wire [15:0] quotient = window[16:1];
     wire        round_bit = window[0];
 
-    reg  [15:0] incremented;
-
-    integer position;
-
-    always @(*) begin
-        for (position = 0; position < 16; position = position + 1) begin
-            incremented[position] = quotient[position] ^ (round_bit & ((quotient | (16'hffff << position)) == 16'hffff));
-        end
-    end
+    wire [15:0] incremented = quotient + {15'd0, round_bit};
 
     wire [15:0] sign_equal = ~(accumulator[30:15] ^ {16{negative}});
     wire [15:0] below_shift = ~(16'hffff << shift);

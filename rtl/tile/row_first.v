@@ -60,8 +60,6 @@ module row_first (
     );
 
     // context word fields
-    wire [3:0]  offset_a = word[10:7];
-    wire [3:0]  offset_b = word[17:14];
     wire [3:0]  next_local_index = staged_word[21:18];
     wire [15:0] immediate = word[37:22];
 
@@ -101,17 +99,16 @@ module row_first (
             wire [15:0] lane_1 = window[16 * ((i + 1) % 16) +: 16];
             wire [15:0] lane_8 = window[16 * (i + 8) +: 16];
             wire [15:0] lane_9 = window[16 * ((i + 9) % 16) +: 16];
-
-            wire [15:0] near_a = offset_a[1] ? (offset_a[0] ? lane_9 : lane_8) : (offset_a[0] ? lane_1 : lane_0);
-            wire [15:0] near_b = offset_b[1] ? (offset_b[0] ? lane_9 : lane_8) : (offset_b[0] ? lane_1 : lane_0);
-
             wire [15:0] own = results[16 * i +: 16];
-            // Each lane keeps its own copy of the word's op and source selects,
-            // loaded from the staged word, to keep their fan-out local. The
-            // copies are marked keep because synthesis would merge them.
+
+            // Each lane keeps its own copy of the word's op, source selects and
+            // offsets, loaded from the staged word, to keep their fan-out local.
+            // The copies are marked keep because synthesis would merge them.
             reg  [3:0]  lane_op;
             reg  [2:0]  lane_source_a;
             reg  [2:0]  lane_source_b;
+            reg  [1:0]  lane_offset_a;
+            reg  [1:0]  lane_offset_b;
 
             (* keep *)
             always @(posedge row_clk) begin
@@ -128,8 +125,14 @@ module row_first (
                 if (staged) begin
                     lane_source_a <= staged_word[6:4];
                     lane_source_b <= staged_word[13:11];
+                    lane_offset_a <= staged_word[8:7];
+                    lane_offset_b <= staged_word[15:14];
                 end
             end
+
+            // near operands
+            wire [15:0] near_a = lane_offset_a[1] ? (lane_offset_a[0] ? lane_9 : lane_8) : (lane_offset_a[0] ? lane_1 : lane_0);
+            wire [15:0] near_b = lane_offset_b[1] ? (lane_offset_b[0] ? lane_9 : lane_8) : (lane_offset_b[0] ? lane_1 : lane_0);
 
             wire [15:0] operand_a;
             wire [15:0] operand_b;

@@ -53,18 +53,17 @@ module row_middle (
     );
 
     // context word fields
-    wire [2:0]  offset_a = word[9:7];
-    wire [2:0]  offset_b = word[16:14];
     wire [15:0] immediate = word[37:22];
 
     // The near operands of the eight ALUs are the previous results rotated by
-    // the offset, and the broadcast operand is what ALU 0 sees.
-    wire [127:0] rotate_a_1 = offset_a[0] ? {previous[15:0], previous[127:16]} : previous;
-    wire [127:0] rotate_a_2 = offset_a[1] ? {rotate_a_1[31:0], rotate_a_1[127:32]} : rotate_a_1;
-    wire [127:0] rotated_a = offset_a[2] ? {rotate_a_2[63:0], rotate_a_2[127:64]} : rotate_a_2;
-    wire [127:0] rotate_b_1 = offset_b[0] ? {previous[15:0], previous[127:16]} : previous;
-    wire [127:0] rotate_b_2 = offset_b[1] ? {rotate_b_1[31:0], rotate_b_1[127:32]} : rotate_b_1;
-    wire [127:0] rotated_b = offset_b[2] ? {rotate_b_2[63:0], rotate_b_2[127:64]} : rotate_b_2;
+    // the offset, and the broadcast operand is what ALU 0 sees. Each 16-bit
+    // word of the rotator is switched by its own lane's copy of the offset.
+    wire [127:0] rotate_a_1;
+    wire [127:0] rotate_a_2;
+    wire [127:0] rotated_a;
+    wire [127:0] rotate_b_1;
+    wire [127:0] rotate_b_2;
+    wire [127:0] rotated_b;
     wire [15:0]  broadcast_a = rotated_a[15:0];
     wire [15:0]  broadcast_b = rotated_b[15:0];
 
@@ -75,12 +74,15 @@ module row_middle (
             wire [15:0] near_a = rotated_a[16 * i +: 16];
             wire [15:0] near_b = rotated_b[16 * i +: 16];
             wire [15:0] own = results[16 * i +: 16];
-            // Each lane keeps its own copy of the word's op and source selects,
-            // loaded from the staged word, to keep their fan-out local. The
-            // copies are marked keep because synthesis would merge them.
+
+            // Each lane keeps its own copy of the word's op, source selects and
+            // offsets, loaded from the staged word, to keep their fan-out local.
+            // The copies are marked keep because synthesis would merge them.
             reg  [3:0]  lane_op;
             reg  [2:0]  lane_source_a;
             reg  [2:0]  lane_source_b;
+            reg  [2:0]  lane_offset_a;
+            reg  [2:0]  lane_offset_b;
 
             (* keep *)
             always @(posedge row_clk) begin
@@ -97,8 +99,18 @@ module row_middle (
                 if (staged) begin
                     lane_source_a <= staged_word[6:4];
                     lane_source_b <= staged_word[13:11];
+                    lane_offset_a <= staged_word[9:7];
+                    lane_offset_b <= staged_word[16:14];
                 end
             end
+
+            // this lane's word of each rotator stage
+            assign rotate_a_1[16 * i +: 16] = lane_offset_a[0] ? previous[16 * ((i + 1) % 8) +: 16] : previous[16 * i +: 16];
+            assign rotate_a_2[16 * i +: 16] = lane_offset_a[1] ? rotate_a_1[16 * ((i + 2) % 8) +: 16] : rotate_a_1[16 * i +: 16];
+            assign rotated_a[16 * i +: 16] = lane_offset_a[2] ? rotate_a_2[16 * ((i + 4) % 8) +: 16] : rotate_a_2[16 * i +: 16];
+            assign rotate_b_1[16 * i +: 16] = lane_offset_b[0] ? previous[16 * ((i + 1) % 8) +: 16] : previous[16 * i +: 16];
+            assign rotate_b_2[16 * i +: 16] = lane_offset_b[1] ? rotate_b_1[16 * ((i + 2) % 8) +: 16] : rotate_b_1[16 * i +: 16];
+            assign rotated_b[16 * i +: 16] = lane_offset_b[2] ? rotate_b_2[16 * ((i + 4) % 8) +: 16] : rotate_b_2[16 * i +: 16];
 
             wire [15:0] operand_a;
             wire [15:0] operand_b;

@@ -31,8 +31,8 @@ class model_checker;
     if (response != RESP_OKAY) $display("MODEL FAIL write of %h answered %0d", address, response);
   endfunction
 
-  function void configure_word(top_model model, logic [3:0] tiles, logic [4:0] rows,
-                                         int target, int index, logic [63:0] word);
+  function void configure_word(top_model model, logic [3:0] tiles, logic [4:0] rows, int target, int index,
+                              logic [63:0] word);
     write_register(model, REG_CFG_SELECT, {9'd0, 7'(index), 2'd0, 2'(target), 3'd0, rows, tiles});
     write_register(model, REG_CFG_DATA_LO, word[31:0]);
     write_register(model, REG_CFG_DATA_HI, word[63:32]);
@@ -41,7 +41,7 @@ class model_checker;
   function void install(top_model model, kernel code, logic [3:0] tiles);
     for (int r = 0; r < ROWS; r++) begin
       write_register(model, REG_CFG_SELECT, {9'd0, 7'd0, 2'd0, 2'd0, 3'd0, 5'(1 << r), tiles});
-      foreach (code.words[r][w]) begin
+      for (int w = 0; w < code.length[r]; w++) begin
         write_register(model, REG_CFG_DATA_LO, code.words[r][w][31:0]);
         write_register(model, REG_CFG_DATA_HI, code.words[r][w][63:32]);
       end
@@ -106,7 +106,7 @@ class model_checker;
           $sformatf("merged record tile %0d %h, expected tile %0d score %0d", record.tile, record.data, best_tile, best_score));
     check(!planted || best_score == 0, "the planted block scores 0");
     // one candidate every 16 cycles after a fixed start
-    check(model.last_cycles == 16 * nx * ny + 9, $sformatf("search of %0d candidates takes %0d cycles", nx * ny, model.last_cycles));
+    check(model.last_cycles == 16 * nx * ny + 5 + ROWS, $sformatf("search of %0d candidates takes %0d cycles", nx * ny, model.last_cycles));
   endfunction
 
   function void check_halfpel(int x0, int y0, int pattern);
@@ -128,7 +128,7 @@ class model_checker;
     window.make_beats();
     stream(model, window.beats);
     install(model, halfpel_kernel(), 4'hF);
-    for (int k = 0; k < 8; k++) configure_word(model, 4'hF, 5'b01000, 2, k, halfpel_coefficient_word(k));
+    for (int k = 0; k < 8; k++) configure_word(model, 4'hF, 5'(1 << LAST_ROW), 2, k, halfpel_coefficient_word(k));
     run(model, 1, 4'hF, x0, y0, 8, 0, HALFPEL_PERIOD);
     check_fault("half-pel", model.take_fault());
     for (int t = 0; t < TILES; t++) begin
@@ -161,7 +161,7 @@ class model_checker;
     window.make_beats();
     stream(model, window.beats);
     install(model, row_pass_kernel(), 4'hF);
-    for (int k = 0; k < 8; k++) configure_word(model, 4'hF, 5'b01000, 2, k, transform_coefficient_word(k));
+    for (int k = 0; k < 8; k++) configure_word(model, 4'hF, 5'(1 << LAST_ROW), 2, k, transform_coefficient_word(k));
     run(model, 1, 4'hF, x0, y0, 8, 0, ROW_PASS_PERIOD);
     check_fault("row pass", model.take_fault());
     for (int t = 0; t < TILES; t++) begin

@@ -8,6 +8,7 @@ module tile_kernels_tb;
     localparam HOLD = 4'd0;
     localparam PASS = 4'd1;
     localparam ADD = 4'd2;
+    localparam SUB = 4'd3;
     localparam ABSD = 4'd4;
     localparam MUL = 4'd8;
     localparam MACH = 4'd10;
@@ -606,6 +607,78 @@ module tile_kernels_tb;
         end
     endtask
 
+    // Offsets and broadcast, one window every 6 cycles. Row 0 takes L[i+1].
+    // Every middle row adds P[(i+7) mod 8] and the broadcast P[5], then
+    // subtracts P[(i+2) mod 8] from its own result. The last row records
+    // P[(i+6) mod 8] after its second word.
+    task program_rotations;
+        integer r;
+        integer step;
+        begin
+            for (step = 0; step < 6; step = step + 1) begin
+                config_write(5'b11111, 2'd0, step, context_word(HOLD, NEAR, 4'd0, NEAR, 4'd0, 0, 0, 0, 0, 0, 0));
+            end
+            config_write(5'd1, 2'd0, 0, context_word(PASS, NEAR, 4'd1, NEAR, 4'd0, 0, 0, 0, 0, 0, 0));
+            for (r = 1; r < ROWS - 1; r = r + 1) begin
+                config_write(5'd1 << r, 2'd0, 0, context_word(ADD, NEAR, 4'd7, 3'd1, 4'd5, 0, 0, 0, 0, 0, 0));
+                config_write(5'd1 << r, 2'd0, 1, context_word(SUB, OWN, 4'd0, NEAR, 4'd2, 0, 0, 0, 0, 0, 0));
+            end
+            config_write(5'd1 << (ROWS - 1), 2'd0, 1, context_word(PASS, NEAR, 4'd6, NEAR, 4'd0, 0, 0, 0, 0, 0, 1));
+        end
+    endtask
+
+    task lane_rotations;
+        input       half;
+        input [4:0] x0;
+        input [5:0] y0;
+        input [5:0] nx;
+        integer first;
+        integer k;
+        integer i;
+        integer r;
+        integer l;
+        reg [15:0] lanes [0:15];
+        reg [15:0] step_0 [0:7];
+        reg [15:0] step_1 [0:7];
+        reg [15:0] next_0 [0:7];
+        reg [15:0] next_1 [0:7];
+        reg [127:0] word;
+        begin
+            first = received_count;
+            start_pass(1'b1, half, x0, y0, nx, 6'd0, 4'd6);
+            wait_idle;
+            if (received_count != first + nx) begin
+                errors = errors + 1;
+                $display("FAIL rotations: %0d records", received_count - first);
+            end
+            for (k = 0; k < nx; k = k + 1) begin
+                for (l = 0; l < 16; l = l + 1) begin
+                    lanes[l] = {reference[half][(y0 + k + l / 4) % 64][(x0 + 2 * (l % 4) + 1) % 32],
+                                reference[half][(y0 + k + l / 4) % 64][(x0 + 2 * (l % 4)) % 32]};
+                end
+                // results of the previous row after its first and second word
+                for (i = 0; i < 8; i = i + 1) begin
+                    step_0[i] = lanes[i + 1];
+                    step_1[i] = lanes[i + 1];
+                end
+                for (r = 1; r < ROWS - 1; r = r + 1) begin
+                    for (i = 0; i < 8; i = i + 1) next_0[i] = step_0[(i + 7) % 8] + step_0[5];
+                    for (i = 0; i < 8; i = i + 1) next_1[i] = next_0[i] - step_1[(i + 2) % 8];
+                    for (i = 0; i < 8; i = i + 1) begin
+                        step_0[i] = next_0[i];
+                        step_1[i] = next_1[i];
+                    end
+                end
+                for (i = 0; i < 8; i = i + 1) word[16 * i +: 16] = step_1[(i + 6) % 8];
+                if (received[first + k] !== {1'b1, k == nx - 1, word}) begin
+                    errors = errors + 1;
+                    $display("FAIL rotation record %0d: got %h, expected %h", k, received[first + k], {1'b1, k == nx - 1, word});
+                end
+            end
+            $display("lane pass with offsets and broadcast, %0d windows checked", nx);
+        end
+    endtask
+
     reg [63:0] read_data;
     integer    k;
 
@@ -673,6 +746,8 @@ module tile_kernels_tb;
         program_pairs;
         lane_pairs(1'b0, 5'd2, 6'd3, 6'd3);
         lane_pairs(1'b1, 5'd31, 6'd62, 6'd5);
+        program_rotations;
+        lane_rotations(1'b0, 5'd20, 6'd30, 6'd4);
 
         if (scan_out !== 8'd0) begin
             errors = errors + 1;
