@@ -18,6 +18,7 @@ TOP_SDC ?= constraints/malambo_top.func.sdc
 VT_LIST := LVT RVT SLVT
 # DFFHQx4 has no scan twin. The platform assigns DONT_USE_CELLS itself, so it goes on the command line.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# After the scan swap no repair may bring back a flop without scan
 PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF*
 TILE_SRAMS := fakeregfile_64x64 fakeram7_128x64
 TOP_SRAMS := fakeram_256x64

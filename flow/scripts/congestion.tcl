@@ -36,20 +36,24 @@ foreach {unit pattern} $units {
     puts $report [format "%-20s %7.1f %7.1f" $unit [um $low] [um $high]]
   }
 }
-lassign [spread first_row/*] low high
 
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-puts $report [format "\nglobal-route use over the row 0 band, y %.1f to %.1f um" [um $low] [um $high]]
-puts $report [format "%-6s %10s %10s %8s" layer capacity usage use]
-foreach name {M2 M3 M4 M5 M6} {
-  set layer [[[ord::get_db] getTech] findLayer $name]
+# Row 0 band: from the top of the frame buffer to where 95% of the first row's cells end
+set low 0
+foreach bank [instances_of fakeregfile_64x64] {
+  set low [expr {max($low, [[$bank getBBox] yMax])}]
+}
+set high [lindex [spread first_row/*] 1]
+
+# Global-route capacity and use summed over the gcells whose lower edge lies in a y range
+proc layer_use {layer low high} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
   set capacity 0.0
   set usage 0.0
   for {set j 0} {$j < [llength $grid_y]} {incr j} {
     set y [lindex $grid_y $j]
-    if {$y < $low || $y > $high} {
+    if {$y < $low || $y >= $high} {
       continue
     }
     for {set i 0} {$i < [llength $grid_x]} {incr i} {
@@ -57,7 +61,19 @@ foreach name {M2 M3 M4 M5 M6} {
       set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
     }
   }
-  puts $report [format "%-6s %10.0f %10.0f %7.1f%%" $name $capacity $usage [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0.0}]]
+  return [list $capacity $usage]
+}
+
+puts $report [format "\nglobal-route use, row 0 band from y %.1f to %.1f um against the whole block" [um $low] [um $high]]
+puts $report [format "%-6s %10s %10s %8s %10s %10s %8s" layer capacity usage use capacity usage use]
+set die [$block getDieArea]
+foreach name {M2 M3 M4 M5 M6} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  lassign [layer_use $layer $low $high] band_capacity band_usage
+  lassign [layer_use $layer [$die yMin] [$die yMax]] capacity usage
+  puts $report [format "%-6s %10.0f %10.0f %7.1f%% %10.0f %10.0f %7.1f%%" $name \
+    $band_capacity $band_usage [expr {100.0 * $band_usage / max($band_capacity, 1.0)}] \
+    $capacity $usage [expr {100.0 * $usage / max($capacity, 1.0)}]]
 }
 close $report
 puts [exec cat $build_dir/3_congestion.rpt]

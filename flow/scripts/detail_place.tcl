@@ -17,6 +17,8 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+# buffers from the repairs take their supplies by the rules that the grid stage stored
+global_connect
 write_db $::env(OUTPUT)
 report_stage 3_place
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/3_place.rpt

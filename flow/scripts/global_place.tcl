@@ -7,11 +7,26 @@ source [file dirname [info script]]/common.tcl
 load_design $::env(INPUT)
 set block [ord::get_db_block]
 
+# The flow leaves scan_en free, so that its net is buffered and the shift paths are timed. Sign-off
+# holds it at 0 in func mode.
+unset_case_analysis [get_ports scan_en]
+
+# A tie cell for each constant load, and a buffer at each port
+set ties {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master -> level] && $master ni $ties} {
+    lappend ties $master
+    repair_tie_fanout -separation 0 $master/[string index $level 0]
+  }
+}
+buffer_ports
+
 # The placer's timing-driven mode rebuffers every net at each reweighting and took about 30 minutes
 # on the tile, so the nets are buffered once here and the placement is refined from there.
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
 
 # Clock port behind a flop's clock pin, through clock gates and buffers
@@ -54,10 +69,16 @@ proc move_off_end {chain} {
   return [linsert [lreplace $chain $i $i] end $flop]
 }
 
-# The scan input feeds the first SI and each QN the next SI. The last QN drives the end: a scan_out
-# port, whose old driver goes, or the scan input of the first hardened block.
+# The scan input feeds the first SI and each QN the next SI. The last QN drives the end: the buffer
+# of a scan_out port, whose tie goes, or the scan input of the first hardened block.
 proc stitch {chain start end} {
   set block [ord::get_db_block]
+  if {[$end getObjectType] == $::odb::dbBTermObj} {
+    set driver [[$end getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set end [[$driver getInst] findITerm A]
+    }
+  }
   set old [$end getNet]
   $end disconnect
   remove_dangling_driver $old
@@ -73,14 +94,23 @@ proc stitch {chain start end} {
   $end connect $net
 }
 
-# A tie cell or buffer left driving nothing
+# A port buffer or tie cell left driving nothing, and whatever drove it in turn
 proc remove_dangling_driver {net} {
   if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
     return
   }
   set driver [[lindex [$net getITerms] 0] getInst]
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dangling_driver $input
+  }
 }
 
 # Flops by clock port
@@ -132,6 +162,8 @@ dict for {k chain} $chains {
 }
 close $report
 
+# buffers from the repairs take their supplies by the rules that the grid stage stored
+global_connect
 write_db $::env(OUTPUT)
 estimate_parasitics -placement
 set lengths [lmap {k chain} $chains {llength [lindex $chain 0]}]
