@@ -3,7 +3,7 @@ package malambo_model;
 
   // ROWS cannot be read from the design, so the model assumes the RTL default of three rows
   localparam int TILES = 4;
-  localparam int ROWS = 4;
+  localparam int ROWS = 3;
   localparam int LAST_ROW = ROWS - 1;
   localparam int ALUS = 8;
 
