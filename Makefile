@@ -32,6 +32,10 @@ TAP_DISTANCE := 30
 MACRO_HALO := 1.0 0.54
 PIN_PITCH := 0.096
 
+# Routing layers
+TILE_MAX_ROUTING_LAYER := M6
+TOP_MAX_ROUTING_LAYER := M7
+
 # Top floorplan
 TOP_MARGIN := 1.08
 TILE_CHANNEL := 10.0
@@ -135,7 +139,7 @@ tile-place: tile-gpl
 	  $(TILE)/3_place.odb)
 	$(call stage,$(TILE),3_congestion,\
 	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/congestion.tcl,\
-	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb TOP_ROUTING_LAYER=M6,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER),\
 	  $(OPENROAD) $(SCRIPTS)/congestion.tcl,\
 	  $(TILE)/3_congestion.rpt)
 
@@ -205,3 +209,8 @@ top-place: top-gpl
 
 clean:
 	rm -rf $(TILE) $(TOP)
+
+# The landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash .ci/run

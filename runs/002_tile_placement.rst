@@ -1,0 +1,57 @@
+002: tile placement at ROWS = 3, and setup repair at placement
+==============================================================
+
+The tile was taken through floorplan, scan swap, power grid, global placement with eight chains
+stitched, and detailed placement (``make tile-place`` at 6 threads, 1_synth to 3_place in about 12
+minutes without setup repair). The floorplan script derives the outline from the synthesized area at
+48%: a core of 126.198 x 252.450 um (1:2) in a die of 128.358 x 254.610 um. Chains came out at 1,072 to
+1,073 flops each (8,583 in all).
+
+After ``repair_design`` alone the row stage missed at the slow corner, with ideal clocks, 25 ps of
+uncertainty and the 5% derates:
+
+::
+
+    setup WNS (slow)       -143.3 ps
+    setup TNS (slow)       -38407.3 ps
+    last_row/lane[2].unit/result[11]$_SDFFE_PN0P_/D   794.74  938.06  -143.31 (VIOLATED)
+
+All 533 failing endpoints were ALU result registers of row 1 and the last row. The worst path runs from
+a row 1 result register across the band boundary (two wire buffers, 60 ps), through the log rotator of
+the near operand (about 240 ps), the source select (120 ps) and the operand's fanout buffers (60 ps)
+into the shared adder and result select (about 320 ps).
+
+``repair_timing -setup`` on that database, in a trial session, closed the stage with 238 buffers
+removed, 591 inserted and 1,061 cells resized (0.4% of area):
+
+::
+
+    final |  238 | 1061 | 591 | 0 | 221 | +0.4% | 0.064 | -1000.0 | 0.0 | 0 |
+    worst slack max 0.06
+
+The placement stage now runs it before detailed placement. The first run of the stage with it
+reported, after legalization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - repair_design only
+     - with repair_timing
+   * - setup WNS at SS
+     - -143.3 ps
+     - -2.3 ps
+   * - setup TNS at SS
+     - -38,407 ps
+     - -15.9 ps
+   * - utilization
+     - 50.38%
+     - see runs/README.rst
+
+The report step of that run stopped on a script error after the database was written, so its other
+figures were not written; the next run (003) gives them.
+
+Global routing of the placed tile (report-only) had no overflow on any layer. Over the row 0 band
+(y = 57.1 to 111.0 um) M5 was 13.3% and M6 5.6% used, against 17.6% and 8.3% over the whole block, so
+the switch fan-out leaves the free M6 tracks and most of M6 unused (review finding R11).
