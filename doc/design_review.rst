@@ -21,47 +21,47 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - medium
      - ``res_kind``, ``res_tile[1:0]`` and ``res_last`` beside ``res_data``, within the result port's
        budget.
-     - bench ``backpressure``: two tiles filtering and one searching under random ``res_ready``
+     - bench ``backpressure``: two tiles filtering and one searching under random ``res_ready``; passes
    * - R2
      - A strobe on ``axil_clk`` lasts two core cycles, so a core-side loader writes a context word twice;
        a one-cycle core pulse is missed by ``axil_clk`` half the time.
      - medium
      - The core acts only in the first core cycle after the ``axil_clk`` edge, from the registered phase;
        core-to-AXI events are held until taken. Configuration writes answer after the tiles have written.
-     - bench ``config``: back-to-back writes with auto-increment, read back
+     - bench ``config``: back-to-back writes with auto-increment, read back; passes
    * - R3
      - A stopped row's clock gate closes before the synchronous reset arrives, so its state stays unknown.
      - high
      - Every core-domain gate enable is ORed with the reset, which lasts at least two cycles.
-     - four-state Icarus simulation with rows and bank groups stopped in reset; bench ``reset_core``
+     - bench ``reset_core`` passes; the four-state Icarus simulation with rows and bank groups stopped in reset is not written yet
    * - R4
      - The plan said both that the AXI4-Lite port accepts nothing during a core reset and that core-side
        accesses then answer SLVERR.
      - medium
      - The logic behind the port is the ``axil_clk`` domain alone; own registers answer OKAY and
        core-side registers SLVERR with no effect (doc/interface.rst, AXI4-Lite).
-     - bench ``reset_core``: polling during the reset and an access in the first cycle after it
+     - bench ``reset_core``: polling during the reset and an access in the first cycle after it; passes
    * - R5
      - A transform's column pass multiplies signed 16-bit row results by coefficients, which an unsigned
        8 x 8 multiplier cannot take.
      - medium
      - Each factor is signed or unsigned by the context word, and MACH adds the product shifted by 8, so
        a 16 x 8 product takes two words.
-     - bench ``kernels``: 8 x 8 transform row and column passes against a direct product
+     - bench ``kernels``: 8 x 8 transform row and column passes against a direct product; passes
    * - R6
      - With ``core_rst_n`` asserted at full stream rate, up to three beats are accepted after the core is
        in reset and then dropped.
      - high
      - The core reset goes to the ``fab_clk`` side first and the core enters reset on its answer; each
        ready is masked by its own domain's reset in the same cycle.
-     - benches ``reset_core`` and ``reset_fab``: accepted beats counted against the reset timing
+     - benches ``reset_core`` and ``reset_fab``: accepted beats counted against the reset timing; pass
    * - R7
      - ``fab_rst_n`` after 100 of 256 reference beats leaves the loader at word 100, and the reload is
        written rotated.
      - medium
      - A start-of-load code in ``s_axis_tuser[2]``; after any reset or flush the loader waits for one, and
        ``load_aborted`` records the cut load.
-     - benches ``reset_fab`` and ``reset_core``: reset in mid-load, reload and search against the model
+     - benches ``reset_fab`` and ``reset_core``: reset in mid-load, reload and search against the model; pass
    * - R8
      - 2,564 SRAM input pins with 50 ps of hold would need one buffer each, and the B0 ECO at 10 ps would
        touch more cells than its 6%.
@@ -87,25 +87,25 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - medium
      - The frame buffer spans the south end, row 0 is an east-west band, each operand sees four lanes,
        and every third M6 track is left free.
-     - flow run: global-route congestion of the placed tile, M5 and M6 use over row 0
+     - runs/002: no global-route overflow; over row 0, M5 13.3% and M6 5.6% used
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low
      - The outline is derived from the first synthesis at 48%, with taps counted and whole rows.
-     - floorplan check script on the placed tile
+     - floorplan check on the placed tile: 50.4% after placement repair, open
    * - S1
      - A current-block or reference load streamed during a search overwrites the block in the row 0
        registers or the store while they are in use, and the search reports a wrong best SAD.
      - high
      - The stream stalls: reference beats wait while the store's window is not broadcast, the broadcast
        waits until no pass reads its target half, and current-block beats wait until no tile runs a pass.
-     - bench ``pingpong``: a new window and block streamed during a search
+     - bench ``pingpong``: a new window and block streamed during a search; passes
    * - S2
      - A column pass with a flat residual of 255 and DC coefficient 64 reaches 16,711,680, which wraps a
        24-bit accumulator to -65,536.
      - medium
      - The accumulator is 32 bits, and RDACC gives the 16-bit result by a rounding shift and saturation.
-     - bench ``kernels``: the flat-residual column pass
+     - bench ``kernels``: the flat-residual column pass (16,711,680 before the shift); passes
    * - S3
      - The top's IR check was said to count only the reference-store SRAMs, leaving four tiles' current
        out.
@@ -119,11 +119,11 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - high
      - On the timeout a core-side level masks ``s_axis_tready`` at the output until the ``fab_clk`` side
        has answered.
-     - bench ``fab_stop``
+     - bench ``fab_stop``; passes
    * - S5
      - ``axil_phase`` had no budget, so 400 ps outside and 500 ps inside both pass alone but miss the
        core period together, and ``axil_clk`` pulses between AXI edges.
      - medium
      - ``axil_phase`` gets a core-clock input budget of 0 to 380 ps in the port table, the SDC and the
        top's sign-off configuration.
-     - sign-off sdc and slack checks at the top; early run in CI
+     - sign-off sdc check at the top, in the early run of CI; slack not run yet

@@ -47,10 +47,25 @@ reported, after legalization:
      - -15.9 ps
    * - utilization
      - 50.38%
-     - see runs/README.rst
+     - 50.71%
+   * - placed cells
+     - 89,312 (11,074.9 um\ :sup:`2`)
+     - 90,082 (11,180.4 um\ :sup:`2`)
+   * - SLVT share (``scripts/vt_share.tcl``)
+     - not measured
+     - 37.1%
 
-The report step of that run stopped on a script error after the database was written, so its other
-figures were not written; the next run (003) gives them.
+The run with repair_timing is 002b at commit ef913b6 (``make tile-place`` from an empty build folder,
+6 threads, 1_synth to 3_congestion in about 25 minutes). Its worst endpoints are spread over the row
+stage:
+
+::
+
+    middle_row[1].alu_row/lane[3].unit/absd_low[1]$_DFFE_PP_/D   788.27  790.60  -2.34 (VIOLATED)
+    last_row/lane[1].unit/result[8]$_SDFFE_PN0P_/D               794.76  796.99  -2.24 (VIOLATED)
+
+The SLVT share is above the specification's 25%: synthesis maps with LVT, RVT and SLVT, and setup
+repair swaps further cells to SLVT. It is open in ``signoff/pending``.
 
 Global routing of the placed tile (report-only) had no overflow on any layer. Over the row 0 band
 (y = 57.1 to 111.0 um) M5 was 13.3% and M6 5.6% used, against 17.6% and 8.3% over the whole block, so

@@ -42,5 +42,8 @@ from the FIFO output register through the loader's accept decision back to the r
 the output register, with 170 ps of wire buffers because the 260-bit register is spread along the
 west channel, next to the stream pins. This is within the -42 ps of the target for placement.
 
+37.1% of the tile's and 30.6% of the top's placed cells are SLVT (``scripts/vt_share.tcl``), above the
+25% of the specification; both are open in ``signoff/pending``.
+
 Not judged here: the tile's paths (the top is timed with the tile's Liberty view, so slack inside the
 tile is left out), hold, and anything after placement.

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each run that decided something, with the stage it reached. Slack is setup at SS 0.63 V 100 C with 25 ps
+of uncertainty and the 5% derates, ideal clocks (no tree is built yet). Hold, DRC and routed figures
+are not reached by any run yet. Records: ``NNN_*.rst`` beside this file. Commits are of this
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 11 10 13 10 11 9 9 11 9
+
+   * - run
+     - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - cell area (um\ :sup:`2`)
+     - DRC
+   * - 001a
+     - tile, ROWS = 4
+     - 608ac50 with later row edits
+     - synthesis
+     -
+     -
+     - not run
+     -
+     - 16,000 with macros
+     - not run
+   * - 001b
+     - tile, ROWS = 3
+     - a5c7b64
+     - synthesis
+     -
+     -
+     - not run
+     -
+     - 14,380 with macros
+     - not run
+   * - 002a
+     - tile
+     - a5c7b64
+     - detailed placement, repair_design only
+     - -143.3
+     - -38,407
+     - not run
+     - 0 (global route)
+     - 11,074.9
+     - not run
+   * - 002b
+     - tile
+     - ef913b6
+     - detailed placement with repair_timing
+     - -2.3
+     - -15.9
+     - not run
+     - 0 (global route)
+     - 11,180.4
+     - not run
+   * - 003
+     - top
+     - 749df27 (working tree)
+     - detailed placement with repair_timing
+     - -18.9
+     - -122.6
+     - not run
+     - not run
+     - 4,088.7 (tiles as macros)
+     - not run
+
+CI on commit 8ed8c01, from an empty clone: 13 steps passed and none failed, in about 18 minutes (tile flow
+to global placement 638 s, top mutants 764 s beside it).
