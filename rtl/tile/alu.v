@@ -43,9 +43,25 @@ module alu #(
     wire        carry_in = (op == OP_SUB) | absd;
     wire [15:0] augend = {operand_a[15] ^ clip, operand_a[14:0]};
     wire [15:0] addend = operand_b ^ {subtract & ~clip, {15{subtract}}};
-    wire [17:0] wide_sum = {1'b0, augend[15:8], 1'b1, augend[7:0]}
-                         + {1'b0, addend[15:8], absd, addend[7:0]}
-                         + {17'd0, carry_in};
+    wire [16:0] left = {augend[15:8], 1'b1, augend[7:0]};
+    wire [16:0] right = {addend[15:8], absd, addend[7:0]};
+    wire [16:0] bit_generate = left & right;
+    wire [16:0] bit_propagate = left ^ right;
+
+    // Kogge-Stone carry prefix, with the carry in folded into bit 0
+    wire [16:0] generate_0 = {bit_generate[16:1], bit_generate[0] | (bit_propagate[0] & carry_in)};
+    wire [16:0] generate_1 = generate_0 | (bit_propagate & {generate_0[15:0], 1'b0});
+    wire [16:0] propagate_1 = bit_propagate & {bit_propagate[15:0], 1'b1};
+    wire [16:0] generate_2 = generate_1 | (propagate_1 & {generate_1[14:0], 2'b0});
+    wire [16:0] propagate_2 = propagate_1 & {propagate_1[14:0], 2'b11};
+    wire [16:0] generate_3 = generate_2 | (propagate_2 & {generate_2[12:0], 4'b0});
+    wire [16:0] propagate_3 = propagate_2 & {propagate_2[12:0], 4'b1111};
+    wire [16:0] generate_4 = generate_3 | (propagate_3 & {generate_3[8:0], 8'b0});
+    wire [16:0] propagate_4 = propagate_3 & {propagate_3[8:0], 8'b11111111};
+    wire [16:0] generate_5 = generate_4 | (propagate_4 & {generate_4[0], 16'b0});
+
+    wire [17:0] carry = {generate_5, carry_in};
+    wire [17:0] wide_sum = {carry[17], bit_propagate ^ carry[16:0]};
     wire [15:0] sum = {wide_sum[16:9], wide_sum[7:0]};
 
     // SHL and SHRA share one right shifter, SHL working on the bit-reversed operand
@@ -78,7 +94,6 @@ module alu #(
     wire        a_above_b = wide_sum[17];
     wire [15:0] clip_low = operand_a & {16{~operand_a[15]}};
     wire [15:0] clip_high = operand_b & {16{~operand_a[15]}};
-    wire [15:0] clipped = a_above_b ? clip_high : clip_low;
 
     // Absolute differences. A negative byte difference is kept inverted, and its
     // +1 is added in the second cycle.
@@ -88,16 +103,21 @@ module alu #(
 
     wire        read_accumulator = (ACCUMULATOR != 0) && (op == OP_RDACC);
 
-    // Result select. The late results meet the last muxes, the RDACC value
-    // (last row only) last of all, then the clip compare and the sum. Codes that
+    // Result select as one AND-OR of one-hot terms decoded from op alone, so
+    // the sum and the clip compare meet only the last gates before R. Codes that
     // do not write R leave the value unused.
+    wire        take_absd = absd_pending;
+    wire        take_pass = ~absd_pending & (op == OP_PASS);
     wire        take_sum = ~absd_pending & ((op == OP_ADD) | (op == OP_SUB));
+    wire        take_shift = ~absd_pending & ((op == OP_SHL) | (op == OP_SHRA));
     wire        take_clip = ~absd_pending & clip;
     wire        take_accumulator = ~absd_pending & read_accumulator;
-    wire [15:0] early_result = op[2] ? shifted : operand_a;
-    wire [15:0] early = absd_pending ? {7'd0, absd_value} : early_result;
-    wire [15:0] arithmetic = take_clip ? clipped : (take_sum ? sum : early);
-    wire [15:0] selected = take_accumulator ? accumulator_value : arithmetic;
+    wire [15:0] early = ({16{take_absd}} & {7'd0, absd_value})
+                      | ({16{take_pass}} & operand_a)
+                      | ({16{take_shift}} & shifted)
+                      | ({16{take_accumulator}} & accumulator_value);
+    wire [15:0] clip_term = ({16{take_clip & a_above_b}} & clip_high) | ({16{take_clip & ~a_above_b}} & clip_low);
+    wire [15:0] selected = early | clip_term | ({16{take_sum}} & sum);
 
     reg         write_result;
 

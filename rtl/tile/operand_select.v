@@ -1,20 +1,23 @@
-// Operand source mux of one ALU operand
-module operand_select (
-    input  wire [2:0]  source,
-    input  wire [15:0] near,
-    input  wire [15:0] broadcast,
-    input  wire [15:0] own,
-    input  wire [15:0] immediate,
-    input  wire [15:0] local_value,
-    output wire [15:0] operand
+// One-hot AND-OR mux of one ALU operand; no select asserted reads 0
+module operand_select #(
+    parameter COUNT = 11
+) (
+    input  wire [COUNT-1:0]      select,
+    input  wire [16*COUNT-1:0]   candidates,
+    output wire [15:0]           operand
 );
 
-    // a mux tree on the source bits, with codes 5 to 7 reading 0
-    wire [15:0] row_source = source[0] ? broadcast : near;
-    wire [15:0] word_source = source[0] ? immediate : own;
-    wire [15:0] low_group = source[1] ? word_source : row_source;
-    wire [15:0] high_group = local_value & {16{source[1:0] == 2'b00}};
+    reg  [15:0] merged;
 
-    assign operand = source[2] ? high_group : low_group;
+    integer index;
+
+    always @(*) begin
+        merged = 16'd0;
+        for (index = 0; index < COUNT; index = index + 1) begin
+            merged = merged | (candidates[16 * index +: 16] & {16{select[index]}});
+        end
+    end
+
+    assign operand = merged;
 
 endmodule

@@ -101,14 +101,10 @@ module row_first (
             wire [15:0] lane_9 = window[16 * ((i + 9) % 16) +: 16];
             wire [15:0] own = results[16 * i +: 16];
 
-            // Each lane keeps its own copy of the word's op, source selects and
-            // offsets, loaded from the staged word, to keep their fan-out local.
-            // The copies are marked keep because synthesis would merge them.
+            // Each lane keeps its own copy of the word's op, loaded from the
+            // staged word, to keep its fan-out local. The copies are marked keep
+            // because synthesis would merge them.
             reg  [3:0]  lane_op;
-            reg  [2:0]  lane_source_a;
-            reg  [2:0]  lane_source_b;
-            reg  [1:0]  lane_offset_a;
-            reg  [1:0]  lane_offset_b;
 
             (* keep *)
             always @(posedge row_clk) begin
@@ -120,41 +116,51 @@ module row_first (
                 end
             end
 
-            (* keep *)
-            always @(posedge row_clk) begin
-                if (staged) begin
-                    lane_source_a <= staged_word[6:4];
-                    lane_source_b <= staged_word[13:11];
-                    lane_offset_a <= staged_word[8:7];
-                    lane_offset_b <= staged_word[15:14];
-                end
-            end
+            // one-hot operand selects
+            wire [6:0]  select_a;
+            wire [6:0]  select_b;
 
-            // near operands
-            wire [15:0] near_a = lane_offset_a[1] ? (lane_offset_a[0] ? lane_9 : lane_8) : (lane_offset_a[0] ? lane_1 : lane_0);
-            wire [15:0] near_b = lane_offset_b[1] ? (lane_offset_b[0] ? lane_9 : lane_8) : (lane_offset_b[0] ? lane_1 : lane_0);
+            operand_decode #(
+                .LANE (i),
+                .FIRST(1),
+                .COUNT(7)
+            ) decode_a (
+                .clk   (row_clk),
+                .load  (staged),
+                .source(staged_word[6:4]),
+                .offset({1'b0, staged_word[8:7]}),
+                .select(select_a)
+            );
+
+            operand_decode #(
+                .LANE (i),
+                .FIRST(1),
+                .COUNT(7)
+            ) decode_b (
+                .clk   (row_clk),
+                .load  (staged),
+                .source(staged_word[13:11]),
+                .offset({1'b0, staged_word[15:14]}),
+                .select(select_b)
+            );
 
             wire [15:0] operand_a;
             wire [15:0] operand_b;
 
-            operand_select select_a (
-                .source     (lane_source_a),
-                .near       (near_a),
-                .broadcast  (16'd0),
-                .own        (own),
-                .immediate  (immediate),
-                .local_value(local_value),
-                .operand    (operand_a)
+            operand_select #(
+                .COUNT(7)
+            ) mux_a (
+                .select    (select_a),
+                .candidates({local_value, immediate, own, lane_9, lane_8, lane_1, lane_0}),
+                .operand   (operand_a)
             );
 
-            operand_select select_b (
-                .source     (lane_source_b),
-                .near       (near_b),
-                .broadcast  (16'd0),
-                .own        (own),
-                .immediate  (immediate),
-                .local_value(local_value),
-                .operand    (operand_b)
+            operand_select #(
+                .COUNT(7)
+            ) mux_b (
+                .select    (select_b),
+                .candidates({local_value, immediate, own, lane_9, lane_8, lane_1, lane_0}),
+                .operand   (operand_b)
             );
 
             alu #(

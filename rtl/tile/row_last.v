@@ -94,25 +94,11 @@ module row_last (
     assign sample = mark_early | mark_late;
     assign sample_twice = mark_early & mark_late;
 
-    // The near operands of the eight ALUs are the previous results rotated by
-    // the offset, and the broadcast operand is what ALU 0 sees. Each 16-bit
-    // word of the rotator is switched by its own lane's copy of the offset.
-    wire [127:0] rotate_a_1;
-    wire [127:0] rotate_a_2;
-    wire [127:0] rotated_a;
-    wire [127:0] rotate_b_1;
-    wire [127:0] rotate_b_2;
-    wire [127:0] rotated_b;
-    wire [15:0]  broadcast_a = rotated_a[15:0];
-    wire [15:0]  broadcast_b = rotated_b[15:0];
-
     genvar i;
     genvar k;
 
     generate
         for (i = 0; i < 8; i = i + 1) begin : lane
-            wire [15:0] near_a = rotated_a[16 * i +: 16];
-            wire [15:0] near_b = rotated_b[16 * i +: 16];
             wire [15:0] own = results[16 * i +: 16];
 
             // coefficients
@@ -142,14 +128,10 @@ module row_last (
 
             wire [15:0] local_value = {{8{coefficient_value[7]}}, coefficient_value};
 
-            // Each lane keeps its own copy of the word's op, source selects and
-            // offsets, loaded from the staged word, to keep their fan-out local.
-            // The copies are marked keep because synthesis would merge them.
+            // Each lane keeps its own copy of the word's op, loaded from the
+            // staged word, to keep its fan-out local. The copies are marked keep
+            // because synthesis would merge them.
             reg  [3:0]  lane_op;
-            reg  [2:0]  lane_source_a;
-            reg  [2:0]  lane_source_b;
-            reg  [2:0]  lane_offset_a;
-            reg  [2:0]  lane_offset_b;
 
             (* keep *)
             always @(posedge row_clk) begin
@@ -161,45 +143,51 @@ module row_last (
                 end
             end
 
-            (* keep *)
-            always @(posedge row_clk) begin
-                if (staged) begin
-                    lane_source_a <= staged_word[6:4];
-                    lane_source_b <= staged_word[13:11];
-                    lane_offset_a <= staged_word[9:7];
-                    lane_offset_b <= staged_word[16:14];
-                end
-            end
+            // one-hot operand selects
+            wire [10:0] select_a;
+            wire [10:0] select_b;
 
-            // this lane's word of each rotator stage
-            assign rotate_a_1[16 * i +: 16] = lane_offset_a[0] ? previous[16 * ((i + 1) % 8) +: 16] : previous[16 * i +: 16];
-            assign rotate_a_2[16 * i +: 16] = lane_offset_a[1] ? rotate_a_1[16 * ((i + 2) % 8) +: 16] : rotate_a_1[16 * i +: 16];
-            assign rotated_a[16 * i +: 16] = lane_offset_a[2] ? rotate_a_2[16 * ((i + 4) % 8) +: 16] : rotate_a_2[16 * i +: 16];
-            assign rotate_b_1[16 * i +: 16] = lane_offset_b[0] ? previous[16 * ((i + 1) % 8) +: 16] : previous[16 * i +: 16];
-            assign rotate_b_2[16 * i +: 16] = lane_offset_b[1] ? rotate_b_1[16 * ((i + 2) % 8) +: 16] : rotate_b_1[16 * i +: 16];
-            assign rotated_b[16 * i +: 16] = lane_offset_b[2] ? rotate_b_2[16 * ((i + 4) % 8) +: 16] : rotate_b_2[16 * i +: 16];
+            operand_decode #(
+                .LANE (i),
+                .FIRST(0),
+                .COUNT(11)
+            ) decode_a (
+                .clk   (row_clk),
+                .load  (staged),
+                .source(staged_word[6:4]),
+                .offset(staged_word[9:7]),
+                .select(select_a)
+            );
+
+            operand_decode #(
+                .LANE (i),
+                .FIRST(0),
+                .COUNT(11)
+            ) decode_b (
+                .clk   (row_clk),
+                .load  (staged),
+                .source(staged_word[13:11]),
+                .offset(staged_word[16:14]),
+                .select(select_b)
+            );
 
             wire [15:0] operand_a;
             wire [15:0] operand_b;
 
-            operand_select select_a (
-                .source     (lane_source_a),
-                .near       (near_a),
-                .broadcast  (broadcast_a),
-                .own        (own),
-                .immediate  (immediate),
-                .local_value(local_value),
-                .operand    (operand_a)
+            operand_select #(
+                .COUNT(11)
+            ) mux_a (
+                .select    (select_a),
+                .candidates({local_value, immediate, own, previous}),
+                .operand   (operand_a)
             );
 
-            operand_select select_b (
-                .source     (lane_source_b),
-                .near       (near_b),
-                .broadcast  (broadcast_b),
-                .own        (own),
-                .immediate  (immediate),
-                .local_value(local_value),
-                .operand    (operand_b)
+            operand_select #(
+                .COUNT(11)
+            ) mux_b (
+                .select    (select_b),
+                .candidates({local_value, immediate, own, previous}),
+                .operand   (operand_b)
             );
 
             // lane copy of the RDACC shift
