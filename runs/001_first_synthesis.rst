@@ -53,3 +53,6 @@ design 80.
 The estimate of 27,000 cells was not reached. Most of the gap is in the ALUs (about 940 ASAP7 cells
 each, with the shifter, clip and the shared adder) and the multiply-accumulates (about 1,800 each with
 the 32-bit accumulator and the rounding shifter). It is listed as open in the README.
+
+The rewrite of the row stage (runs/002, commit bdfba14) brought the tile to 78,222 synthesized cells, of
+which 7,255 are buffers (70,967 logic cells).

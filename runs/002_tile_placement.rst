@@ -70,3 +70,41 @@ repair swaps further cells to SLVT. It is open in ``signoff/pending``.
 Global routing of the placed tile (report-only) had no overflow on any layer. Over the row 0 band
 (y = 57.1 to 111.0 um) M5 was 13.3% and M6 5.6% used, against 17.6% and 8.3% over the whole block, so
 the switch fan-out leaves the free M6 tracks and most of M6 unused (review finding R11).
+
+After the row stage was rewritten (commit bdfba14: one-hot operand selects registered from the staged
+context word, and a prefix adder with a one-hot result select), the same stages gave run 002c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 002b (ef913b6)
+     - 002c (bdfba14)
+   * - synthesized cells
+     - 82,522
+     - 78,222 (70,967 without buffers)
+   * - WNS / TNS after repair_design
+     - -147.1 ps / -35.3 ns (509 endpoints)
+     - -29.4 ps / -94.7 ps (17 endpoints)
+   * - WNS / TNS after repair_timing and detailed placement
+     - -2.3 ps / -15.9 ps
+     - -0.9 ps / -1.5 ps (2 endpoints)
+   * - work of repair_timing
+     - 986 resized, 467 buffers added
+     - 12 resized, no buffers
+   * - placed cells, utilization
+     - 90,082, 50.71%
+     - 84,981, 50.60%
+   * - core
+     - 126.198 x 252.450 um
+     - 125.226 x 250.560 um
+   * - SLVT share
+     - 37.1%
+     - 36.7%
+   * - M5 / M6 use over row 0 (global route)
+     - 12.9% / 5.9%
+     - 13.0% / 5.0%
+
+The worst path of 002c is the last row's RDACC: the shift-amount flop (high fanout), the rounding
+shifter and incrementer, the saturation and the result select. Chains are 1,094 and 1,095 flops.

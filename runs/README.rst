@@ -60,6 +60,16 @@ repository.
      - 0 (global route)
      - 11,180.4
      - not run
+   * - 002c
+     - tile
+     - bdfba14
+     - detailed placement with repair_timing
+     - -0.9
+     - -1.5
+     - not run
+     - 0 (global route)
+     - 10,905.1
+     - not run
    * - 003
      - top
      - 749df27 (working tree)
@@ -70,6 +80,10 @@ repository.
      - not run
      - 4,088.7 (tiles as macros)
      - not run
+
+Run 002c is the tile of the README. Run 003 placed the top with the abstract of the tile of run 002b
+(128.358 x 254.610 um); the tile of 002c is 127.386 x 252.720 um. Layout pictures are made with
+``scripts/write_def.tcl`` and ``scripts/layout_picture.py``.
 
 CI on commit 8ed8c01, from an empty clone: 13 steps passed and none failed, in about 18 minutes (tile flow
 to global placement 638 s, top mutants 764 s beside it).

@@ -29,15 +29,15 @@ routing exist. The SRAM figures rest on typical-only views.
 | bench (sign-off `bench`) | every run passes | 11 of 11 runs pass, 1.7 s in all | CI on 8ed8c01 |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, ef913b6 |
 | mutants | 26 of 30, 14 of 20 in control | passes at both levels | CI on 8ed8c01 |
-| tile cells | 27,000 estimated, at most 81,000 synthesized logic cells | 82,522 synthesized, 75,423 without buffers | runs/001 |
+| tile cells | 27,000 estimated, at most 81,000 synthesized logic cells | 78,222 synthesized, 70,967 without buffers | runs/001, bdfba14 |
 | top cells | 12,000 estimated, at most 36,000 | 18,771 synthesized, 16,918 without buffers | runs/003 |
-| tile outline | 1:2 at 48% utilization | core 126.198 x 252.450 um (1:2); 48% at the floorplan, 50.71% after placement | runs/002 |
-| top die | set by the tiles, channels at most 12 um | 326.716 x 539.362 um, 10 um channels | runs/003 |
-| tile setup WNS / TNS | at least 0 (placement: no worse than -42 ps) | -2.3 ps / -15.9 ps | runs/002 |
+| tile outline | 1:2 at 48% utilization | core 125.226 x 250.560 um (1:2); 48% at the floorplan, 50.60% after placement | runs/002 (002c) |
+| top die | set by the tiles, channels at most 12 um | 326.716 x 539.362 um, 10 um channels (with the tile of 002b) | runs/003 |
+| tile setup WNS / TNS | at least 0 (placement: no worse than -42 ps) | -0.9 ps / -1.5 ps | runs/002 (002c) |
 | top setup WNS / TNS | at least 0 (placement: no worse than -42 ps) | -18.9 ps / -122.6 ps | runs/003 |
-| SLVT share | at most 25% of cells per level | tile 37.1%, top 30.6% (open) | runs/002, runs/003 |
-| M5 / M6 use over row 0 | the switch fits on two thirds of M6 | 12.9% / 5.9% at global route, no overflow | runs/002 |
-| scan chains | 8 in the tile, 9 at the top | 8 of 1,072 to 1,073 flops; top 8 of 440 to 441 and chain 8 of 1,322 | runs/002, runs/003 |
+| SLVT share | at most 25% of cells per level | tile 36.7%, top 30.6% (open) | runs/002, runs/003 |
+| M5 / M6 use over row 0 | the switch fits on two thirds of M6 | 13.0% / 5.0% at global route, no overflow | runs/002 (002c) |
+| scan chains | 8 in the tile, 9 at the top | 8 of 1,094 to 1,095 flops; top 8 of 440 to 441 and chain 8 of 1,322 | runs/002, runs/003 |
 | hold, transition, clock nets, hold buffers, IR drop | see doc/specification.rst | not run | |
 
 ## What is open
@@ -49,10 +49,10 @@ routing exist. The SRAM figures rest on typical-only views.
   shift simulation through every chain, flat timing across the hierarchy, and the scripts for skew,
   insertion delay, clock-net transition, SLVT share and hold-buffer area.
 - SLVT share is above 25% at both levels after placement (`signoff/pending`).
-- The tile is at 50.71% utilization after placement against 48% (`signoff/pending`): the outline is
+- The tile is at 50.60% utilization after placement against 48% (`signoff/pending`): the outline is
   derived from the synthesized area, and the port buffers, ties and repair buffers come on top.
 - The M6 supply straps cover 48 of the 1,326 M6 tracks kept free for the top (`signoff/pending`).
-- The tile is about three times the plan's 27,000-cell estimate (ALUs of about 940 ASAP7 cells and
+- The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
 - Review runs still to do: R8 (hold at every SRAM pin at FF), R9 (power report with the stripped SRAM
