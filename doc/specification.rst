@@ -4,8 +4,9 @@ Malambo-CGRA specification
 Malambo-CGRA is the motion-search and filter array of a 4K camera encoder. Four identical tiles each
 score one 16 x 16 candidate block every 16 core cycles, and the top keeps the best sum of absolute
 differences (SAD) across the tiles. Each tile holds a ping-pong frame buffer of sixteen 64 x 64 1R1W
-SRAMs, a two-layer barrel-shift switch, and ``ROWS`` rows of eight 16-bit ALUs (``ROWS`` = 4 is
-planned, 3 to 5 are accepted). Every row runs from its own 128 x 64 single-port context SRAM, and the
+SRAMs, a two-layer barrel-shift switch, and ``ROWS`` rows of eight 16-bit ALUs (``ROWS`` = 4 was
+planned and 3 to 5 are accepted; the first synthesis set ``ROWS`` = 3, runs/001). Every row runs from
+its own 128 x 64 single-port context SRAM, and the
 last row adds an 8 x 8 multiply-accumulate for half-pel filters and transforms. The top holds the
 reference-window store (four 256 x 64 single-port SRAMs), the configuration loader, the AXI4-Lite slave,
 the AXI4-Stream pixel input and the result port. The process is ASAP7 and the core clock is 1.188 GHz,
@@ -59,11 +60,11 @@ Main figures
      - 256 core cycles
      - one store word a cycle
    * - SRAMs
-     - 84
-     - 4 x (16 + ``ROWS``) + 4 at ``ROWS`` = 4
+     - 80
+     - 4 x (16 + ``ROWS``) + 4 at ``ROWS`` = 3
    * - tile macro area
-     - 5,189.9 um\ :sup:`2`
-     - 16 x 8.36 x 28.0 + 4 x 16.72 x 21.6
+     - 4,828.7 um\ :sup:`2`
+     - 16 x 8.36 x 28.0 + 3 x 16.72 x 21.6
    * - top macro area
      - 2,809.0 um\ :sup:`2`
      - 4 x 16.72 x 42.0
@@ -259,7 +260,8 @@ straps. The 3% static drop per rail is shared as 2% inside the tile and 1% in th
 of the two levels add.
 
 SRAM power is taken as the estimates of the requirements: 1.8 mW for a 64 x 64, 1.2 mW for a 128 x 64
-and 1.5 mW for a 256 x 64, so 33.6 mW for the SRAMs of a tile and 6 mW for the top's own. The kit's SRAM
+and 1.5 mW for a 256 x 64, so 32.4 mW for the SRAMs of a tile at ``ROWS`` = 3 and 6 mW for the top's
+own. The kit's SRAM
 Liberty views state about 3.2 mW for each running clock pin, and sign-off adds the estimate to what
 Liberty states, so sign-off gets run-time copies of the SRAM views without internal and leakage power and
 the estimate alone counts.
@@ -302,7 +304,8 @@ applies to the macros.
 Output budgets count from the mean clock arrival at the port registers, so tree latency does not eat
 into them, but those registers must stay within 30 ps of their mean.
 
-Each SRAM has 50 ps of hold on every input pin (2,564 pins in a tile at ``ROWS`` = 4). The SRAM clock
+Each SRAM has 50 ps of hold on every input pin (16 x 142 + 3 x 74 = 2,494 pins, clocks included, in a
+tile at ``ROWS`` = 3). The SRAM clock
 pins are therefore taken off the macro tree and driven from an earlier point of the register tree, about
 40 ps ahead of the registers that feed them. That covers the SRAM input hold at both steppings with no
 cell per pin and gives the same time back to the SRAM read paths. The registers and buffers that drive

@@ -55,6 +55,9 @@ routing exist. The SRAM figures rest on typical-only views.
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
+- The top's unit bench (`tests/unit/top_run_benches.sh`) was run against a behavioural tile that is
+  not in the repository, so it does not run from a clean checkout; the top-level bench covers the
+  same behaviour with the real tile.
 - Review runs still to do: R8 (hold at every SRAM pin at FF), R9 (power report with the stripped SRAM
   views from `scripts/sram_views.tcl`), R10 (port-register skew) and S3 (the tiles' power at the top);
   see doc/design_review.rst.
