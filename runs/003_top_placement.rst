@@ -47,3 +47,35 @@ west channel, next to the stream pins. This is within the -42 ps of the target f
 
 Not judged here: the tile's paths (the top is timed with the tile's Liberty view, so slack inside the
 tile is left out), hold, and anything after placement.
+
+Run 003b placed the top again with the abstract of the tile after the row-stage rewrite (run 002c,
+commit bdfba14, 127.386 x 252.720 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 003 (tile of 002b)
+     - 003b (tile of 002c)
+   * - die
+     - 326.716 x 539.362 um
+     - 324.772 x 535.552 um
+   * - setup WNS / TNS at SS after global placement
+     - -271.1 ps / -29,411 ps
+     - -234.2 ps / -26,465 ps
+   * - setup WNS / TNS at SS after detailed placement
+     - -18.9 ps / -122.6 ps
+     - -7.4 ps / -39.7 ps
+   * - placed cells, utilization
+     - 26,253, 79.20%
+     - 25,992, 79.09%
+   * - SLVT share
+     - 30.6%
+     - 28.7%
+
+In 003b the worst endpoints are the result merger's output data register:
+
+::
+
+    merger/res_data[41]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  783.18  790.57  -7.39 (VIOLATED)

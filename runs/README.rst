@@ -80,9 +80,19 @@ repository.
      - not run
      - 4,088.7 (tiles as macros)
      - not run
+   * - 003b
+     - top
+     - bdfba14
+     - detailed placement with repair_timing
+     - -7.4
+     - -39.7
+     - not run
+     - not run
+     - 4,057.8 (tiles as macros)
+     - not run
 
-Run 002c is the tile of the README. Run 003 placed the top with the abstract of the tile of run 002b
-(128.358 x 254.610 um); the tile of 002c is 127.386 x 252.720 um. Layout pictures are made with
+Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
+002c (003 used the tile of 002b). Layout pictures are made with
 ``scripts/write_def.tcl`` and ``scripts/layout_picture.py``.
 
 CI on commit 8ed8c01, from an empty clone: 13 steps passed and none failed, in about 18 minutes (tile flow

@@ -32,10 +32,10 @@ routing exist. The SRAM figures rest on typical-only views.
 | tile cells | 27,000 estimated, at most 81,000 synthesized logic cells | 78,222 synthesized, 70,967 without buffers | runs/001, bdfba14 |
 | top cells | 12,000 estimated, at most 36,000 | 18,771 synthesized, 16,918 without buffers | runs/003 |
 | tile outline | 1:2 at 48% utilization | core 125.226 x 250.560 um (1:2); 48% at the floorplan, 50.60% after placement | runs/002 (002c) |
-| top die | set by the tiles, channels at most 12 um | 326.716 x 539.362 um, 10 um channels (with the tile of 002b) | runs/003 |
+| top die | set by the tiles, channels at most 12 um | 324.772 x 535.552 um, 10 um channels | runs/003 (003b) |
 | tile setup WNS / TNS | at least 0 (placement: no worse than -42 ps) | -0.9 ps / -1.5 ps | runs/002 (002c) |
-| top setup WNS / TNS | at least 0 (placement: no worse than -42 ps) | -18.9 ps / -122.6 ps | runs/003 |
-| SLVT share | at most 25% of cells per level | tile 36.7%, top 30.6% (open) | runs/002, runs/003 |
+| top setup WNS / TNS | at least 0 (placement: no worse than -42 ps) | -7.4 ps / -39.7 ps | runs/003 (003b) |
+| SLVT share | at most 25% of cells per level | tile 36.7%, top 28.7% (open) | runs/002, runs/003 |
 | M5 / M6 use over row 0 | the switch fits on two thirds of M6 | 13.0% / 5.0% at global route, no overflow | runs/002 (002c) |
 | scan chains | 8 in the tile, 9 at the top | 8 of 1,094 to 1,095 flops; top 8 of 440 to 441 and chain 8 of 1,322 | runs/002, runs/003 |
 | hold, transition, clock nets, hold buffers, IR drop | see doc/specification.rst | not run | |
