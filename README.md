@@ -9,7 +9,7 @@ transforms. The top holds the reference-window store, the configuration loader, 
 slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`malambo_tile`) is
 hardened once and placed four times under `malambo_top`.
 
-![placed tile (run 002c): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_placed.png) ![placed top (run 003b): four tiles around the spine with the reference store](runs/top_placed.png)
+![placed tile (run 002c): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_placed.png)
 
 The design is **not signed off**. Both levels have been taken through detailed placement; clock trees,
 routing, GDS and the full sign-off runs are open (see What is open). The tile has three ALU rows
