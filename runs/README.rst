@@ -95,5 +95,6 @@ Runs 002c and 003b are the tile and top of the README; 003b is placed with the a
 002c (003 used the tile of 002b). Layout pictures are made with
 ``scripts/write_def.tcl`` and ``scripts/layout_picture.py``.
 
-CI on commit 8ed8c01, from an empty clone: 13 steps passed and none failed, in about 18 minutes (tile flow
-to global placement 638 s, top mutants 764 s beside it).
+CI from an empty clone: on commit 8ed8c01, 13 steps passed and none failed in about 18 minutes (tile flow
+to global placement 638 s, top mutants 764 s beside it); on commit bdfba14, 13 passed and none failed
+in about 22 minutes with other runs on the machine (tile flow 719 s, top mutants 841 s).

@@ -19,16 +19,16 @@ four rows.
 ## Targets and measured results
 
 Figures come from the commits and runs named in the last column (runs/README.rst); the bench figures are
-from commit 8ed8c01 as CI runs it. Timing is setup at SS 0.63 V 100 C with 25 ps uncertainty and 5%
+from commit bdfba14 as CI runs it. Timing is setup at SS 0.63 V 100 C with 25 ps uncertainty and 5%
 derates, after detailed placement with ideal clocks, so it is an estimate until the tree and the
 routing exist. The SRAM figures rest on typical-only views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on 8ed8c01 |
-| bench (sign-off `bench`) | every run passes | 11 of 11 runs pass, 1.7 s in all | CI on 8ed8c01 |
+| candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on bdfba14 |
+| bench (sign-off `bench`) | every run passes | 11 of 11 runs pass, 1.7 s in all | CI on bdfba14 |
 | coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, ef913b6 |
-| mutants | 26 of 30, 14 of 20 in control | passes at both levels | CI on 8ed8c01 |
+| mutants | 26 of 30, 14 of 20 in control | passes at both levels | CI on bdfba14 |
 | tile cells | 27,000 estimated, at most 81,000 synthesized logic cells | 78,222 synthesized, 70,967 without buffers | runs/001, bdfba14 |
 | top cells | 12,000 estimated, at most 36,000 | 18,771 synthesized, 16,918 without buffers | runs/003 |
 | tile outline | 1:2 at 48% utilization | core 125.226 x 250.560 um (1:2); 48% at the floorplan, 50.60% after placement | runs/002 (002c) |
