@@ -27,7 +27,7 @@ routing exist. The SRAM figures rest on typical-only views.
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on bdfba14 |
 | bench (sign-off `bench`) | every run passes | 11 of 11 runs pass, 1.7 s in all | CI on bdfba14 |
-| coverage | 90% of lines and branches | passes at both levels | sign-off `coverage`, ef913b6 |
+| coverage | 90% of lines and branches | top 97.9% lines, 96.6% branches; tile 98.2%, 98.6% | sign-off `coverage`, d81aaea |
 | mutants | 26 of 30, 14 of 20 in control | passes at both levels | CI on bdfba14 |
 | tile cells | 27,000 estimated, at most 81,000 synthesized logic cells | 78,222 synthesized, 70,967 without buffers | runs/001, bdfba14 |
 | top cells | 12,000 estimated, at most 36,000 | 18,771 synthesized, 16,918 without buffers | runs/003 |
