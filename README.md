@@ -54,6 +54,13 @@ routing exist. The SRAM figures rest on typical-only views.
 - The M6 supply straps cover 48 of the 1,326 M6 tracks kept free for the top (`signoff/pending`).
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
+- Output-port transitions after placement are above the 120 ps limit in places: the tile's 64
+  `cfg_rdata` outputs at about 150 ps (their drivers sit about 90 um from the pins) and the top's
+  `res_*` outputs at about 205 ps (they cross an east tile, which has no rows for repeaters).
+- Global placement is routability-driven with a repair pass rather than timing-driven (the
+  timing-driven mode took about 30 minutes on the tile), and the placement stages load only the slow
+  corner. The free M6 tracks are kept by the track pattern, which the detailed router has not yet been
+  seen to respect.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
 - The top's unit bench (`tests/unit/top_run_benches.sh`) was run against a behavioural tile that is
   not in the repository, so it does not run from a clean checkout; the top-level bench covers the
