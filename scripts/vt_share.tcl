@@ -1,4 +1,4 @@
-# Share of SLVT cells in a placed database, against the specification's 25% per level.
+# Share of SLVT cells in a placed or routed database, taps and fill aside, against the specification's 25% per level.
 # Usage: ODB=build/malambo_tile/3_place.odb openroad -no_init -exit scripts/vt_share.tcl
 
 set limit_pct 25.0
@@ -8,7 +8,7 @@ set counts [dict create SL 0 L 0 R 0]
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
         continue
     }
     incr total
