@@ -25,6 +25,9 @@ TOP_SRAMS := fakeram_256x64
 
 # Tile floorplan
 TILE_UTILIZATION := 0.48
+# Cell area after routing over the synthesized area with scan flops: 1.082 at placement in run 002c,
+# and the clock tree and hold buffers add about 4% more
+CELL_GROWTH := 1.12
 TILE_ASPECT := 2.0
 TILE_MARGIN := 1.08
 FRAME_BUFFER_CHANNEL := 7.0
@@ -48,6 +51,20 @@ PIN_TRACK_STEP := 2
 M5_STRAP_PITCH := 5.4
 M6_STRAP_PITCH := 21.6
 M7_STRAP_PITCH := 5.4
+
+# Clock tree and repair (ps): SRAM clock pins ahead of their input registers at the slow corner,
+# which is about 35 ps at the fast one where the SRAMs' 50 ps input hold binds, and the hold margin
+# that repair keeps beyond the SDC's uncertainty for flat timing
+SRAM_CLOCK_LEAD := 70
+HOLD_MARGIN := 5
+
+# Setup slack (ps) that an SLVT cell must have to take its LVT twin after routing, largest first
+VT_RECOVERY_MARGINS := 150 100 70 50 35
+
+# LEF files of a level's DEF: technology, cells, SRAMs and blocks
+lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(1),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) $(2)
 
 # Placement and scan
 PLACE_DENSITY := 0.60
@@ -80,9 +97,11 @@ TILE_SETTINGS := DESIGN_NAME=malambo_tile BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC)
   SRAM_MACROS='$(TILE_SRAMS)' DONT_USE_CELLS='$(PLACE_DONT_USE)'
 TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASAP7_USE_VT='$(VT_LIST)' \
   SRAM_MACROS='$(TOP_SRAMS)' DONT_USE_CELLS='$(PLACE_DONT_USE)' BLOCKS=malambo_tile BLOCK_DIR=$(TILE)
+TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-abstract
-.PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place clean
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
+.PHONY: tile-early-views tile-abstract
+.PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-route top-final clean
 
 # Tile
 
@@ -102,7 +121,7 @@ tile-floorplan: tile-synth
 	$(call stage,$(TILE),2_floorplan,\
 	  $(TILE)/1_synth.v $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/floorplan_tile.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE)/1_synth.v OUTPUT=$(TILE)/2_floorplan.odb \
-	  CORE_UTILIZATION=$(TILE_UTILIZATION) CORE_ASPECT=$(TILE_ASPECT) CORE_MARGIN=$(TILE_MARGIN) \
+	  CORE_UTILIZATION=$(TILE_UTILIZATION) CELL_GROWTH=$(CELL_GROWTH) CORE_ASPECT=$(TILE_ASPECT) CORE_MARGIN=$(TILE_MARGIN) \
 	  FRAME_BUFFER_CHANNEL=$(FRAME_BUFFER_CHANNEL) TAP_DISTANCE=$(TAP_DISTANCE) MACRO_HALO='$(MACRO_HALO)' \
 	  PIN_PITCH=$(PIN_PITCH),\
 	  $(OPENROAD) $(SCRIPTS)/floorplan_tile.tcl,\
@@ -143,12 +162,57 @@ tile-place: tile-gpl
 	  $(OPENROAD) $(SCRIPTS)/congestion.tcl,\
 	  $(TILE)/3_congestion.rpt)
 
-# Each corner's view is written in a session of its own, so that no view takes another corner's delays
-tile-abstract: tile-place
-	$(call stage,$(TILE),4_abstract,\
-	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
-	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb,\
-	  for corner in slow typical fast; do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
+tile-cts: tile-place
+	$(call stage,$(TILE),4_cts,\
+	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb OUTPUT=$(TILE)/4_cts.odb \
+	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN),\
+	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TILE)/4_cts.odb)
+
+tile-grt: tile-cts
+	$(call stage,$(TILE),5_grt,\
+	  $(TILE)/4_cts.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/4_cts.odb OUTPUT=$(TILE)/5_grt.odb \
+	  TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN),\
+	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
+	  $(TILE)/5_grt.odb)
+
+tile-route: tile-grt
+	$(call stage,$(TILE),5_route,\
+	  $(TILE)/5_grt.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/5_grt.odb OUTPUT=$(TILE)/5_route.odb \
+	  TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER),\
+	  $(OPENROAD) $(SCRIPTS)/detail_route.tcl,\
+	  $(TILE)/5_route.odb)
+
+tile-final: tile-route
+	$(call stage,$(TILE),6_final,\
+	  $(TILE)/5_route.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_recovery.tcl \
+	  $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/5_route.odb OUTPUT=$(TILE)/6_final.odb LEF_FILES='$(call lefs,$(TILE_SRAMS))' \
+	  VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
+	  $(OPENROAD) $(SCRIPTS)/finish.tcl && $(SCRIPTS)/gds.sh $(TILE) malambo_tile,\
+	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
+
+# Each corner's view is written in a session of its own, so that no view takes another corner's
+# delays. The early views of the tile with its clock tree let the top be placed while the tile is
+# routed; the top's clock tree and routing take the routed tile's views. Both abstracts have the same
+# outline, pins and obstructions.
+TILE_EARLY := $(TILE)/early
+VIEW_CORNERS := slow typical fast
+tile-early-views: tile-cts
+	$(call stage,$(TILE_EARLY),4_abstract,\
+	  $(TILE)/4_cts.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_EARLY) INPUT=$(TILE)/4_cts.odb SPEF= CLOCK_TREE_BUILT=1,\
+	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
+	  $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib $(TILE_EARLY)/malambo_tile_fast.lib)
+
+tile-abstract: tile-final
+	$(call stage,$(TILE),6_abstract,\
+	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef CLOCK_TREE_BUILT=1,\
+	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib)
 
 # Top
@@ -167,11 +231,13 @@ top-synth:
 	  $(TOP)/1_synth.v)
 
 TILE_VIEWS := $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib
+TILE_EARLY_VIEWS := $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib \
+  $(TILE_EARLY)/malambo_tile_fast.lib
 
-top-floorplan: top-synth tile-abstract
+top-floorplan: top-synth tile-early-views
 	$(call stage,$(TOP),2_floorplan,\
-	  $(TOP)/1_synth.v $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/floorplan_top.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb CORE_MARGIN=$(TOP_MARGIN) \
+	  $(TOP)/1_synth.v $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/floorplan_top.tcl,\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb CORE_MARGIN=$(TOP_MARGIN) \
 	  TILE_CHANNEL=$(TILE_CHANNEL) SPINE_WIDTH=$(SPINE_WIDTH) STORE_CHANNEL=$(STORE_CHANNEL) \
 	  STORE_CLEARANCE=$(STORE_CLEARANCE) PIN_TRACK_STEP=$(PIN_TRACK_STEP) TAP_DISTANCE=$(TAP_DISTANCE) \
 	  MACRO_HALO='$(MACRO_HALO)',\
@@ -180,37 +246,92 @@ top-floorplan: top-synth tile-abstract
 
 top-scan: top-floorplan
 	$(call stage,$(TOP),2_scan,\
-	  $(TOP)/2_floorplan.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/scan_swap.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/2_scan.odb,\
+	  $(TOP)/2_floorplan.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/scan_swap.tcl,\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/2_floorplan.odb OUTPUT=$(TOP)/2_scan.odb,\
 	  $(OPENROAD) $(SCRIPTS)/scan_swap.tcl,\
 	  $(TOP)/2_scan.odb)
 
 top-pdn: top-scan
 	$(call stage,$(TOP),3_pdn,\
-	  $(TOP)/2_scan.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/pdn_top.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/2_scan.odb OUTPUT=$(TOP)/3_pdn.odb M7_STRAP_PITCH=$(M7_STRAP_PITCH),\
+	  $(TOP)/2_scan.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/pdn_top.tcl,\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/2_scan.odb OUTPUT=$(TOP)/3_pdn.odb M7_STRAP_PITCH=$(M7_STRAP_PITCH),\
 	  $(OPENROAD) $(SCRIPTS)/pdn_top.tcl,\
 	  $(TOP)/3_pdn.odb)
 
 top-gpl: top-pdn
 	$(call stage,$(TOP),3_gpl,\
-	  $(TOP)/3_pdn.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) \
+	  $(TOP)/3_pdn.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) \
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8',\
 	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
 	  $(TOP)/3_gpl.odb $(TOP)/3_gpl.chains.txt)
 
 top-place: top-gpl
 	$(call stage,$(TOP),3_place,\
-	  $(TOP)/3_gpl.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_place.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/3_gpl.odb OUTPUT=$(TOP)/3_place.odb,\
+	  $(TOP)/3_gpl.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_place.tcl,\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_gpl.odb OUTPUT=$(TOP)/3_place.odb,\
 	  $(OPENROAD) $(SCRIPTS)/detail_place.tcl,\
 	  $(TOP)/3_place.odb)
+
+top-cts: top-place tile-abstract
+	$(call stage,$(TOP),4_cts,\
+	  $(TOP)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
+	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN),\
+	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TOP)/4_cts.odb)
+
+top-grt: top-cts
+	$(call stage,$(TOP),5_grt,\
+	  $(TOP)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN),\
+	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
+	  $(TOP)/5_grt.odb)
+
+top-route: top-grt
+	$(call stage,$(TOP),5_route,\
+	  $(TOP)/5_grt.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_route.odb \
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER),\
+	  $(OPENROAD) $(SCRIPTS)/detail_route.tcl,\
+	  $(TOP)/5_route.odb)
+
+top-final: top-route
+	$(call stage,$(TOP),6_final,\
+	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/finish.tcl \
+	  $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/6_final.odb \
+	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)' VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
+	  $(OPENROAD) $(SCRIPTS)/finish.tcl && $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE)/6_final.gds,\
+	  $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.v)
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+handoff: tile-abstract top-final
+	mkdir -p $(HANDOFF)
+	for level in $(TILE) $(TOP); do \
+	  name=$$(basename $$level); \
+	  cp $$level/6_final.gds $(HANDOFF)/$$name.gds; \
+	  cp $$level/6_final.v $(HANDOFF)/$$name.v; \
+	  cp $$level/6_final.spef $(HANDOFF)/$$name.spef; \
+	  cp constraints/$$name.func.sdc constraints/$$name.shift.sdc $(HANDOFF)/; \
+	done
+	cp $(TILE_VIEWS) $(TILE)/malambo_tile_typical.lib $(HANDOFF)/
+
+# Sign-off of every level from the routed databases, then the project's own checks. Every step runs,
+# and the target fails if any of them failed.
+signoff: handoff
+	status=0; \
+	signoff run signoff/malambo_tile.toml -j $(THREADS) --out build/signoff/malambo_tile || status=1; \
+	signoff run signoff/malambo_top.toml -j $(THREADS) --out build/signoff/malambo_top || status=1; \
+	scripts/project_checks.sh || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(TILE) $(TOP)
 
 # The landing checks, as CI runs them
-.PHONY: ci
+.PHONY: ci handoff signoff
 ci:
 	bash .ci/run

@@ -38,13 +38,14 @@ set core_arrival [at_mean_arrival core_clk]
 # broadcast, configuration, command and result ports
 set tile_inputs [get_ports {core_rst_n tile_id[*] bc_* cfg_valid cfg_write cfg_rows[*] cfg_target[*] cfg_index[*] cfg_wdata[*] ctl_start ctl_kind ctl_half ctl_x0[*] ctl_y0[*] ctl_nx[*] ctl_ny[*] ctl_period[*] out_credit}]
 set tile_outputs [get_ports {cfg_rvalid cfg_rdata[*] cfg_done ctl_busy ctl_overflow out_valid out_kind out_last out_data[*]}]
+# Inputs keep 20 ps of the launching register's clock-to-output for hold, as in func
 set_input_delay {*}$core_arrival -max 500 $tile_inputs
-set_input_delay {*}$core_arrival -min 0 $tile_inputs
+set_input_delay {*}$core_arrival -min 20 $tile_inputs
 set_output_delay {*}$core_arrival -max 500 $tile_outputs
 set_output_delay {*}$core_arrival -min 0 $tile_outputs
 
 # scan chains
 set_input_delay {*}$core_arrival -max 2000 [get_ports scan_in[*]]
-set_input_delay {*}$core_arrival -min 0 [get_ports scan_in[*]]
+set_input_delay {*}$core_arrival -min 20 [get_ports scan_in[*]]
 set_output_delay {*}$core_arrival -max 2000 [get_ports scan_out[*]]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out[*]]

@@ -190,8 +190,11 @@ paths cross the spine and fan out to four tiles, and it is timed only once the t
 while the tile's port paths are short and fixed by the floorplan now. The split still leaves the tile
 twice what it needs, so the placer can keep the port registers next to the pins without forcing them.
 
-The minimum of both budgets is 0 ps: a top register may launch at the same mean arrival at which the
-tile's port register captures, and the tile's port buffer covers that hold check.
+The minimum output budget is 0 ps. The minimum input budget is 20 ps, because every tile input is
+launched by a top register or by the previous tile's chain end at the same mean arrival, and the
+fastest scan flop (``SDFHx4_ASAP7_75t_SL``) needs 25 ps from clock to output at the fast corner. With
+0 ps, the 5% clock derates on the 250 ps fast-corner tree and the hold margin asked for about 70 ps of
+hold buffers on every input, which the 341.7 ps setup side could not carry (run 004).
 
 The tile's inputs are driven by ``BUFx2_ASAP7_75t_R``, the weakest buffer that repair places on a
 channel net and the top's own port driver. Its outputs see 4 fF, which covers 12 um of M4 (2.3 fF) and

@@ -33,7 +33,9 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - A stopped row's clock gate closes before the synchronous reset arrives, so its state stays unknown.
      - high
      - Every core-domain gate enable is ORed with the reset, which lasts at least two cycles.
-     - bench ``reset_core`` passes; the four-state Icarus simulation with rows and bank groups stopped in reset is not written yet
+     - bench ``reset_core`` passes; ``tests/run_four_state.sh``: the four-state Icarus simulation with
+       every row and bank group stopped in reset, a core reset in mid-search and each other reset alone
+       passes, and fails on a copy whose last-row gate enable lacks the reset
    * - R4
      - The plan said both that the AXI4-Lite port accepts nothing during a core reset and that core-side
        accesses then answer SLVERR.

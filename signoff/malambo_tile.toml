@@ -4,7 +4,7 @@ design = "designs/malambo_tile.json"
 
 # CI judges the database after global placement with -D stage=3_gpl
 [vars]
-stage = "3_place"
+stage = "6_final"
 
 [files]
 synth = "build/malambo_tile/1_synth.v"
@@ -20,7 +20,8 @@ name = "shift"
 sdc = ["constraints/malambo_tile.shift.sdc"]
 
 # Every tile port is registered inside the tile, so the top gets 500 ps of each core cycle and the
-# tile the rest (doc/constraints.rst derives the split). The functional ports keep that budget in
+# tile the rest (doc/constraints.rst derives the split). The inputs keep 20 ps of the launching
+# register's clock-to-output for hold. The functional ports keep that budget in
 # shift, and the scan ports get the 40% of the shift period that the top's scan ports have.
 [[timing.port]]
 name = "*"
@@ -30,13 +31,13 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.4, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 output_ns = [0.0, 0.500]
 
 # SRAMs, with the power-free run-time views of the flow

@@ -2,9 +2,13 @@
 include = "signoff/malambo_top.limits.toml"
 design = "designs/malambo_top.json"
 
+# The early CI run reads the synthesized netlist; -D stage=3_place judges the placed database
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/malambo_top/1_synth.v"
-odb = "build/malambo_top/3_place.odb"
+odb = "build/malambo_top/$stage.odb"
 gds = "build/malambo_top/6_final.gds"
 
 [[mode]]

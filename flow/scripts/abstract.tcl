@@ -1,13 +1,18 @@
-# Views of the placed block for the top: Liberty for one corner a session, and the LEF abstract
+# Views of the block for the top: Liberty for one corner a session, and the LEF abstract
 
 set ::env(CORNERS) $::env(CORNER)
 # The SDC leaves out set_driving_cell for this view, whose delay would otherwise enter every arc
 set ::timing_model_view 1
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 source [file dirname [info script]]/common.tcl
 load_design $::env(INPUT)
 set block [ord::get_db_block]
 
-estimate_parasitics -placement
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$::env(CORNER) -cell_name $design \
   $build_dir/${design}_$::env(CORNER).lib
 

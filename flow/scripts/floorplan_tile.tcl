@@ -5,6 +5,7 @@ load_design $::env(INPUT)
 set block [ord::get_db_block]
 
 set utilization $::env(CORE_UTILIZATION)
+set growth $::env(CELL_GROWTH)
 set aspect $::env(CORE_ASPECT)
 set margin $::env(CORE_MARGIN)
 set channel $::env(FRAME_BUFFER_CHANNEL)
@@ -24,6 +25,10 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "floorplan: %.1f um2 of cells (flops as scan flops), %.1f um2 of macros" $cell_area $macro_area]
+
+# The outline is sized for the cell area expected after routing, since port buffers, ties, repair,
+# the clock tree and hold buffers come on top of the synthesized cells
+set cell_area [expr {$cell_area * $growth}]
 
 set rows [llength [instances_of fakeram7_128x64]]
 

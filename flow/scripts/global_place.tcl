@@ -58,6 +58,22 @@ proc serpentine {flops} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# A chain runs from whichever of its two ends lies nearer its scan input
+proc orient_chain {chain start} {
+  set box [$start getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances {}
+  foreach flop [list [lindex $chain 0] [lindex $chain end]] {
+    lassign [$flop getLocation] flop_x flop_y
+    lappend distances [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+  }
+  if {[lindex $distances 1] < [lindex $distances 0]} {
+    return [lreverse $chain]
+  }
+  return $chain
+}
+
 # First stages of the synchronizers must never drive a scan output
 proc move_off_end {chain} {
   set last [expr {[llength $chain] - 1}]
@@ -140,14 +156,15 @@ for {set k 0} {$k < $count} {incr k} {
   } else {
     set end [$block findBTerm "scan_out\[$k\]"]
   }
-  dict set chains $k [list [move_off_end $piece] [$block findBTerm "scan_in\[$k\]"] $end]
+  set start [$block findBTerm "scan_in\[$k\]"]
+  dict set chains $k [list [move_off_end [orient_chain $piece $start]] $start $end]
 }
 
 # A clock of its own gets a chain of its own
 dict for {clock k} $own_chains {
-  set piece [serpentine [dict get $flops $clock]]
-  dict set chains $k [list [move_off_end $piece] [$block findBTerm "scan_in\[$k\]"] \
-    [$block findBTerm "scan_out\[$k\]"]]
+  set start [$block findBTerm "scan_in\[$k\]"]
+  set piece [orient_chain [serpentine [dict get $flops $clock]] $start]
+  dict set chains $k [list [move_off_end $piece] $start [$block findBTerm "scan_out\[$k\]"]]
 }
 
 set report [open $build_dir/3_gpl.chains.txt w]

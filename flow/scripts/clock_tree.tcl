@@ -1,0 +1,355 @@
+# Clock tree: a buffer at each clock port, the tree builder's register and SRAM trees, clock gate
+# branches balanced against the free registers, the SRAM trees moved ahead of their input registers,
+# then setup and hold repair with the SDC read again
+
+source [file dirname [info script]]/common.tcl
+load_design $::env(INPUT)
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+set sram_lead $::env(SRAM_CLOCK_LEAD)
+
+# Clock port buffers
+# Each clock port drives one strong buffer at its pin, since the wire from the pin to the tree's
+# root left 254 ps of transition at the root behind the outside driver.
+set port_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block $port_buffer "clock_port_buffer_[$bterm getName]"]
+    set buffered [odb::dbNet_create $block "[$bterm getName]_buffered"]
+    $buffered setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+# Register and SRAM trees
+set clock_buffers [lmap drive {4 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_L $drive}]
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+write_db $build_dir/4_cts.tree.odb
+
+# Clock latency from here on comes from the tree, and the port delays from the mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# Registers below a tree net through buffers, stopping at clock gates
+proc tree_sinks {net} {
+  set sinks {}
+  set front [list $net]
+  while {$front ne {}} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+          lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# Tree net that a port drives, up through buffers
+proc tree_root {net} {
+  while {[$net getBTerms] eq {}} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return {}
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Delay buffers from a pin's net to the pin; an existing chain is taken out first
+proc set_delay_chain {iterm root chain length prefix} {
+  set block [ord::get_db_block]
+  $iterm disconnect
+  foreach delay $chain {
+    set net [[$delay findITerm Y] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+  }
+  set chain {}
+  set driver_net $root
+  lassign [$iterm getAvgXY] found x y
+  for {set k 0} {$k < $length} {incr k} {
+    set delay [odb::dbInst_create $block $::delay_buffer "${prefix}_delay_$k"]
+    [$delay findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block "${prefix}_delay_${k}_out"]
+    $driver_net setSigType CLOCK
+    [$delay findITerm Y] connect $driver_net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend chain $delay
+  }
+  $iterm connect $driver_net
+  return $chain
+}
+
+# Gated branches against the free registers of their root
+# The tree builder balances the clock gates' branches only coarsely. A gate whose registers arrive
+# early gets delay buffers in front of its clock pin, so that the port registers, which sit on
+# every branch, stay within 30 ps of their mean, and input hold needs no buffers.
+report_wns -digits 1
+set gates [dict create]
+set targets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set root [tree_root [$clock_pin getNet]]
+  if {$root eq {}} {
+    continue
+  }
+  if {![dict exists $targets $root]} {
+    dict set targets $root [mean_arrival [tree_sinks $root]]
+  }
+  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+  dict set gates [$inst getName] [list $clock_pin [$clock_pin getNet] $sinks [dict get $targets $root] {} 15.0]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed 0
+  dict for {name entry} $gates {
+    lassign $entry clock_pin net sinks target chain step
+    set early [expr {$target - [mean_arrival $sinks]}]
+    set length [llength $chain]
+    set wanted [expr {max(0, $length + round($early / $step))}]
+    if {abs($early) > 8.0 && $wanted != $length} {
+      set prefix "clock_gate_[lsearch -exact [dict keys $gates] $name]"
+      set chain [set_delay_chain $clock_pin $net $chain $wanted $prefix]
+      incr changed
+    }
+    dict set gates $name [list $clock_pin $net $sinks $target $chain $step]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock_tree: balance pass $pass, $changed gates changed"
+  if {$changed == 0} {
+    break
+  }
+}
+set report [open $build_dir/4_cts.gates.rpt w]
+puts $report [format "%-48s %8s %8s %6s" "clock gate" "mean" "target" "delays"]
+dict for {name entry} $gates {
+  lassign $entry clock_pin net sinks target chain
+  puts $report [format "%-48s %8.1f %8.1f %6d" $name [mean_arrival $sinks] $target [llength $chain]]
+}
+close $report
+puts [exec cat $build_dir/4_cts.gates.rpt]
+
+# Mean slow-corner arrival at the clock pins of the registers behind a set of pins
+proc driver_arrival {pins} {
+  set clock_pins {}
+  foreach register [get_fanin -to $pins -startpoints_only -only_cells -flat] {
+    if {[string match fake* [get_property $register ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+  }
+  if {$clock_pins eq {}} {
+    return {}
+  }
+  set sum 0.0
+  foreach pin $clock_pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $clock_pins]}]
+}
+
+# SRAM trees ahead of their input registers
+# The SRAMs have 50 ps of hold on every input, so each tree that holds SRAMs alone is started
+# earlier than the registers that feed its SRAMs by about the lead: its root buffer moves up the
+# tree, and delay buffers in front of it take up any excess. The tree builder puts the clock gates
+# on the SRAMs' tree too, and those stay where they are.
+proc sram_only {net} {
+  set front [list $net]
+  while {$front ne {}} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        } elseif {$master ni $::env(SRAM_MACROS)} {
+          return 0
+        }
+      }
+    }
+    set front $next
+  }
+  return 1
+}
+
+proc group_lead {group} {
+  lassign $group clock_pins inputs
+  return [expr {[driver_arrival $inputs] - [mean_arrival $clock_pins]}]
+}
+
+# SRAM clock pins and inputs by the root of the tree that holds them alone
+set sram_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
+    continue
+  }
+  set clock_pins {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend clock_pins $pin
+      set clock_iterm $iterm
+    } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs $pin
+    }
+  }
+  set net [$clock_iterm getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "clock_tree: the clock of [$inst getName] has no buffered root"
+    }
+    set root_input [[$driver getInst] findITerm A]
+    if {![sram_only [$root_input getNet]]} {
+      break
+    }
+    set net [$root_input getNet]
+  }
+  set key [[$root_input getInst] getName]
+  if {![dict exists $sram_groups $key]} {
+    dict set sram_groups $key [list {} {} $root_input]
+  }
+  lassign [dict get $sram_groups $key] group_clocks group_inputs
+  dict set sram_groups $key [list [concat $group_clocks $clock_pins] [concat $group_inputs $inputs] $root_input]
+}
+
+set report [open $build_dir/4_cts.sram.rpt w]
+puts $report [format "%-40s %6s %8s %8s %6s" "SRAM tree root" "pins" "before" "lead" "delays"]
+set index 0
+dict for {key group} $sram_groups {
+  lassign $group clock_pins inputs root_input
+  set before [group_lead $group]
+
+  # Earlier nets up the tree, each with the arrival at its driver
+  set above {}
+  set net [$root_input getNet]
+  while {[$net getBTerms] eq {}} {
+    set driver [$net getFirstOutput]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    lappend above [list $net [get_property $pin arrival_max_rise]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set root_arrival [get_property [get_pins $key/A] arrival_max_rise]
+
+  set short [expr {$sram_lead - $before}]
+  set root_net [$root_input getNet]
+  if {$short > 0} {
+    foreach entry $above {
+      lassign $entry root_net arrival
+      if {$root_arrival - $arrival >= $short} {
+        break
+      }
+    }
+  }
+  set chain [set_delay_chain $root_input $root_net {} 0 sram_tree_$index]
+  estimate_parasitics -placement
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set excess [expr {[group_lead $group] - $sram_lead}]
+    set length [expr {max(0, [llength $chain] + round($excess / 15.0))}]
+    if {abs($excess) <= 8.0 || $length == [llength $chain]} {
+      break
+    }
+    set chain [set_delay_chain $root_input $root_net $chain $length sram_tree_$index]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts $report [format "%-40s %6d %8.1f %8.1f %6d" $key [llength $clock_pins] $before [group_lead $group] \
+    [llength $chain]]
+  incr index
+}
+
+# Leads as built
+puts $report ""
+puts $report [format "%-70s %8s %8s %8s" "SRAM clock pin" "clock" "drivers" "lead"]
+dict for {key group} $sram_groups {
+  foreach pin [lindex $group 0] {
+    set cell [get_cells -of_objects $pin]
+    set arrival [driver_arrival [get_pins -of_objects $cell -filter "direction == input && name !~ *clk*"]]
+    set clock [get_property $pin arrival_max_rise]
+    puts $report [format "%-70s %8.1f %8.1f %8.1f" [get_full_name $pin] $clock $arrival [expr {$arrival - $clock}]]
+  }
+}
+close $report
+puts [exec cat $build_dir/4_cts.sram.rpt]
+
+# Timing repair on the built tree, both corners
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+global_connect
+
+write_db $::env(OUTPUT)
+set fast [sta::find_scene fast]
+report_stage 4_cts [list "hold WNS (fast)" \
+  [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]] \
+  "hold WNS (slow)" \
+  [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]]
+report_clock_skew >> $build_dir/4_cts.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/4_cts.rpt

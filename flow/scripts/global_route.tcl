@@ -1,0 +1,37 @@
+# Global route and repair on its parasitics
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+load_design $::env(INPUT)
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt.congestion.rpt -verbose
+
+# Repair on global-route parasitics, both corners
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt
+
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+write_db $::env(OUTPUT)
+report_stage 5_grt [list "hold WNS (fast)" \
+  [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]] \
+  "hold WNS (slow)" \
+  [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build_dir/5_grt.rpt
