@@ -11,6 +11,7 @@ SCRIPTS := flow/scripts
 
 TILE := build/malambo_tile
 TOP := build/malambo_top
+TILE_EARLY := $(TILE)/early
 TILE_SDC ?= constraints/malambo_tile.func.sdc
 TOP_SDC ?= constraints/malambo_top.func.sdc
 
@@ -199,7 +200,6 @@ tile-final: tile-route
 # delays. The early views of the tile with its clock tree let the top be placed while the tile is
 # routed; the top's clock tree and routing take the routed tile's views. Both abstracts have the same
 # outline, pins and obstructions.
-TILE_EARLY := $(TILE)/early
 VIEW_CORNERS := slow typical fast
 tile-early-views: tile-cts
 	$(call stage,$(TILE_EARLY),4_abstract,\
@@ -326,6 +326,9 @@ signoff: handoff
 	signoff run signoff/malambo_tile.toml -j $(THREADS) --out build/signoff/malambo_tile || status=1; \
 	signoff run signoff/malambo_top.toml -j $(THREADS) --out build/signoff/malambo_top || status=1; \
 	scripts/project_checks.sh || status=1; \
+	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	scripts/scan_shift/scan_shift.sh malambo_top $(TOP)/6_final.odb $(TOP)/3_gpl.chains.txt \
+	  $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	exit $$status
 
 clean:

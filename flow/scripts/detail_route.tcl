@@ -7,9 +7,7 @@ set block [ord::get_db_block]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -droute_end_iter 64 -verbose 1 -output_drc $build_dir/5_route.drc]
-detailed_route {*}$route_args
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/5_route.drc
 
 # The kit's technology LEF states no antenna rules and its libraries have no diode, so there is
 # nothing to repair; the check is kept so that its report shows that
