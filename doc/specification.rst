@@ -305,11 +305,26 @@ Output budgets count from the mean clock arrival at the port registers, so tree 
 into them, but those registers must stay within 30 ps of their mean.
 
 Each SRAM has 50 ps of hold on every input pin (16 x 142 + 3 x 74 = 2,494 pins, clocks included, in a
-tile at ``ROWS`` = 3). The SRAM clock
-pins are therefore taken off the macro tree and driven from an earlier point of the register tree, about
-40 ps ahead of the registers that feed them. That covers the SRAM input hold at both steppings with no
-cell per pin and gives the same time back to the SRAM read paths. The registers and buffers that drive
-SRAM inputs are sized so those nets stay under 80 ps of transition.
+tile at ``ROWS`` = 3). The SRAMs therefore get their clock earlier than the registers that feed them,
+about 70 ps at SS, which is about 35 ps at FF, where the hold binds. The tree builder gives the SRAMs
+subtrees of their own, and the clock tree stage moves each subtree that holds only SRAMs up the
+register tree until it leads by that much, with small delay buffers for the rest. That covers the SRAM
+input hold with no cell per pin and gives the same time back to the SRAM read paths. The registers
+and buffers that drive SRAM inputs are sized so those nets stay under 80 ps of transition.
+
+Clock tree
+----------
+
+The clock tree stage (``flow/scripts/clock_tree.tcl``) puts a BUFx16f at each clock port, because the
+port's outside driver cannot carry the wire to the middle of the block (254 ps of transition at the
+root without it). The tree builder then builds the register trees and the SRAM and clock-gate tree.
+Its balance between a clock gate's branch and the free registers is coarse (up to 75 ps at FF in
+run 004), so delay buffers go in front of each gate whose registers arrive early, until each branch's
+mean lies within 8 ps of the free registers' mean at SS. The SDC is read again once the tree is built,
+so that the port budgets count from the mean arrival, and setup and hold are repaired with both
+corners loaded and a hold margin of 5 ps. The tile's inputs keep 20 ps of minimum input delay
+(doc/constraints.rst), because a tree whose paths part at the root gives the 5% clock derates about
+25 ps to work on at FF.
 
 Test
 ----

@@ -37,12 +37,35 @@ foreach clock [all_clocks] {
   }
 }
 
+# Hardened blocks' clock pins off the tree
+# The tree builder balanced a block's pin against the top's registers and put 19 delay buffers in
+# front of it, so the blocks' registers arrived 800 ps after the top's. Each block gets its clock
+# from the root instead, and the top's tree is delayed to meet the block's own insertion delay.
+set block_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] in $::env(SRAM_MACROS)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend block_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock_tree: [llength $block_pins] block clock pins taken off the tree"
+
 # Register and SRAM trees
 set clock_buffers [lmap drive {4 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_L $drive}]
 estimate_parasitics -placement
+# At the top the tree builder's latency balancing put 20 delay buffers ahead of the register tree and
+# still clocked the axil_clk gate's registers 435 ps after the others; CTS_ARGS can turn it off,
+# and the balancing below then places the gates and SRAMs.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets
+  -repair_clock_nets {*}[env_list CTS_ARGS]
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 write_db $build_dir/4_cts.tree.odb
@@ -129,6 +152,116 @@ proc set_delay_chain {iterm root chain length prefix} {
   return $chain
 }
 
+# Blocks from the root, and the top's tree behind delay buffers until its registers' mean arrival
+# meets the blocks' registers: the block pin's arrival plus the insertion delay that its slow view
+# states
+proc view_insertion {master} {
+  set view [open $::env(BLOCK_DIR)/${master}_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "clock_tree: no clock tree path in the slow view of $master"
+  }
+  return $value
+}
+
+set block_clock_pins [dict create]
+set root_delays [dict create]
+foreach entry $block_pins {
+  lassign $entry iterm net
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create $block $port_buffer "block_clock_buffer_[$inst getName]"]
+  set buffered [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  $iterm connect $buffered
+  lassign [$iterm getAvgXY] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x - [$port_buffer getWidth] / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict lappend block_clock_pins $net [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    [view_insertion [[$inst getMaster] getName]] $buffer]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The rest of a root net's loads move behind a chain of delay buffers
+proc block_registers_mean {blocks} {
+  set sum 0.0
+  foreach entry $blocks {
+    lassign $entry pin insertion
+    set sum [expr {$sum + [get_property $pin arrival_max_rise] + $insertion}]
+  }
+  return [expr {$sum / [llength $blocks]}]
+}
+
+dict for {net blocks} $block_clock_pins {
+  set keep [lmap entry $blocks {lindex $entry 2}]
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $keep} {
+      lappend moved $iterm
+    }
+  }
+  set sinks [tree_sinks $net]
+  set early [expr {[block_registers_mean $blocks] - [mean_arrival $sinks]}]
+  puts [format "clock_tree: %s, blocks' registers %.1f ps after the top's" [$net getName] $early]
+  set tree_net [odb::dbNet_create $block "[$net getName]_tree"]
+  $tree_net setSigType CLOCK
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  # the chain stands by the loads it drives, which are the tree builder's root buffers
+  set x 0
+  set y 0
+  foreach iterm $moved {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x [expr {$load_x / [llength $moved]}]
+    incr y [expr {$load_y / [llength $moved]}]
+  }
+  set chain {}
+  set length [expr {max(1, round($early / 20.0))}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    foreach delay $chain {
+      set out [[$delay findITerm Y] getNet]
+      odb::dbInst_destroy $delay
+      if {$out ne $tree_net} {
+        odb::dbNet_destroy $out
+      }
+    }
+    set chain {}
+    set driver_net $net
+    for {set k 0} {$k < $length} {incr k} {
+      set delay [odb::dbInst_create $block $port_buffer "[$net getName]_tree_delay_$k"]
+      [$delay findITerm A] connect $driver_net
+      if {$k == $length - 1} {
+        set driver_net $tree_net
+      } else {
+        set driver_net [odb::dbNet_create $block "[$net getName]_tree_delay_${k}_out"]
+        $driver_net setSigType CLOCK
+      }
+      [$delay findITerm Y] connect $driver_net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      lappend chain $delay
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set early [expr {[block_registers_mean $blocks] - [mean_arrival $sinks]}]
+    puts [format "clock_tree: %s, %d delay buffers, blocks' registers %.1f ps after the top's" \
+      [$net getName] $length $early]
+    set next [expr {max(1, $length + round($early / 20.0))}]
+    if {abs($early) <= 10.0 || $next == $length} {
+      break
+    }
+    set length $next
+  }
+  dict set root_delays [$net getName] [llength $chain]
+}
+
 # Gated branches against the free registers of their root
 # The tree builder balances the clock gates' branches only coarsely. A gate whose registers arrive
 # early gets delay buffers in front of its clock pin, so that the port registers, which sit on
@@ -149,6 +282,28 @@ foreach inst [$block getInsts] {
     dict set targets $root [mean_arrival [tree_sinks $root]]
   }
   set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+
+  # At the top, a gate whose registers arrive late moves up the tree by at least the lateness
+  set late [expr {[mean_arrival $sinks] - [dict get $targets $root]}]
+  if {[env_list MOVE_LATE_GATES] eq "1" && $late > 8.0} {
+    set pin_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set net [$clock_pin getNet]
+    while {[$net getBTerms] eq {}} {
+      set driver [$net getFirstOutput]
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set gain [expr {$pin_arrival - [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]}]
+      if {$gain >= $late} {
+        break
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts [format "clock_tree: %s moved up the tree, %.1f ps late" [$inst getName] $late]
+  }
   dict set gates [$inst getName] [list $clock_pin [$clock_pin getNet] $sinks [dict get $targets $root] {} 15.0]
 }
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -339,6 +494,13 @@ puts [exec cat $build_dir/4_cts.sram.rpt]
 # Timing repair on the built tree, both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+# With both corners loaded, OpenSTA gives a divided clock the slow corner's latency up to its gate
+# at the fast corner too: the top's axil_clk registers showed 230 ps of hold misses that a session
+# with the fast corner alone does not have. Hold at the clocks listed in HOLD_UNREPAIRED_CLOCKS is
+# left to sign-off, which loads one corner at a time.
+foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
+  set_false_path -hold -to [get_clocks $clock]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

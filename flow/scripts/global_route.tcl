@@ -20,6 +20,13 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt.increment
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 100
+# With both corners loaded, OpenSTA gives a divided clock the slow corner's latency up to its gate
+# at the fast corner too: the top's axil_clk registers showed 230 ps of hold misses that a session
+# with the fast corner alone does not have. Hold at the clocks listed in HOLD_UNREPAIRED_CLOCKS is
+# left to sign-off, which loads one corner at a time.
+foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
+  set_false_path -hold -to [get_clocks $clock]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -1,5 +1,6 @@
 # SLVT cells swapped for their LVT twins where setup slack allows, on the routed database with its
-# extracted parasitics. The twins share the footprint and pins, so no wire changes.
+# extracted parasitics. The twins share the footprint and pins, so no wire changes. Slacks are read
+# for a whole round before any swap, since a read after a swap times the design again.
 
 proc output_slack {inst} {
   set worst 1e9
@@ -27,35 +28,42 @@ proc twin {inst vt} {
   return [[ord::get_db] findMaster $name]
 }
 
-set cells [llength [[ord::get_db_block] getInsts]]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+  }
+}
 set before [llength [slvt_cells]]
-set start_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]])}]
 
 # Large margins first, so that a path with many SLVT cells loses only a few of them per round
 foreach margin $::env(VT_RECOVERY_MARGINS) {
   set swapped {}
   foreach inst [slvt_cells] {
-    set lvt [twin $inst L]
-    if {$lvt ne "NULL" && [output_slack $inst] > $margin} {
-      $inst swapMaster $lvt
+    if {[output_slack $inst] > $margin && [twin $inst L] ne "NULL"} {
       lappend swapped $inst
     }
   }
+  foreach inst $swapped {
+    $inst swapMaster [twin $inst L]
+  }
 
   # Cells now on a failing path go back
-  set floor [expr {min(0.0, $start_wns)}]
-  set restored 0
+  set restored {}
   foreach inst $swapped {
     if {[output_slack $inst] < $floor} {
-      $inst swapMaster [twin $inst SL]
-      incr restored
+      lappend restored $inst
     }
+  }
+  foreach inst $restored {
+    $inst swapMaster [twin $inst SL]
   }
   set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
   puts [format "vt_recovery: margin %s ps, %d swapped, %d restored, WNS %.1f ps" \
-    $margin [llength $swapped] $restored $wns]
+    $margin [llength $swapped] [llength $restored] $wns]
 }
 
 set after [llength [slvt_cells]]
-puts [format "vt_recovery: SLVT cells %d -> %d of %d (%.1f%% -> %.1f%%)" $before $after $cells \
+puts [format "vt_recovery: SLVT cells %d -> %d of %d logic cells (%.1f%% -> %.1f%%)" $before $after $cells \
   [expr {100.0 * $before / $cells}] [expr {100.0 * $after / $cells}]]
