@@ -101,7 +101,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-early-views tile-abstract
+.PHONY: tile-eco tile-early-views tile-abstract
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-route top-final clean
 
 # Tile
@@ -189,12 +189,27 @@ tile-route: tile-grt
 
 tile-final: tile-route
 	$(call stage,$(TILE),6_final,\
-	  $(TILE)/5_route.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_recovery.tcl \
-	  $(SCRIPTS)/gds.sh,\
-	  $(TILE_SETTINGS) INPUT=$(TILE)/5_route.odb OUTPUT=$(TILE)/6_final.odb LEF_FILES='$(call lefs,$(TILE_SRAMS))' \
-	  VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
-	  $(OPENROAD) $(SCRIPTS)/finish.tcl && $(SCRIPTS)/gds.sh $(TILE) malambo_tile,\
+	  $(TILE)/5_route.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl $(SCRIPTS)/finish.tcl \
+	  $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/5_route.odb OUTPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef \
+	  LEF_FILES='$(call lefs,$(TILE_SRAMS))' VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
+	  $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/finish.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE) malambo_tile,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
+
+# Transition and hold repair on the routed tile, its last misses after extraction (run 006)
+TILE_ECO := $(TILE)/eco
+tile-eco: tile-final
+	$(call stage,$(TILE_ECO),6_final,\
+	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef \
+	  OUTPUT=$(TILE_ECO)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+	  INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE_ECO) malambo_tile,\
+	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.gds $(TILE_ECO)/6_final.spef $(TILE_ECO)/6_final.v)
 
 # Each corner's view is written in a session of its own, so that no view takes another corner's
 # delays. The early views of the tile with its clock tree let the top be placed while the tile is
@@ -208,10 +223,10 @@ tile-early-views: tile-cts
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib $(TILE_EARLY)/malambo_tile_fast.lib)
 
-tile-abstract: tile-final
+tile-abstract: tile-eco
 	$(call stage,$(TILE),6_abstract,\
-	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
-	  $(TILE_SETTINGS) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef CLOCK_TREE_BUILT=1,\
+	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef CLOCK_TREE_BUILT=1,\
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib)
 
@@ -300,19 +315,20 @@ top-route: top-grt
 
 top-final: top-route
 	$(call stage,$(TOP),6_final,\
-	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/finish.tcl \
-	  $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/6_final.odb \
+	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE_ECO)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl \
+	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP_SETTINGS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)' VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
-	  $(OPENROAD) $(SCRIPTS)/finish.tcl && $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE)/6_final.gds,\
+	  $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/finish.tcl && \
+	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE_ECO)/6_final.gds,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.v)
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
 handoff: tile-abstract top-final
 	mkdir -p $(HANDOFF)
-	for level in $(TILE) $(TOP); do \
-	  name=$$(basename $$level); \
+	for level in $(TILE_ECO) $(TOP); do \
+	  name=$$(basename $${level%/eco}); \
 	  cp $$level/6_final.gds $(HANDOFF)/$$name.gds; \
 	  cp $$level/6_final.v $(HANDOFF)/$$name.v; \
 	  cp $$level/6_final.spef $(HANDOFF)/$$name.spef; \
@@ -326,10 +342,10 @@ signoff: handoff
 	status=0; \
 	signoff run signoff/malambo_tile.toml -j $(THREADS) --out build/signoff/malambo_tile || status=1; \
 	signoff run signoff/malambo_top.toml -j $(THREADS) --out build/signoff/malambo_top || status=1; \
-	scripts/project_checks.sh || status=1; \
-	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	TILE_ODB=$(TILE_ECO)/6_final.odb scripts/project_checks.sh || status=1; \
+	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE_ECO)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	scripts/scan_shift/scan_shift.sh malambo_top $(TOP)/6_final.odb $(TOP)/3_gpl.chains.txt \
-	  $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	  $(TILE_ECO)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	exit $$status
 
 clean:

@@ -176,7 +176,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         if {$object eq ""} {
             set object [get_ports -quiet [string trim $line]]
         }
-        if {$object ne "" && [dict exists $drivers [get_full_name $object]]} {
+        # a driver with no load (the tree builder's dummy loads) has no wire to annotate
+        if {$object ne "" && [dict exists $drivers [get_full_name $object]]
+            && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $object]]] > 1} {
             lappend bare [get_full_name $object]
         }
     }

@@ -44,9 +44,14 @@ if {$pins == 0} {
   puts "sram_hold: FAIL no SRAM input pin found"
   exit 1
 }
-set cells [llength [get_cells -hierarchical *]]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    incr cells
+  }
+}
 puts [format "SRAM input pins %d, worst hold slack %.1f ps at %s" $pins $worst $worst_pin]
-puts [format "failing pins %d on %d nets: about %d cells for the B0 ECO, %.2f%% of %d cells" \
+puts [format "failing pins %d on %d nets: about %d cells for the B0 ECO, %.2f%% of %d logic cells" \
   $failing [dict size $drivers] [dict size $drivers] [expr {100.0 * [dict size $drivers] / $cells}] $cells]
 puts [format "sram_hold: %s worst %.1f ps at FF with 10 ps uncertainty, %d of %d pins failing" \
   [expr {$failing == 0 ? "PASS" : "FAIL"}] $worst $failing $pins]

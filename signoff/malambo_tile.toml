@@ -2,14 +2,15 @@
 include = "signoff/malambo_tile.limits.toml"
 design = "designs/malambo_tile.json"
 
-# CI judges the database after global placement with -D stage=3_gpl
+# The final tile is the one after the routed database's repair (make tile-eco); CI judges the
+# database after global placement with -D stage=3_gpl
 [vars]
-stage = "6_final"
+stage = "eco/6_final"
 
 [files]
 synth = "build/malambo_tile/1_synth.v"
 odb = "build/malambo_tile/$stage.odb"
-gds = "build/malambo_tile/6_final.gds"
+gds = "build/malambo_tile/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -62,3 +63,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# The row mask keeps the interface's width for up to five rows, and a tile with ROWS = 3 reads only
+# its low three bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_rows[3]", "cfg_rows[4]"]
+reason = "row mask bits of rows 3 and 4, which a tile with ROWS = 3 does not have"

@@ -5,17 +5,16 @@ source [file dirname [info script]]/common.tcl
 load_design $::env(INPUT)
 set block [ord::get_db_block]
 
-# Extraction; fill changes no wire, so these parasitics hold for the final database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# Parasitics from the extraction session; neither threshold swaps nor fill change a wire, so they
+# hold for the final database
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/6_final.spef
+  read_spef -corner $corner $::env(SPEF)
 }
 
 source [file dirname [info script]]/vt_recovery.tcl
 
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour needs fill of its own implant
+filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]
 global_connect
 check_placement -verbose
 write_db $::env(OUTPUT)

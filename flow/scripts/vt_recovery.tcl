@@ -13,6 +13,17 @@ proc output_slack {inst} {
   return $worst
 }
 
+# Worst transition at the cell's output and at the pins it drives
+proc output_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+
 proc slvt_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -36,6 +47,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set before [llength [slvt_cells]]
 set floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]])}]
+# the SDC's 120 ps, less a margin for the difference between this session and sign-off
+set slew_limit 110.0
 
 # Large margins first, so that a path with many SLVT cells loses only a few of them per round
 foreach margin $::env(VT_RECOVERY_MARGINS) {
@@ -49,10 +62,10 @@ foreach margin $::env(VT_RECOVERY_MARGINS) {
     $inst swapMaster [twin $inst L]
   }
 
-  # Cells now on a failing path go back
+  # Cells now on a failing path, or whose slower output breaks the transition limit, go back
   set restored {}
   foreach inst $swapped {
-    if {[output_slack $inst] < $floor} {
+    if {[output_slack $inst] < $floor || [output_slew $inst] > $slew_limit} {
       lappend restored $inst
     }
   }
