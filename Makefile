@@ -197,7 +197,8 @@ tile-final: tile-route
 	  $(SCRIPTS)/gds.sh $(TILE) malambo_tile,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
 
-# Transition and hold repair on the routed tile, its last misses after extraction (run 006)
+# Transition and hold repair on the routed tile, its last misses after extraction (run 006). The
+# first attempt stopped in detailed route with DRT-1231, so the levels and views take 6_final.
 TILE_ECO := $(TILE)/eco
 tile-eco: tile-final
 	$(call stage,$(TILE_ECO),6_final,\
@@ -223,10 +224,10 @@ tile-early-views: tile-cts
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib $(TILE_EARLY)/malambo_tile_fast.lib)
 
-tile-abstract: tile-eco
+tile-abstract: tile-final
 	$(call stage,$(TILE),6_abstract,\
-	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
-	  $(TILE_SETTINGS) INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef CLOCK_TREE_BUILT=1,\
+	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef CLOCK_TREE_BUILT=1,\
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib)
 
@@ -301,7 +302,8 @@ top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
 	  $(TOP)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
-	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk,\
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2',\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 
@@ -315,20 +317,20 @@ top-route: top-grt
 
 top-final: top-route
 	$(call stage,$(TOP),6_final,\
-	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE_ECO)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl \
+	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)' VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
 	  $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/finish.tcl && \
-	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE_ECO)/6_final.gds,\
+	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE)/6_final.gds,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.v)
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
 handoff: tile-abstract top-final
 	mkdir -p $(HANDOFF)
-	for level in $(TILE_ECO) $(TOP); do \
-	  name=$$(basename $${level%/eco}); \
+	for level in $(TILE) $(TOP); do \
+	  name=$$(basename $$level); \
 	  cp $$level/6_final.gds $(HANDOFF)/$$name.gds; \
 	  cp $$level/6_final.v $(HANDOFF)/$$name.v; \
 	  cp $$level/6_final.spef $(HANDOFF)/$$name.spef; \
@@ -342,10 +344,10 @@ signoff: handoff
 	status=0; \
 	signoff run signoff/malambo_tile.toml -j $(THREADS) --out build/signoff/malambo_tile || status=1; \
 	signoff run signoff/malambo_top.toml -j $(THREADS) --out build/signoff/malambo_top || status=1; \
-	TILE_ODB=$(TILE_ECO)/6_final.odb scripts/project_checks.sh || status=1; \
-	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE_ECO)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	scripts/project_checks.sh || status=1; \
+	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	scripts/scan_shift/scan_shift.sh malambo_top $(TOP)/6_final.odb $(TOP)/3_gpl.chains.txt \
-	  $(TILE_ECO)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	  $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	exit $$status
 
 clean:

@@ -68,33 +68,39 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - 2,564 SRAM input pins with 50 ps of hold would need one buffer each, and the B0 ECO at 10 ps would
        touch more cells than its 6%.
      - high
-     - SRAM clock pins come off the macro tree about 40 ps ahead of their input registers; SRAM input
-       drivers are sized for 80 ps.
-     - flow run: hold slack at every SRAM pin at FF with 10 ps uncertainty (not run yet)
+     - Each subtree of the tree builder that holds only SRAMs moves up the register tree to lead its
+       input registers by 70 ps at SS (about 35 ps at FF); SRAM input drivers are sized for 80 ps.
+     - ``scripts/sram_hold.tcl`` on the routed tile (runs/006): 129 of 2,491 SRAM input pins short at
+       FF with 10 ps, about 125 cells for the B0 ECO (0.14% of cells); the lead is 13 ps at FF on
+       average, short of the plan, open
    * - R9
      - The kit's SRAM Liberty states about 3.2 mW per running clock pin and sign-off adds the estimate
        to it, so a tile's SRAMs count 151 mW instead of 33.6 mW.
      - medium
      - Sign-off gets run-time copies of the SRAM views without internal and leakage power.
-     - sign-off power report with each SRAM at its estimate (not run yet)
+     - tile sign-off power check passes with the stripped views (runs/006, 59.5 mW for the tile);
+       the per-instance report is not yet read out
    * - R10
      - Result registers 300 to 380 ps into the tree would miss the 380 ps output budget.
      - none
      - No change: budgets count from the mean clock arrival at the port registers (``at_mean_arrival``),
        and those registers stay within 30 ps of their mean.
-     - sign-off clocks check on port registers (not run yet)
+     - tile sign-off clocks check (runs/006): 593 of 594 port registers within 42.1 ps of their
+       mean, one at 47.6 ps, open
    * - R11
      - Row 0's ALUs stacked north to south would need 256 vertical wires of 16 loads each in a 12 um
        band, which M6 cannot carry.
      - medium
      - The frame buffer spans the south end, row 0 is an east-west band, each operand sees four lanes,
        and every third M6 track is left free.
-     - runs/002: no global-route overflow; over row 0, M5 13.3% and M6 5.6% used
+     - runs/002: no global-route overflow; routed tile (runs/006, ``scripts/band_use.py``): over
+       row 0, M5 11.9% and M6 7.1% of the tile's own tracks
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low
      - The outline is derived from the first synthesis at 48%, with taps counted and whole rows.
-     - floorplan check on the placed tile: 50.4% after placement repair, open
+     - ``scripts/utilization.tcl`` on the routed tile: 48.57%, within a point of 48% (runs/006); the
+       core is sized for the cell area expected after routing
    * - S1
      - A current-block or reference load streamed during a search overwrites the block in the row 0
        registers or the store while they are in use, and the search reports a wrong best SAD.

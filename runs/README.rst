@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something, with the stage it reached. Slack is setup at SS 0.63 V 100 C with 25 ps
-of uncertainty and the 5% derates, ideal clocks (no tree is built yet). Hold, DRC and routed figures
-are not reached by any run yet. Records: ``NNN_*.rst`` beside this file. Commits are of this
-repository.
+of uncertainty and the 5% derates; up to run 003 with ideal clocks, from run 004 on with the clock
+tree propagated, and hold at FF. Figures before routing rest on placement or global-route
+estimates; routed figures on the flow's own extraction unless a sign-off run is named. Records:
+``NNN_*.rst`` beside this file. Commits are of this repository.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,36 @@ repository.
      - not run
      - 4,057.8 (tiles as macros)
      - not run
+   * - 004
+     - tile
+     - 921ebad
+     - clock tree with setup and hold repair (trial d)
+     - +0.1
+     - 0.0
+     - -0.9 (FF)
+     - not run
+     - 11,425.8
+     - not run
+   * - 005
+     - top
+     - be35a4b
+     - clock tree on the early tile views (trial d, scratch)
+     - -37.2
+     - -6,196
+     - +2.9 (FF alone)
+     - not run
+     - 4,369.0 (tiles as macros)
+     - not run
+   * - 006
+     - tile
+     - dc79074
+     - routed, extracted, SLVT recovery and fill
+     - +0.2 (sign-off: -10.7)
+     - 0.0
+     - -11.3 (FF)
+     - 0 (global route)
+     - 11,498.0
+     - 0 (router); sign-off: routing and drc fail
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

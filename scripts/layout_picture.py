@@ -1,5 +1,6 @@
-# Picture of a placed DEF for runs/: cells and macros, with metal and vias hidden
-# Usage: DEF=X.def PNG=X.png WIDTH=300 HEIGHT=590 [EXTRA_LEF=tile.lef] klayout -zz -r scripts/layout_picture.py
+# Picture of a placed or routed DEF for runs/: cells and macros, with metal and vias hidden but for
+# the layers in SHOW_LAYERS
+# Usage: DEF=X.def PNG=X.png WIDTH=300 HEIGHT=590 [EXTRA_LEF=tile.lef] [SHOW_LAYERS="M5 M6"] klayout -zz -r scripts/layout_picture.py
 import os
 
 import pya
@@ -26,10 +27,12 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 
 # wiring layers off
+shown = os.environ.get("SHOW_LAYERS", "").split()
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
-    if properties.source.startswith(("M", "V")):
+    name = properties.source.split("/")[0].split(".")[0].split(" ")[0]
+    if properties.source.startswith(("M", "V")) and not any(properties.source.startswith(layer_name) for layer_name in shown):
         properties.visible = False
         view.set_layer_properties(layer, properties)
     layer.next()

@@ -2,10 +2,10 @@
 include = "signoff/malambo_tile.limits.toml"
 design = "designs/malambo_tile.json"
 
-# The final tile is the one after the routed database's repair (make tile-eco); CI judges the
-# database after global placement with -D stage=3_gpl
+# CI judges the database after global placement with -D stage=3_gpl, and -D stage=eco/6_final the
+# tile after the routed database's repair
 [vars]
-stage = "eco/6_final"
+stage = "6_final"
 
 [files]
 synth = "build/malambo_tile/1_synth.v"

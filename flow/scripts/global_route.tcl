@@ -8,15 +8,19 @@ set block [ord::get_db_block]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt.congestion.rpt -verbose
+# The top routes mostly in channels and over the tiles on M6 and M7, so it takes less derating
+set_global_routing_layer_adjustment M2-$top_layer [expr {[env_list LAYER_ADJUSTMENT] ne "" ? $::env(LAYER_ADJUSTMENT) : 0.25}]
+# GLOBAL_ROUTE_ARGS lets a level finish with congestion left, for the detailed router and its report
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt.congestion.rpt -verbose \
+  {*}[env_list GLOBAL_ROUTE_ARGS]
 
 # Repair on global-route parasitics, both corners
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt \
+  {*}[env_list GLOBAL_ROUTE_ARGS]
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 100
@@ -30,7 +34,8 @@ foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt
+global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt \
+  {*}[env_list GLOBAL_ROUTE_ARGS]
 
 check_placement -verbose
 global_connect
