@@ -46,3 +46,22 @@ whole tile (R11), and at FF with 10 ps of hold uncertainty 129 of 2,491 SRAM inp
 125 nets (R8: about 125 cells for the B0 stepping, 0.14% of the logic cells). The SRAM clock lead is
 47 ps on average at SS but only 13 ps at FF, the least -23 ps, and the SRAM clock pins reach 143 ps
 of transition at SS against 60 ps.
+
+Second sign-off run and the routed-database repair
+--------------------------------------------------
+
+With extraction in its own session and the slew-aware recovery, the second run on the tile
+(commit 52734c8 flow, 4 jobs, about 28 minutes) passed routing, DRC and LVS, and left 159 pins over
+the transition limit at SS. SIGNOFF FAIL with 23 checks passed; ir, slack, clocks and electrical fail
+with the figures in ``signoff/pending``, and the run with ``--record`` wrote runs/signoff.csv.
+
+The repair stage on the routed database (``make tile-eco``, 4 threads) added 554 cells (transition,
+hold and setup repair) and routed their nets again, 1,075 of them in the first attempt and 2,556 in
+the second, which also took the nets of every cell beside a new buffer. Both attempts stopped in
+detailed route on the same pin:
+
+::
+
+    [ERROR DRT-1231] Pin first_row/lane\[4\].unit/absd_low\[3\]$_DFFE_PP_/SI does not have access point
+
+So the tile's levels and views still take the database before the repair, and the stage is open.

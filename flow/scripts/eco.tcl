@@ -55,6 +55,29 @@ foreach inst $added {
     }
   }
 }
+
+# A new buffer can take the access points of its neighbours' pins, and the router then stops on
+# them (DRT-1231), so the nets of the cells beside each new buffer are routed again too
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+foreach inst $added {
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high neighbour
+    if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
+      foreach iterm [$neighbour getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -11,9 +11,9 @@ hardened once and placed four times under `malambo_top`.
 
 ![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
 
-The design is **not signed off**. Both levels have been taken to GDS with the project's own stages,
-and `signoff run` has been run on the routed tile (SIGNOFF FAIL, see below); the top's own run is
-open. The tile has three ALU rows (`ROWS` = 3), chosen at the first synthesis, so the design has 80
+The design is **not signed off**. The tile has been taken to GDS with the project's own stages and
+run through sign-off with four checks open (ir, slack, clocks and electrical); the top has
+been placed, clocked and globally routed, and its detailed route and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first synthesis, so the design has 80
 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
@@ -42,7 +42,7 @@ views, and the top's timing on the tile's Liberty views.
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 129 of 2,491 pins short at FF with 10 ps: about 125 cells (0.14%) | 006 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels | CI on dc79074, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top | as above | routed; see What is open | 007 |
+| top | as above | placed and clocked, globally routed with congestion allowed; detailed route not finished | 007 |
 
 ## What is open
 
@@ -52,8 +52,11 @@ views, and the top's timing on the tile's Liberty views.
 - The routed-database repair stage (`make tile-eco`: transition, hold and setup) is written, and its
   first run stopped in detailed route with DRT-1231 (a pin without access point); the levels and views
   take the tile before it.
-- The top's routing, its `signoff run`, flat timing across the hierarchy and the top's IR drop and
-  the sum of both levels' drops: see runs/007 and `signoff/pending`.
+- The top's detailed route, GDS and `signoff run`, flat timing across the hierarchy (the script
+  `scripts/flat_timing.tcl` is written and has run on placed databases only), the top's IR drop and
+  the sum of both levels' drops. The top's global route overflows by about 1,000 in the channel
+  between the west tiles, where the stream and AXI4-Lite logic sits (runs/007); detailed route
+  started from 29,636 violations.
 - The top is placed and clocked with views of the tile before its last threshold restore (run 006),
   so a clean rebuild gives slightly different tile views.
 - The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -23 ps), short of the plan's
@@ -64,7 +67,6 @@ views, and the top's timing on the tile's Liberty views.
 - The top's unit bench (`tests/unit/top_run_benches.sh`) was run against a behavioural tile that is
   not in the repository, so it does not run from a clean checkout; the top-level bench covers the
   same behaviour with the real tile.
-- `runs/signoff.csv` does not exist yet, so sign-off's `record` check fails.
 
 ## Layout of the repository
 
