@@ -40,7 +40,7 @@ SIGNOFF FAIL with 19 checks passed. What failed, and what followed:
 * record: no row in runs/signoff.csv yet.
 
 Figures of the project's own scripts on this database: utilization 48.57% (target 48% within a
-point), hold buffers 2.68% of cell area (4,223 cells), SLVT 4.8%, routed use over the row 0 band
+point), hold buffers 2.68% of cell area (4,223 cells), SLVT 4.8% (4.9% after the slew-aware restore), routed use over the row 0 band
 (57.1 to 109.3 um) M5 11.9% and M6 7.1% of the tile's own tracks against 9.0% and 5.5% over the
 whole tile (R11), and at FF with 10 ps of hold uncertainty 129 of 2,491 SRAM input pins short on
 125 nets (R8: about 125 cells for the B0 stepping, 0.14% of the logic cells). The SRAM clock lead is

@@ -26,8 +26,9 @@ west pins. A trial with two congestion iterations left 1,048 overflows in all, a
 
 A run with 100 iterations at 25% derating, and one with 30 at 10%, had not converged after 35 and 10
 minutes. The top now routes globally at 10% derating with the congestion allowed after two
-iterations (362 s; setup -10.1 ps, hold +5.0 ps on estimates after repair), and leaves it to the
-detailed router. Detailed route started with 29,636 violations after its first pass, and its first
+iterations (362 s), and leaves it to the detailed router. Repair at global route reached -10.1 ps
+of setup, and the stage's report after the last incremental route shows -42.4 ps (TNS -2,202 ps)
+and +4.7 ps of hold at FF on estimates. Detailed route started with 29,636 violations after its first pass, and its first
 optimization pass took about 15 minutes at 8 threads.
 
 The cause is the floorplan: the west channel carries the stream and AXI4-Lite buses from the west

@@ -121,6 +121,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 0 (global route)
      - 11,498.0
      - 0 (router); sign-off: routing and drc fail
+   * - 007
+     - top
+     - 46edb0b
+     - global route with congestion allowed; detailed route not finished
+     - -42.4
+     - -2,202
+     - +4.7 (FF)
+     - 1,048 (first pass)
+     - 4,401.0 (tiles as macros)
+     - 21,078 after the first pass
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

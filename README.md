@@ -12,9 +12,10 @@ hardened once and placed four times under `malambo_top`.
 ![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
 
 The design is **not signed off**. The tile has been taken to GDS with the project's own stages and
-run through sign-off with four checks open (ir, slack, clocks and electrical); the top has
-been placed, clocked and globally routed, and its detailed route and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first synthesis, so the design has 80
-SRAMs rather than the 84 planned at four rows.
+run through sign-off with four checks open (ir, slack, clocks and electrical); the top has been
+placed, clocked and globally routed, and its detailed route and sign-off are open. The tile has three
+ALU rows (`ROWS` = 3), chosen at the first synthesis, so the design has 80 SRAMs rather than the 84
+planned at four rows.
 
 ## Targets and measured results
 
@@ -35,7 +36,7 @@ views, and the top's timing on the tile's Liberty views.
 | tile IR drop | 2% of the 3% per rail | VDD 3.75%, VSS 2.94% (sign-off) | 006 |
 | tile routing, LVS | clean | routing and LVS pass (sign-off); DRC see runs/006 | 006 |
 | tile utilization | 48% within a point | 48.57% (`scripts/utilization.tcl`) | 006 |
-| SLVT share | at most 25% of cells per level | tile 4.8% after the routed recovery | 006 |
+| SLVT share | at most 25% of cells per level | tile 4.9% after the routed recovery; top not measured | 006 |
 | hold buffers | at most 10% of cell area | tile 2.68% (4,223 cells) | 006 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks | 006 (R11) |
