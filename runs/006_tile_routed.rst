@@ -65,3 +65,7 @@ detailed route on the same pin:
     [ERROR DRT-1231] Pin first_row/lane\[4\].unit/absd_low\[3\]$_DFFE_PP_/SI does not have access point
 
 So the tile's levels and views still take the database before the repair, and the stage is open.
+
+The third run, with ``signoff/pending`` listing the misses and runs/signoff.csv committed (commit
+46edb0b, 4 jobs, 29 minutes), ended ``SIGNOFF OPEN malambo_tile (not signed off): 24 passed; open:
+ir, slack, clocks, electrical``.

@@ -12,7 +12,8 @@ hardened once and placed four times under `malambo_top`.
 ![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
 
 The design is **not signed off**. The tile has been taken to GDS with the project's own stages and
-run through sign-off with four checks open (ir, slack, clocks and electrical); the top has been
+run through sign-off: SIGNOFF OPEN, 24 checks pass and four are open (ir, slack, clocks and
+electrical, each in `signoff/pending`); the top has been
 placed, clocked and globally routed, and its detailed route and sign-off are open. The tile has three
 ALU rows (`ROWS` = 3), chosen at the first synthesis, so the design has 80 SRAMs rather than the 84
 planned at four rows.
@@ -20,8 +21,8 @@ planned at four rows.
 ## Targets and measured results
 
 Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
-`signoff run signoff/malambo_tile.toml` on the routed tile of run 006 at commit dc79074 with the flow
-fixes of that run; flow figures are the flow's own extraction. The SRAM figures rest on typical-only
+`signoff run signoff/malambo_tile.toml` on the routed tile of run 006, last run at commit 46edb0b
+(SIGNOFF OPEN); flow figures are the flow's own extraction. The SRAM figures rest on typical-only
 views, and the top's timing on the tile's Liberty views.
 
 | target | specification | measured | run |
@@ -99,5 +100,5 @@ fixed thread count (`THREADS`, 8 by default).
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
 
-The test command is `bash .ci/run`, which CI runs on every landing (about 18 minutes on 15 cores, 19
-steps on dc79074).
+The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 21 minutes on 15
+cores; 19 steps passed on 46edb0b).
