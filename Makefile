@@ -7,6 +7,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 THREADS := 8
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -python -no_init -threads $(THREADS) -exit
 SCRIPTS := flow/scripts
 
 TILE := build/malambo_tile
@@ -47,6 +48,7 @@ SPINE_WIDTH := 50.0
 STORE_CHANNEL := 8.0
 STORE_CLEARANCE := 2.0
 PIN_TRACK_STEP := 2
+TOP_ROW_MIN_WIDTH := 6.0
 
 # Power grid
 M5_STRAP_PITCH := 5.4
@@ -58,6 +60,13 @@ M7_STRAP_PITCH := 5.4
 # that repair keeps beyond the SDC's uncertainty for flat timing
 SRAM_CLOCK_LEAD := 70
 HOLD_MARGIN := 5
+# The first repair round on the routed tile left 3.9 ps of hold at FF after its detailed route (run 008)
+ECO2_HOLD_MARGIN := 10
+ECO_SLEW_ROUNDS := 6
+# Nets that the routed-database repair routes again: those it touches and their neighbours' (nets),
+# or every signal net from its guides (all). With nets, detailed route stopped three times on one
+# scan input pin without access point (DRT-1231) whose cell and net the repair had not changed.
+ECO_REROUTE := all
 
 # Setup slack (ps) that an SLVT cell must have to take its LVT twin after routing, largest first
 VT_RECOVERY_MARGINS := 150 100 70 50 35
@@ -101,7 +110,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-early-views tile-abstract
+.PHONY: tile-eco tile-eco2 tile-early-views tile-abstract
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-route top-final clean
 
 # Tile
@@ -197,20 +206,42 @@ tile-final: tile-route
 	  $(SCRIPTS)/gds.sh $(TILE) malambo_tile,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
 
-# Transition and hold repair on the routed tile, its last misses after extraction (run 006). The
-# first attempt stopped in detailed route with DRT-1231, so the levels and views take 6_final.
+# Transition, hold and setup repair on the routed tile, its last misses after extraction (run 006),
+# and the rail vias that the grid left out beside the SRAMs. Its result is the tile's final database:
+# the views, the top, the hand-off and sign-off take it.
 TILE_ECO := $(TILE)/eco
+TILE_ECO2 := $(TILE)/eco2
+TILE_FINAL := $(TILE_ECO2)
 tile-eco: tile-final
 	$(call stage,$(TILE_ECO),6_final,\
-	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
+	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/rail_vias.py $(SCRIPTS)/eco.tcl \
 	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
-	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef \
-	  OUTPUT=$(TILE_ECO)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO) INPUT=$(TILE_ECO)/5_rails.odb SPEF=$(TILE)/6_final.spef \
+	  OUTPUT=$(TILE_ECO)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) \
+	  TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  INPUT=$(TILE)/6_final.odb OUTPUT=$(TILE_ECO)/5_rails.odb NETS_FILE=$(TILE_ECO)/5_rails.nets \
+	    $(OPENROAD_PYTHON) $(SCRIPTS)/rail_vias.py && \
 	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
 	  INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
 	  INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
 	  $(SCRIPTS)/gds.sh $(TILE_ECO) malambo_tile,\
 	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.gds $(TILE_ECO)/6_final.spef $(TILE_ECO)/6_final.v)
+
+# A second round on the repaired tile (run 008): the drivers of the pins over the transition limit by
+# the extracted parasitics sized up, and hold repaired with a wider margin
+tile-eco2: tile-eco
+	$(call stage,$(TILE_ECO2),6_final,\
+	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO2) INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef \
+	  OUTPUT=$(TILE_ECO2)/6_final.odb HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) \
+	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
+	  LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+	  INPUT=$(TILE_ECO2)/6_final.odb SPEF=$(TILE_ECO2)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TILE_ECO2)/6_final.odb SPEF=$(TILE_ECO2)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE_ECO2) malambo_tile,\
+	  $(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.gds $(TILE_ECO2)/6_final.spef $(TILE_ECO2)/6_final.v)
 
 # Each corner's view is written in a session of its own, so that no view takes another corner's
 # delays. The early views of the tile with its clock tree let the top be placed while the tile is
@@ -224,10 +255,10 @@ tile-early-views: tile-cts
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib $(TILE_EARLY)/malambo_tile_fast.lib)
 
-tile-abstract: tile-final
+tile-abstract: tile-eco2
 	$(call stage,$(TILE),6_abstract,\
-	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
-	  $(TILE_SETTINGS) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef CLOCK_TREE_BUILT=1,\
+	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) INPUT=$(TILE_FINAL)/6_final.odb SPEF=$(TILE_FINAL)/6_final.spef CLOCK_TREE_BUILT=1,\
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib)
 
@@ -256,7 +287,7 @@ top-floorplan: top-synth tile-early-views
 	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb CORE_MARGIN=$(TOP_MARGIN) \
 	  TILE_CHANNEL=$(TILE_CHANNEL) SPINE_WIDTH=$(SPINE_WIDTH) STORE_CHANNEL=$(STORE_CHANNEL) \
 	  STORE_CLEARANCE=$(STORE_CLEARANCE) PIN_TRACK_STEP=$(PIN_TRACK_STEP) TAP_DISTANCE=$(TAP_DISTANCE) \
-	  MACRO_HALO='$(MACRO_HALO)',\
+	  MACRO_HALO='$(MACRO_HALO)' ROW_MIN_WIDTH=$(TOP_ROW_MIN_WIDTH),\
 	  $(OPENROAD) $(SCRIPTS)/floorplan_top.tcl,\
 	  $(TOP)/2_floorplan.odb)
 
@@ -277,7 +308,7 @@ top-pdn: top-scan
 top-gpl: top-pdn
 	$(call stage,$(TOP),3_gpl,\
 	  $(TOP)/3_pdn.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
-	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) \
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) FENCE_TO_ROWS=1 \
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8',\
 	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
 	  $(TOP)/3_gpl.odb $(TOP)/3_gpl.chains.txt)
@@ -317,20 +348,20 @@ top-route: top-grt
 
 top-final: top-route
 	$(call stage,$(TOP),6_final,\
-	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl \
+	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) INPUT=$(TOP)/5_route.odb OUTPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)' VT_RECOVERY_MARGINS='$(VT_RECOVERY_MARGINS)',\
 	  $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/finish.tcl && \
-	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE)/6_final.gds,\
+	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE_FINAL)/6_final.gds,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.v)
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
 handoff: tile-abstract top-final
 	mkdir -p $(HANDOFF)
-	for level in $(TILE) $(TOP); do \
-	  name=$$(basename $$level); \
+	for pair in malambo_tile:$(TILE_FINAL) malambo_top:$(TOP); do \
+	  name=$${pair%%:*}; level=$${pair#*:}; \
 	  cp $$level/6_final.gds $(HANDOFF)/$$name.gds; \
 	  cp $$level/6_final.v $(HANDOFF)/$$name.v; \
 	  cp $$level/6_final.spef $(HANDOFF)/$$name.spef; \
@@ -345,9 +376,9 @@ signoff: handoff
 	signoff run signoff/malambo_tile.toml -j $(THREADS) --out build/signoff/malambo_tile || status=1; \
 	signoff run signoff/malambo_top.toml -j $(THREADS) --out build/signoff/malambo_top || status=1; \
 	scripts/project_checks.sh || status=1; \
-	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE_FINAL)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	scripts/scan_shift/scan_shift.sh malambo_top $(TOP)/6_final.odb $(TOP)/3_gpl.chains.txt \
-	  $(TILE)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
+	  $(TILE_FINAL)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	exit $$status
 
 clean:

@@ -67,7 +67,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets {*}[env_list CTS_ARGS]
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+legalize
 write_db $build_dir/4_cts.tree.odb
 
 # Clock latency from here on comes from the tree, and the port delays from the mean arrival
@@ -184,7 +184,7 @@ foreach entry $block_pins {
   dict lappend block_clock_pins $net [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
     [view_insertion [[$inst getMaster] getName]] $buffer]
 }
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # The rest of a root net's loads move behind a chain of delay buffers
@@ -248,7 +248,7 @@ dict for {net blocks} $block_clock_pins {
       $delay setPlacementStatus PLACED
       lappend chain $delay
     }
-    detailed_placement
+    legalize
     estimate_parasitics -placement
     set early [expr {[block_registers_mean $blocks] - [mean_arrival $sinks]}]
     puts [format "clock_tree: %s, %d delay buffers, blocks' registers %.1f ps after the top's" \
@@ -320,7 +320,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     dict set gates $name [list $clock_pin $net $sinks $target $chain $step]
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   puts "clock_tree: balance pass $pass, $changed gates changed"
   if {$changed == 0} {
@@ -469,7 +469,7 @@ dict for {key group} $sram_groups {
       break
     }
     set chain [set_delay_chain $root_input $root_net $chain $length sram_tree_$index]
-    detailed_placement
+    legalize
     estimate_parasitics -placement
   }
   puts $report [format "%-40s %6d %8.1f %8.1f %6d" $key [llength $clock_pins] $before [group_lead $group] \
@@ -502,7 +502,7 @@ foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
+legalize
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

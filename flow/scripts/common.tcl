@@ -121,6 +121,156 @@ proc report_stage {stage {extra {}}} {
 }
 
 # Geometry and naming helpers
+# The top's spine between the west and the east tiles, in database units; the whole core where
+# there are no tiles
+proc spine_span {} {
+  return [lrange [tile_columns] 1 2]
+}
+# West edge of the west tiles, the spine's west and east edges, and the east edge of the east tiles
+proc tile_columns {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set low [$core xMin]
+  set high [$core xMax]
+  set west $high
+  set east $low
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "malambo_tile"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] < $middle} {
+      set low [expr {max($low, [$box xMax])}]
+      set west [expr {min($west, [$box xMin])}]
+    } else {
+      set high [expr {min($high, [$box xMin])}]
+      set east [expr {max($east, [$box xMax])}]
+    }
+  }
+  return [list $west $low $high $east]
+}
+
+# A cell that drives or reads a port outside the spine: a port buffer, which stays by its pin
+proc edge_port_cell {inst low high} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      if {[$box xMax] < $low || [$box xMin] > $high} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The top has rows in its spine and beside the tiles at the west and east edges (pdn_top.tcl), and the
+# global placer spreads cells over the tiles and the channels as well, since it does not read rows.
+# A fence over the spine keeps every cell but the edge ports' buffers there: fence_to_rows makes it
+# at global placement, fence_new_cells adds the cells that repair adds before the incremental
+# placement, and remove_fence takes it away after.
+proc fence_to_rows {} {
+  set block [ord::get_db_block]
+  lassign [spine_span] low high
+  set core [$block getCoreArea]
+  set region [odb::dbRegion_create $block rows_fence]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $low [$core yMin] $high [$core yMax]
+  odb::dbGroup_create $region rows_fence
+  fence_new_cells
+}
+proc fence_new_cells {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup rows_fence]
+  if {$group eq "NULL"} {
+    return
+  }
+  lassign [spine_span] low high
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED PLACED} && ![[$inst getMaster] isBlock] &&
+        [$inst getGroup] eq "NULL" && ![edge_port_cell $inst $low $high]} {
+      $group addInst $inst
+      incr added
+    }
+  }
+  return $added
+}
+proc remove_fence {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup rows_fence]
+  if {$group ne "NULL"} {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+  }
+}
+
+# Legalization. A cell that a repair leaves over a tile or a channel at the top, neither in the spine
+# nor beside the tiles at an edge, first moves straight across into the spine, since the legalizer's
+# search for a site far away took more than ten minutes there.
+proc legalize {} {
+  set block [ord::get_db_block]
+  lassign [tile_columns] west low high east
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $west || [$box xMin] >= $east} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[$box xMin] < $low} {
+      $inst setLocation $low $y
+      incr moved
+    } elseif {[$box xMax] > $high} {
+      $inst setLocation [expr {$high - [$box getDX]}] $y
+      incr moved
+    }
+  }
+  if {$moved} {
+    puts "legalize: $moved cells moved across into the spine first"
+  }
+  detailed_placement
+}
+
+# Taps and end caps that no longer stand on a row, once rows are removed
+proc remove_unrowed_taps {} {
+  set block [ord::get_db_block]
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} ||
+        [string match TAPCELL* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      set on_row 0
+      if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+          if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+            set on_row 1
+            break
+          }
+        }
+      }
+      if {!$on_row} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+}
+
 proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }

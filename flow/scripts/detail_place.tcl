@@ -12,7 +12,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # sizing and buffering at placement closes it for 0.4% of area
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

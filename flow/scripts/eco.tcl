@@ -11,10 +11,37 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
 
+# Each cell's master and origin before the repair: a cell that repair resizes or moves has new pins,
+# so it is legalized and routed again like a new one
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
+# and each net's pins: a net whose pins change (a buffer added or removed on it) is routed again
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+proc unchanged {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name] &&
+    [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getOrigin]]}]
+}
+
+# The layers of the level's own routing stages: without them the router's pin access differs from
+# the first route (DRT-1231 on first_row/lane[4].unit/absd_low[3]/SI in the first repair runs) and new
+# wires may go above the level's top layer
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer [expr {[env_list LAYER_ADJUSTMENT] ne "" ? $::env(LAYER_ADJUSTMENT) : 0.25}]
 
 remove_fillers
 global_route -start_incremental
@@ -27,11 +54,75 @@ foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 50
 
-# Only the new buffers move
+# Transition misses by the extracted parasitics, which repair_design does not read (it estimates
+# its own, and found none of the misses at the output ports in run 008): the driver of each pin
+# over the limit takes the next larger buffer or inverter of its kind, for a few rounds
+proc slew_violators {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {$pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+proc next_size {master} {
+  if {![regexp {^(BUF|INV)x([0-9p]+)(f?)_ASAP7_75t_(\w+)$} $master -> kind size suffix vt]} {
+    return ""
+  }
+  set ladder [dict get {BUF {2 3 4 5 6f 8 10 12 12f 16f 24} INV {1 2 3 4 5 6 8 11 12 13}} $kind]
+  set here [lsearch -exact $ladder "$size$suffix"]
+  set lib_cells {}
+  foreach step [lrange $ladder [expr {$here + 1}] end] {
+    set name ${kind}x${step}_ASAP7_75t_$vt
+    if {[[ord::get_db] findMaster $name] ne "NULL" && ![string match "*xp*" $name]} {
+      return $name
+    }
+  }
+  return ""
+}
+set ::slew_sized [dict create]
+for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(ECO_SLEW_ROUNDS) : 0}]} {incr round} {
+  set resized 0
+  set pins [slew_violators]
+  foreach name $pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger ne "" && ![dict exists $::slew_sized [$inst getName]]} {
+      replace_cell [$inst getName] $bigger
+      dict set ::slew_sized [$inst getName] 1
+      incr resized
+    }
+  }
+  puts "eco: slew round $round: [llength $pins] pins over, $resized drivers sized up"
+  set ::slew_sized [dict create]
+  if {$resized == 0} {
+    break
+  }
+}
+
+# Only the new and resized cells move
 set added {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  if {[unchanged $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -40,9 +131,19 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-detailed_placement
+legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+# Cells that legalization moved after all
+set listed [dict create]
+foreach inst $added {
+  dict set listed [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {![unchanged $inst] && ![dict exists $listed [$inst getName]]} {
+    lappend added $inst
+  }
 }
 
 # The nets of the new buffers lose their old wires and are routed again
@@ -53,6 +154,13 @@ foreach inst $added {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $pins_before [$net getName]] ||
+      [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+    dict set touched [$net getName] $net
   }
 }
 
@@ -78,13 +186,25 @@ foreach inst $added {
     }
   }
 }
+# ECO_REROUTE=all routes every signal net again from its guides
+if {[env_list ECO_REROUTE] eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $added] cells added, [dict size $touched] nets routed again"
+puts "eco: [llength $added] cells added, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental
+if {[env_list ECO_STOP] eq "route"} {
+  write_db $build_dir/6_eco_placed.odb
+  exit
+}
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/6_final.drc
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 

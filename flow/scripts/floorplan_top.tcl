@@ -29,6 +29,8 @@ set die_height [expr {$north_y + $tile_height + $channel}]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+set spine_x [expr {$channel + $tile_width}]
+
 # M6 tracks on the tiles' offset, so that the free tracks of every tile copy are top tracks
 source $platform_dir/openRoad/make_tracks.tcl
 set m6 [[[ord::get_db] getTech] findLayer M6]
@@ -69,7 +71,6 @@ set srams [lsort -command compare_index [instances_of fakeram_256x64]]
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [um [$sram_master getWidth]]
 set sram_height [um [$sram_master getHeight]]
-set spine_x [expr {$channel + $tile_width}]
 set gap [expr {($spine - 2 * $sram_width - $::env(STORE_CHANNEL)) / 2}]
 set store_north [expr {$north_y + $pin_reach + $::env(STORE_CLEARANCE)}]
 set store_south [expr {$south_y + $tile_height - $pin_reach - $::env(STORE_CLEARANCE) - $sram_height}]
@@ -81,9 +82,13 @@ foreach sram $srams {
   place_macro -macro_name [$sram getName] -location [list $x $y] -orientation [lindex {MY R0} $east]
 }
 
+# A row piece between a store SRAM and the spine's edge is too short for a supply via to M7, so
+# pieces narrower than ROW_MIN_WIDTH are dropped
 tapcell -distance $::env(TAP_DISTANCE) \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x [lindex $::env(MACRO_HALO) 0] -halo_width_y [lindex $::env(MACRO_HALO) 1]
+  -halo_width_x [lindex $::env(MACRO_HALO) 0] -halo_width_y [lindex $::env(MACRO_HALO) 1] \
+  -row_min_width $::env(ROW_MIN_WIDTH)
+
 
 # M6 tracks that cross a tile: those without an M6 obstruction of the tile and clear of its M6
 # supply pins. The obstructions lie on the tile's own tracks, so they are looked up by centre.

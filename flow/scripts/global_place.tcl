@@ -21,13 +21,20 @@ foreach inst [$block getInsts] {
   }
 }
 buffer_ports
+if {[env_list FENCE_TO_ROWS] eq "1"} {
+  fence_to_rows
+}
 
 # The placer's timing-driven mode rebuffers every net at each reweighting and took about 30 minutes
 # on the tile, so the nets are buffered once here and the placement is refined from there.
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+fence_new_cells
 global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+# The legalizer's placement check fails on a fence where rows are missing, so the fence goes once
+# the global placement is done; later cells come onto the rows with legalize
+remove_fence
 
 # Clock port behind a flop's clock pin, through clock gates and buffers
 proc clock_root {inst} {

@@ -18,7 +18,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt \
   {*}[env_list GLOBAL_ROUTE_ARGS]
 
@@ -33,7 +33,7 @@ foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt \
   {*}[env_list GLOBAL_ROUTE_ARGS]
 

@@ -32,5 +32,23 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Standard cells in the spine, and port buffers along the west and east edges. The channels between
+# the tiles carry the buses that cross to the edges; logic placed there pulled the stream and AXI4-Lite
+# wiring into the channel between the west tiles, which overflowed at global route (run 007). So the
+# rows that run across a channel between the tiles, or along the die's north and south edges, go now,
+# after the grid's check, which needs them (a row cut to the spine's width got no supply vias); their
+# rails stay in the grid. The rows beside the tiles at the die's west and east edges stay for the
+# port buffers, and global placement fences every other cell into the spine (fence_to_rows).
+set block [ord::get_db_block]
+lassign [spine_span] spine_low spine_high
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box xMin] < $spine_low && [$box xMax] > $spine_low) ||
+      ([$box xMin] < $spine_high && [$box xMax] > $spine_high)} {
+    odb::dbRow_destroy $row
+  }
+}
+remove_unrowed_taps
+
 write_db $::env(OUTPUT)
 report_stage 3_pdn
