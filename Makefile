@@ -49,6 +49,8 @@ STORE_CHANNEL := 8.0
 STORE_CLEARANCE := 2.0
 PIN_TRACK_STEP := 2
 TOP_ROW_MIN_WIDTH := 6.0
+# Setup repair passes after the top's tree and at its global route
+TOP_SETUP_PASSES := 10
 
 # Power grid
 M5_STRAP_PITCH := 5.4
@@ -207,11 +209,11 @@ tile-final: tile-route
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
 
 # Transition, hold and setup repair on the routed tile, its last misses after extraction (run 006),
-# and the rail vias that the grid left out beside the SRAMs. Its result is the tile's final database:
-# the views, the top, the hand-off and sign-off take it.
+# and the rail vias that the grid left out beside the SRAMs (run 008). Its result is the tile's final
+# database: the views, the top, the hand-off and sign-off take it.
 TILE_ECO := $(TILE)/eco
 TILE_ECO2 := $(TILE)/eco2
-TILE_FINAL := $(TILE_ECO2)
+TILE_FINAL := $(TILE_ECO)
 tile-eco: tile-final
 	$(call stage,$(TILE_ECO),6_final,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/rail_vias.py $(SCRIPTS)/eco.tcl \
@@ -227,8 +229,10 @@ tile-eco: tile-final
 	  $(SCRIPTS)/gds.sh $(TILE_ECO) malambo_tile,\
 	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.gds $(TILE_ECO)/6_final.spef $(TILE_ECO)/6_final.v)
 
-# A second round on the repaired tile (run 008): the drivers of the pins over the transition limit by
-# the extracted parasitics sized up, and hold repaired with a wider margin
+# A second round on the repaired tile: the drivers of the pins over the transition limit by the
+# extracted parasitics sized up, then hold repaired with a wider margin. Its trial in run 008 sized
+# the drivers after the hold repair and left 289 hold misses at the SRAM inputs (-18.9 ps at FF),
+# so the tile's final database is still the first round's; the sizing now comes first.
 tile-eco2: tile-eco
 	$(call stage,$(TILE_ECO2),6_final,\
 	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
@@ -255,7 +259,7 @@ tile-early-views: tile-cts
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib $(TILE_EARLY)/malambo_tile_fast.lib)
 
-tile-abstract: tile-eco2
+tile-abstract: tile-eco
 	$(call stage,$(TILE),6_abstract,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE_FINAL)/6_final.odb SPEF=$(TILE_FINAL)/6_final.spef CLOCK_TREE_BUILT=1,\
@@ -325,6 +329,7 @@ top-cts: top-place tile-abstract
 	  $(TOP)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TOP_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
 	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) \
 	  MOVE_LATE_GATES=1 HOLD_UNREPAIRED_CLOCKS=axil_clk,\
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TOP)/4_cts.odb)
@@ -334,7 +339,8 @@ top-grt: top-cts
 	  $(TOP)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
-	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2',\
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
+	  SETUP_PASSES=$(TOP_SETUP_PASSES),\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 

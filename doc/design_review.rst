@@ -70,9 +70,11 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - high
      - Each subtree of the tree builder that holds only SRAMs moves up the register tree to lead its
        input registers by 70 ps at SS (about 35 ps at FF); SRAM input drivers are sized for 80 ps.
-     - ``scripts/sram_hold.tcl`` on the routed tile (runs/006): 129 of 2,491 SRAM input pins short at
-       FF with 10 ps, about 125 cells for the B0 ECO (0.14% of cells); the lead is 13 ps at FF on
-       average, short of the plan, open
+     - ``scripts/sram_hold.tcl`` on the repaired tile (runs/008): 17 of 2,491 SRAM input pins short
+       at FF with 10 ps (worst -3.4 ps), about 17 cells for the B0 ECO (0.02% of cells; 129 pins on
+       the routed tile of run 006); the lead is 12.9 ps at FF on average (least -23.7 ps), short of
+       the plan, open. A repair round that sized drivers for transition after its hold repair left
+       289 SRAM inputs 18.9 ps short at 5 ps (runs/008): these pins have no margin for faster drivers
    * - R9
      - The kit's SRAM Liberty states about 3.2 mW per running clock pin and sign-off adds the estimate
        to it, so a tile's SRAMs count 151 mW instead of 33.6 mW.
@@ -85,22 +87,24 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - none
      - No change: budgets count from the mean clock arrival at the port registers (``at_mean_arrival``),
        and those registers stay within 30 ps of their mean.
-     - tile sign-off clocks check (runs/006): 593 of 594 port registers within 42.1 ps of their
-       mean, one at 47.6 ps, open
+     - tile sign-off clocks check (runs/008): 593 of 594 port registers within 42.1 ps of their
+       mean, one at 47.5 ps, open; within 30 ps (the plan) at neither corner (47.5 ps at SS, 37.3 ps
+       at FF)
    * - R11
      - Row 0's ALUs stacked north to south would need 256 vertical wires of 16 loads each in a 12 um
        band, which M6 cannot carry.
      - medium
      - The frame buffer spans the south end, row 0 is an east-west band, each operand sees four lanes,
        and every third M6 track is left free.
-     - runs/002: no global-route overflow; routed tile (runs/006, ``scripts/band_use.py``): over
-       row 0, M5 11.9% and M6 7.1% of the tile's own tracks
+     - runs/002: no global-route overflow; repaired tile (runs/008, ``scripts/band_use.py``): over
+       row 0, M5 11.9% and M6 7.1% of the tile's own tracks. At the top the global router counts the
+       free M6 tracks as blocked (runs/009), open
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low
      - The outline is derived from the first synthesis at 48%, with taps counted and whole rows.
-     - ``scripts/utilization.tcl`` on the routed tile: 48.57%, within a point of 48% (runs/006); the
-       core is sized for the cell area expected after routing
+     - ``scripts/utilization.tcl`` on the repaired tile: 48.69%, within a point of 48% (runs/008);
+       the core is sized for the cell area expected after routing
    * - S1
      - A current-block or reference load streamed during a search overwrites the block in the row 0
        registers or the store while they are in use, and the search reports a wrong best SAD.

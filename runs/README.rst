@@ -131,6 +131,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 1,048 (first pass)
      - 4,401.0 (tiles as macros)
      - 21,078 after the first pass
+   * - 008
+     - tile
+     - 04b7c0e
+     - repair on the routed database: rail vias, transition, hold, setup; every net routed again
+     - -2.3 (sign-off; output -13.8)
+     - -8.3
+     - -3.9 (FF, sign-off)
+     - 0 (incremental)
+     - 11,539 (sign-off)
+     - 0 (router); sign-off: routing, drc and lvs pass
+   * - 009
+     - top
+     - 04b7c0e and after
+     - cells fenced into the 50 um spine: placed, clock tree, first global route
+     - -254.4 (clock tree)
+     - -10,369
+     - -0.2 (FF)
+     - 221,010 (first pass)
+     - 4,717 (placed, tiles as macros)
+     - not run
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

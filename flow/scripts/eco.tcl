@@ -46,17 +46,10 @@ set_global_routing_layer_adjustment M2-$top_layer [expr {[env_list LAYER_ADJUSTM
 remove_fillers
 global_route -start_incremental
 
-# Transition misses that global-route repair left, and those that extraction shows
-repair_design -slew_margin 5 -cap_margin 5
-foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
-  set_false_path -hold -to [get_clocks $clock]
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
-repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 50
-
 # Transition misses by the extracted parasitics, which repair_design does not read (it estimates
 # its own, and found none of the misses at the output ports in run 008): the driver of each pin
-# over the limit takes the next larger buffer or inverter of its kind, for a few rounds
+# over the limit takes the next larger buffer or inverter of its kind, for a few rounds. This comes
+# ahead of hold repair: sized behind it in run 008, the faster drivers left new hold misses.
 proc slew_violators {} {
   with_output_to_variable report {report_check_types -max_slew -violators}
   set pins {}
@@ -117,6 +110,15 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
     break
   }
 }
+
+# Transition misses that global-route repair left, and those that extraction shows
+repair_design -slew_margin 5 -cap_margin 5
+foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
+  set_false_path -hold -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks $clock]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 50
 
 # Only the new and resized cells move
 set added {}

@@ -23,13 +23,15 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt.increment
   {*}[env_list GLOBAL_ROUTE_ARGS]
 
 estimate_parasitics -global_routing
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 100
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes [expr {[env_list SETUP_PASSES] ne "" ? $::env(SETUP_PASSES) : 100}]
 # With both corners loaded, OpenSTA gives a divided clock the slow corner's latency up to its gate
 # at the fast corner too: the top's axil_clk registers showed 230 ps of hold misses that a session
-# with the fast corner alone does not have. Hold at the clocks listed in HOLD_UNREPAIRED_CLOCKS is
-# left to sign-off, which loads one corner at a time.
+# with the fast corner alone does not have, and the paths from axil_clk to core_clk took 1,654 hold
+# buffers that left them 204 to 240 ps over at FF alone (run 009). Hold to and from the clocks listed
+# in HOLD_UNREPAIRED_CLOCKS is left to sign-off, which loads one corner at a time.
 foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
+  set_false_path -hold -from [get_clocks $clock]
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 global_route -start_incremental

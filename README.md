@@ -11,58 +11,71 @@ hardened once and placed four times under `malambo_top`.
 
 ![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
 
-The design is **not signed off**. The tile has been taken to GDS with the project's own stages and
-run through sign-off: SIGNOFF OPEN, 24 checks pass and four are open (ir, slack, clocks and
-electrical, each in `signoff/pending`); the top has been
-placed, clocked and globally routed, and its detailed route and sign-off are open. The tile has three
-ALU rows (`ROWS` = 3), chosen at the first synthesis, so the design has 80 SRAMs rather than the 84
-planned at four rows.
+The design is **not signed off**. The tile has been taken to GDS with the project's own stages,
+repaired on its routed database and run through sign-off: SIGNOFF FAIL, 24 checks pass, slack fails
+by a few picoseconds (setup -2.3 ps, output setup -13.8 ps, hold -3.9 ps at FF) and ir, clocks and
+electrical are open, each in `signoff/pending`. The top has been placed with its cells fenced into
+the spine, clocked and globally routed; its global route overflows in the spine, so its detailed
+route, GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
 Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
-`signoff run signoff/malambo_tile.toml` on the routed tile of run 006, last run at commit 46edb0b
-(SIGNOFF OPEN); flow figures are the flow's own extraction. The SRAM figures rest on typical-only
-views, and the top's timing on the tile's Liberty views.
+`signoff run signoff/malambo_tile.toml` on the repaired tile of run 008
+(`build/malambo_tile/eco/6_final`), flow of commit 04b7c0e (SIGNOFF FAIL); flow figures are the
+flow's own extraction. The SRAM figures rest on typical-only views, and the top's timing on the
+tile's Liberty views.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on dc79074 |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 11 of 11 runs; top 97.9% / 96.6%, tile 98.2% / 98.6%; mutants pass at both levels | CI on dc79074 |
-| tile setup WNS at SS | at least 0 | -10.7 ps (sign-off, output `cfg_rdata[35]`); internal paths met | 006 |
-| tile hold at FF | at least 0, 5 ps uncertainty | -11.3 ps on 153 scan inputs (sign-off) | 006 |
-| tile data-net transition | at most 120 ps | 159 pins over at SS, worst 276 ps (sign-off) | 006 |
-| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 47.6 ps (sign-off) | 006 |
-| tile clock nets at SS | at most 60 ps | 143 ps at the SRAM clock pins (`scripts/clock_report.tcl`) | 006 |
-| tile IR drop | 2% of the 3% per rail | VDD 3.75%, VSS 2.94% (sign-off) | 006 |
-| tile routing, LVS | clean | routing and LVS pass (sign-off); DRC see runs/006 | 006 |
-| tile utilization | 48% within a point | 48.57% (`scripts/utilization.tcl`) | 006 |
-| SLVT share | at most 25% of cells per level | tile 4.9% after the routed recovery; top not measured | 006 |
-| hold buffers | at most 10% of cell area | tile 2.68% (4,223 cells) | 006 |
+| tile setup WNS at SS | at least 0 | -2.3 ps on 6 internal endpoints; output setup -13.8 ps at `cfg_rdata[35]` (sign-off) | 008 |
+| tile hold at FF | at least 0, 5 ps uncertainty | -3.9 ps at 2 endpoints (`cfg_wdata[30]`, sign-off) | 008 |
+| tile data-net transition | at most 120 ps | 94 pins over at SS, worst 279 ps (sign-off); 37 in the second-round trial | 008 |
+| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 47.5 ps (sign-off) | 008 |
+| tile clock nets at SS | at most 60 ps | 139.5 ps at the SRAM clock pins, 79 pins over (`scripts/clock_report.tcl`) | 008 |
+| tile IR drop | 2% of the 3% per rail | VDD 2.04%, VSS 2.16% (sign-off), from 3.75% / 2.94% before the rail vias | 008 |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 008 |
+| tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 008 |
+| SLVT share | at most 25% of cells per level | tile 5.0%; top not measured | 008 |
+| hold buffers | at most 10% of cell area | tile 2.97% (4,696 cells) | 008 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
-| free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks | 006 (R11) |
-| SRAM input hold at B0 (R8) | the ECO within 6% of cells | 129 of 2,491 pins short at FF with 10 ps: about 125 cells (0.14%) | 006 |
+| free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks; the top's global router counts the free tracks as blocked (runs/009) | 008 (R11) |
+| SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels | CI on dc79074, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top | as above | placed and clocked, globally routed with congestion allowed; detailed route not finished | 007 |
+| top | as above | cells fenced into the spine, placed and clocked (setup -254 ps at SS after the tree); first global route 221,010 over; not detail-routed | 009 |
 
 ## What is open
 
-- The tile's sign-off misses in `signoff/pending`: transition (159 pins), hold on scan inputs
-  (-11.3 ps), output setup at `cfg_rdata[35]` (-10.7 ps), one port register 47.6 ps from the mean, IR
-  drop (3.75% / 2.94% against 2%), DRC markers, and the SRAM clock pins' 143 ps of transition.
-- The routed-database repair stage (`make tile-eco`: transition, hold and setup) is written, and its
-  first run stopped in detailed route with DRT-1231 (a pin without access point); the levels and views
-  take the tile before it.
-- The top's detailed route, GDS and `signoff run`, flat timing across the hierarchy (the script
-  `scripts/flat_timing.tcl` is written and has run on placed databases only), the top's IR drop and
-  the sum of both levels' drops. The top's global route overflows by about 1,000 in the channel
-  between the west tiles, where the stream and AXI4-Lite logic sits (runs/007); detailed route
-  started from 29,636 violations.
-- The top is placed and clocked with views of the tile before its last threshold restore (run 006),
-  so a clean rebuild gives slightly different tile views.
-- The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -23 ps), short of the plan's
-  35 ps at FF.
+- The tile's sign-off misses in `signoff/pending`: setup -2.3 ps on 6 internal endpoints, output
+  setup -13.8 ps at `cfg_rdata[35]`, hold -3.9 ps at FF on 2 input paths, 94 pins over the
+  transition limit (most of them `cfg_rdata` outputs), one port register 47.5 ps from the mean, IR
+  drop 2.04% / 2.16% against 2%, and the SRAM clock pins' 143 ps of transition. The repair stage's
+  `repair_design` reads no extracted parasitics; a second round that sizes drivers by STA's own
+  transition misses (`make tile-eco2`) met the output budget and left 37 transition misses, but in
+  its trial the sizing came after the hold repair and 289 SRAM inputs lost their hold (-18.9 ps), so
+  the tile keeps the first round (runs/008). The stage now sizes first; that round is the next run.
+- The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
+  nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
+- The top: the cells now sit in the spine (runs/009), and the first global route there overflows by
+  221,010 (177,536 before the tree; 129,683 in a trial with a 100 um spine). Most of it is on the
+  horizontal layers over the tiles, where the global router counts no capacity at all: the tile's
+  abstract closes two of every three M6 tracks with a wire-wide obstruction, and the free track
+  between them is taken as blocked, so every bus that crosses a tile overflows. The abstract's M6
+  obstructions are the next change. Its detailed route, GDS, `signoff run`,
+  flat timing across the hierarchy (`scripts/flat_timing.tcl`, run on placed databases only), the
+  top's IR drop and the sum of both levels' drops, and the top's SLVT share are not measured.
+- The top's paths that cross a tile are tight: `res_ready` enters at the east edge with 380 ps of
+  input budget, crosses the east tile in about 140 ps and enables the result merger's 132 port and
+  skid registers (-145 ps after placement), and `s_axis_tready` has 240 ps from its register to the
+  west edge.
+- The top is clocked with the tile's views from its repair stage; run 008's trial second round is
+  not in the views.
+- The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -24 ps), short of the plan's
+  35 ps at FF; the port registers spread 47.5 ps (SS) and 37.3 ps (FF) from their mean against 30 ps.
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
