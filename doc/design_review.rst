@@ -80,8 +80,8 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        to it, so a tile's SRAMs count 151 mW instead of 33.6 mW.
      - medium
      - Sign-off gets run-time copies of the SRAM views without internal and leakage power.
-     - tile sign-off power check passes with the stripped views (runs/006, 59.5 mW for the tile);
-       the per-instance report is not yet read out
+     - tile sign-off power check passes with the stripped views (59.5 mW for the tile, runs/006 and
+       the repaired tile of runs/008); the per-instance report is not yet read out
    * - R10
      - Result registers 300 to 380 ps into the tree would miss the 380 ps output budget.
      - none
