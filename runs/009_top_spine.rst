@@ -73,9 +73,7 @@ pairs of store SRAMs, where the stream FIFO, the reference store's ports and the
 broadcast pins meet, and over the tiles' inner edges next to it. With ten congestion iterations
 the router had not converged after 25 minutes (it dropped non-default rules from clock nets one at
 a time), and the stage was stopped there. In run 007 the same logic spread into the channels and
-overflowed by 1,048; 30,000 cells (4,717 um\ :sup:`2`) in a 50 um spine are too dense for their
-wiring. The floorplan's next step is a wider spine (a trial at 100 um follows), or the channels
-opened again to the top's logic with the FIFO kept out of the channel between the west tiles.
+overflowed by 1,048. The next section finds where the overflow comes from.
 
 Why the spine overflows
 -----------------------
@@ -86,16 +84,20 @@ spine of 100 um (``build/top_trial``, ``SPINE_WIDTH = 100``; setup at placement 
 -144.8 ps). The overflow is on the horizontal layers (M2 41,198, M4 60,362 and M6 27,453 in the
 trial), and 9,850 of the 10,360 congested gcells of the trial report a horizontal capacity of 0.
 They lie over the tiles, where only every third M6 track is free: the abstract closes the other two
-with an obstruction of a wire's width each (``flow/scripts/abstract.tcl``), a free track sits at the
-minimum spacing from both, and the global router counts it as blocked. So every bus that crosses a
-tile, which the plan routes on the free tracks, is overflow to the global router, and the more of
+with an obstruction of a wire's width each (``flow/scripts/abstract.tcl``), so every bus that crosses
+a tile, which the plan routes on the free tracks, is overflow to the global router, and the more of
 the top's logic sits away from the edges, the more such wires there are; run 007, with the logic at
-the west edge, had fewer of them, which is the likely reason it overflowed less. The detailed router
-reads the obstructions as shapes rather than as gcell capacity; whether it routes the crossing buses
-on the free tracks has not been run.
+the west edge, had fewer of them, which is the likely reason it overflowed less.
 
-The next step is the abstract's M6 obstructions drawn so that the global router counts the free
-tracks (or a capacity adjustment over the tiles), then the spine trial again.
+A trial abstract with each M6 obstruction 4 nm narrower on either side (so that a free track no
+longer sits at the minimum spacing from its neighbours) changed nothing: the same placement, routed
+globally the same way, gave the same layer resources and the same 177,536 of overflow, with 9,962
+gcells at a horizontal capacity of 0. So the global router does not count the free tracks between
+a macro's obstructions at all, whatever their spacing, and the trial was not kept. Whether the
+detailed router takes the crossing buses on the free tracks has not been run. The next step is to
+give the global router the tiles' M6 capacity another way (for instance an abstract without the M6
+obstructions for global routing only, with the capacity over the tiles reduced to a third), then the
+spine trial again.
 
 The picture (``runs/top_spine_placed.png``) shows the placed top of this run: the spine with the
 four store SRAMs in its middle, and the port buffers in the rows along the west and east edges.

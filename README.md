@@ -64,9 +64,10 @@ typical-only views, and the top's timing on the tile's Liberty views.
 - The top: the cells now sit in the spine (runs/009), and the first global route there overflows by
   221,010 (177,536 before the tree; 129,683 in a trial with a 100 um spine). Most of it is on the
   horizontal layers over the tiles, where the global router counts no capacity at all: the tile's
-  abstract closes two of every three M6 tracks with a wire-wide obstruction, and the free track
-  between them is taken as blocked, so every bus that crosses a tile overflows. The abstract's M6
-  obstructions are the next change. Its detailed route, GDS, `signoff run`,
+  abstract closes two of every three M6 tracks with a wire-wide obstruction, and the global router
+  counts none of the free tracks between them (obstructions 4 nm narrower a side changed nothing),
+  so every bus that crosses a tile overflows. Giving the global router the free third over the tiles
+  is the next change. Its detailed route, GDS, `signoff run`,
   flat timing across the hierarchy (`scripts/flat_timing.tcl`, run on placed databases only), the
   top's IR drop and the sum of both levels' drops, and the top's SLVT share are not measured.
 - The top's paths that cross a tile are tight: `res_ready` enters at the east edge with 380 ps of
