@@ -111,9 +111,11 @@ fixed thread count (`THREADS`, 8 by default).
 |---|---|
 | `bash .ci/run` (or `make ci`) | the landing checks: benches, mutants and coverage through sign-off, the four-state reset simulation, the tile flow to global placement with its scan shift simulation, macro and supply checks, the early sign-off of both levels and the floorplan check with its bad-input cases |
 | `make tile-final`, `make top-final` | synthesis and the own stages through routing, fill and GDS |
+| `make tile-eco` | the tile's repair on its routed database (rail vias, transition, hold and setup, every net routed again from its guides, extraction and GDS): the tile's final database, `build/malambo_tile/eco/6_final` |
+| `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first (not part of the final flow yet, runs/008) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
 
-The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 21 minutes on 15
-cores; 19 steps passed on 46edb0b).
+The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 24 minutes on 15
+cores; 19 steps passed and none failed on 1a69a1d, from an empty clone with an empty HOME).
