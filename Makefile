@@ -252,19 +252,24 @@ tile-eco2: tile-eco
 # routed; the top's clock tree and routing take the routed tile's views. Both abstracts have the same
 # outline, pins and obstructions.
 VIEW_CORNERS := slow typical fast
+# The hand-off abstract, the top's place-and-route abstract with its closed M6 track list, and Liberty
+views = $(1)/malambo_tile.lef $(1)/malambo_tile_pnr.lef $(1)/malambo_tile_m6.obs $(1)/malambo_tile_slow.lib \
+  $(1)/malambo_tile_fast.lib
+TILE_VIEWS = $(call views,$(TILE))
+TILE_EARLY_VIEWS = $(call views,$(TILE_EARLY))
 tile-early-views: tile-cts
 	$(call stage,$(TILE_EARLY),4_abstract,\
 	  $(TILE)/4_cts.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
 	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_EARLY) INPUT=$(TILE)/4_cts.odb SPEF= CLOCK_TREE_BUILT=1,\
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
-	  $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib $(TILE_EARLY)/malambo_tile_fast.lib)
+	  $(TILE_EARLY_VIEWS))
 
 tile-abstract: tile-eco
 	$(call stage,$(TILE),6_abstract,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE_FINAL)/6_final.odb SPEF=$(TILE_FINAL)/6_final.spef CLOCK_TREE_BUILT=1,\
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
-	  $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib)
+	  $(TILE_VIEWS))
 
 # Top
 
@@ -281,9 +286,6 @@ top-synth:
 	  tclsh $(SCRIPTS)/synth_report.tcl $(TOP)/orfs/reports/asap7/malambo_top/base/synth_stat.txt $(TOP)/1_synth.rpt,\
 	  $(TOP)/1_synth.v)
 
-TILE_VIEWS := $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_slow.lib $(TILE)/malambo_tile_fast.lib
-TILE_EARLY_VIEWS := $(TILE_EARLY)/malambo_tile.lef $(TILE_EARLY)/malambo_tile_slow.lib \
-  $(TILE_EARLY)/malambo_tile_fast.lib
 
 top-floorplan: top-synth tile-early-views
 	$(call stage,$(TOP),2_floorplan,\
@@ -312,7 +314,7 @@ top-pdn: top-scan
 top-gpl: top-pdn
 	$(call stage,$(TOP),3_gpl,\
 	  $(TOP)/3_pdn.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
-	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) FENCE_TO_ROWS=1 \
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) FENCE_TO_ROWS=1 PORT_BUFFER=BUFx4f_ASAP7_75t_L \
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8',\
 	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
 	  $(TOP)/3_gpl.odb $(TOP)/3_gpl.chains.txt)
@@ -373,7 +375,7 @@ handoff: tile-abstract top-final
 	  cp $$level/6_final.spef $(HANDOFF)/$$name.spef; \
 	  cp constraints/$$name.func.sdc constraints/$$name.shift.sdc $(HANDOFF)/; \
 	done
-	cp $(TILE_VIEWS) $(TILE)/malambo_tile_typical.lib $(HANDOFF)/
+	cp $(TILE)/malambo_tile.lef $(TILE)/malambo_tile_*.lib $(HANDOFF)/
 
 # Sign-off of every level from the routed databases, then the project's own checks. Every step runs,
 # and the target fails if any of them failed.

@@ -20,9 +20,17 @@ if {$::env(CORNER) ne "slow"} {
   exit
 }
 
-# LEF abstract. M1 to M5 are closed, M4 up to the pins on the east edge. On M6 only the block's own
+# LEF abstracts. M1 to M5 are closed, M4 up to the pins on the east edge. On M6 only the block's own
 # tracks are closed, one narrow obstruction a track, so that the top routes across the block on the
-# free third and the supply straps, which are pins.
+# free third and the supply straps, which are pins. That is $design.lef, the hand-off abstract.
+#
+# The global router widens each obstruction by the layer's spacing, so that a free track between two
+# closed ones counts as closed too: with $design.lef it saw no horizontal capacity over the tiles at
+# all, and every bus across a tile was overflow (run 009). The top's own stages therefore read
+# ${design}_pnr.lef, the same abstract without the M6 obstructions; the top's global route lowers the
+# M6 capacity over each tile by the closed share instead (global_route.tcl), and its detailed route
+# puts the closed tracks back as routing obstructions from ${design}_m6.obs (detail_route.tcl), a
+# list of the closed tracks in database units, y from the block's origin.
 set die [$block getDieArea]
 set width [um [$die xMax]]
 set height [um [$die yMax]]
@@ -32,14 +40,14 @@ proc lef_rect {rect} {
   return [format "RECT %.3f %.3f %.3f %.3f ;" [um [$rect xMin]] [um [$rect yMin]] [um [$rect xMax]] [um [$rect yMax]]]
 }
 
-set lef [open $build_dir/$design.lef w]
-puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
-puts $lef "MACRO $design"
-puts $lef "  CLASS BLOCK ;"
-puts $lef "  ORIGIN 0 0 ;"
-puts $lef "  FOREIGN $design 0 0 ;"
-puts $lef [format "  SIZE %.3f BY %.3f ;" $width $height]
-puts $lef "  SYMMETRY X Y ;"
+set head {}
+lappend head "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+lappend head "MACRO $design"
+lappend head "  CLASS BLOCK ;"
+lappend head "  ORIGIN 0 0 ;"
+lappend head "  FOREIGN $design 0 0 ;"
+lappend head [format "  SIZE %.3f BY %.3f ;" $width $height]
+lappend head "  SYMMETRY X Y ;"
 
 # Pins
 set strap_spans {}
@@ -49,36 +57,36 @@ foreach bterm [$block getBTerms] {
     set use SIGNAL
   }
   set direction [string map {FEEDTHRU INOUT} [$bterm getIoType]]
-  puts $lef "  PIN [$bterm getName]"
-  puts $lef "    DIRECTION $direction ;"
-  puts $lef "    USE $use ;"
+  lappend head "  PIN [$bterm getName]"
+  lappend head "    DIRECTION $direction ;"
+  lappend head "    USE $use ;"
   foreach bpin [$bterm getBPins] {
-    puts $lef "    PORT"
+    lappend head "    PORT"
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      puts $lef "      LAYER [$layer getName] ;"
-      puts $lef "        [lef_rect $box]"
+      lappend head "      LAYER [$layer getName] ;"
+      lappend head "        [lef_rect $box]"
       if {$layer eq $m6} {
         lappend strap_spans [list [$box yMin] [$box yMax]]
       }
     }
-    puts $lef "    END"
+    lappend head "    END"
   }
-  puts $lef "  END [$bterm getName]"
+  lappend head "  END [$bterm getName]"
 }
 
 # Obstructions
-puts $lef "  OBS"
+lappend head "  OBS"
 foreach layer {M1 M2 M3 M5} {
-  puts $lef "    LAYER $layer ;"
-  puts $lef "      [lef_rect $die]"
+  lappend head "    LAYER $layer ;"
+  lappend head "      [lef_rect $die]"
 }
-puts $lef "    LAYER M4 ;"
-puts $lef [format "      RECT 0.000 0.000 %.3f %.3f ;" [expr {$width - 0.32}] $height]
-puts $lef "    LAYER M6 ;"
+lappend head "    LAYER M4 ;"
+lappend head [format "      RECT 0.000 0.000 %.3f %.3f ;" [expr {$width - 0.32}] $height]
+set m6_lines [list "    LAYER M6 ;"]
+set m6_obs {}
 set half_width [expr {[$m6 getWidth] / 2}]
 set grid [$block findTrackGrid $m6]
-set closed 0
 foreach y [$grid getGridY] {
   set low [expr {$y - $half_width}]
   set high [expr {$y + $half_width}]
@@ -89,11 +97,29 @@ foreach y [$grid getGridY] {
     }
   }
   if {!$under_strap} {
-    puts $lef [format "      RECT 0.000 %.3f %.3f %.3f ;" [um $low] $width [um $high]]
-    incr closed
+    lappend m6_lines [format "      RECT 0.000 %.3f %.3f %.3f ;" [um $low] $width [um $high]]
+    lappend m6_obs "$low $high"
   }
 }
-puts $lef "  END"
-puts $lef "END $design\n\nEND LIBRARY"
+set tail [list "  END" "END $design\n\nEND LIBRARY"]
+
+set lef [open $build_dir/$design.lef w]
+puts $lef [join [concat $head $m6_lines $tail] \n]
 close $lef
-puts "abstract: $closed M6 tracks closed, [expr {[llength $strap_spans]}] M6 strap pins"
+set lef [open $build_dir/${design}_pnr.lef w]
+puts $lef [join [concat $head $tail] \n]
+close $lef
+# The share of the M6 tracks off the supply straps that the block closes, for the global router
+set pitch [$m6 getPitch]
+set strap_tracks 0
+foreach span $strap_spans {
+  incr strap_tracks [expr {int(ceil(double([lindex $span 1] - [lindex $span 0]) / $pitch))}]
+}
+set open_tracks [expr {[$die yMax] / $pitch - $strap_tracks - [llength $m6_obs]}]
+set share [format %.3f [expr {double([llength $m6_obs]) / ([llength $m6_obs] + $open_tracks)}]]
+set obs [open $build_dir/${design}_m6.obs w]
+puts $obs "# $design: closed M6 tracks, y low and high in database units, across the full width [$die xMax]"
+puts $obs "closed_share $share"
+puts $obs [join $m6_obs \n]
+close $obs
+puts "abstract: [llength $m6_obs] M6 tracks closed, $open_tracks open, $strap_tracks under [llength $strap_spans] strap pins (closed share $share)"

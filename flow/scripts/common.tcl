@@ -26,8 +26,10 @@ foreach vt $::env(ASAP7_USE_VT) {
 foreach macro $::env(SRAM_MACROS) {
   read_lef $platform_dir/lef/$macro.lef
 }
+# A block's place-and-route abstract, without its M6 obstructions (abstract.tcl, global_route.tcl and
+# detail_route.tcl say why)
 foreach block [env_list BLOCKS] {
-  read_lef $::env(BLOCK_DIR)/$block.lef
+  read_lef $::env(BLOCK_DIR)/${block}_pnr.lef
 }
 
 # Slow and fast corners in one session unless a stage names its own; the SRAMs have only a typical
@@ -151,37 +153,116 @@ proc tile_columns {} {
   return [list $west $low $high $east]
 }
 
-# A cell that drives or reads a port outside the spine: a port buffer, which stays by its pin
-proc edge_port_cell {inst low high} {
+# The side of a cell that alone drives or reads a port outside the spine, west or east: a port
+# buffer, which stays by its pin. Empty for any other cell. A net with more cells on it is a clock or a
+# port that buffer_ports left: in run 009 the fab_clk port at the west edge made all 617 stream FIFO
+# entry flops edge cells, and the global placer put them beside the west tiles, whose nets then
+# crossed the tiles to the FIFO's logic in the spine.
+proc edge_port_side {inst low high} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 1} {
       continue
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      if {[$box xMax] < $low || [$box xMin] > $high} {
-        return 1
+      if {[$box xMax] < $low} {
+        return west
+      }
+      if {[$box xMin] > $high} {
+        return east
       }
     }
   }
-  return 0
+  return ""
 }
 
 # The top has rows in its spine and beside the tiles at the west and east edges (pdn_top.tcl), and the
 # global placer spreads cells over the tiles and the channels as well, since it does not read rows.
-# A fence over the spine keeps every cell but the edge ports' buffers there: fence_to_rows makes it
-# at global placement, fence_new_cells adds the cells that repair adds before the incremental
-# placement, and remove_fence takes it away after.
+# Fences keep every cell but the edge ports' buffers in the spine, and those buffers in the rows at
+# their own edge: unfenced, the placer left the buffer of res_ready over the east tile, the legalizer
+# moved it into the spine, and the port's own driver then drove 27 fF across the tile (run 010).
+# fence_to_rows makes the fences at global placement, fence_new_cells adds the cells that repair adds
+# before the incremental placement, and remove_fence takes them away after.
 proc fence_to_rows {} {
   set block [ord::get_db_block]
-  lassign [spine_span] low high
+  lassign [tile_columns] west low high east
   set core [$block getCoreArea]
-  set region [odb::dbRegion_create $block rows_fence]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $low [$core yMin] $high [$core yMax]
-  odb::dbGroup_create $region rows_fence
+  foreach {name x0 x1} [list rows_fence $low $high edge_fence_west [$core xMin] $west \
+                          edge_fence_east $east [$core xMax]] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box [fence_boxes $x0 $x1 [$core yMin] [$core yMax]] {
+      odb::dbBox_create $region {*}$box
+    }
+    odb::dbGroup_create $region $name
+  }
+  # The global placer counts a fixed macro inside a fence only if the macro belongs to it: without
+  # that it put 6,082 cells over the reference store's SRAMs (run 010)
+  set group [$block findGroup rows_fence]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni [env_list BLOCKS]} {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $low && [$box xMax] <= $high} {
+        $group addInst $inst
+      }
+    }
+  }
   fence_new_cells
+}
+# The pieces of a fence that no other macro covers, with its halo. With the reference store's SRAMs
+# inside the spine's fence, the global placer put the stream FIFO's cells over them, and the
+# legalizer failed on 49 of those (run 010).
+proc fence_boxes {x0 x1 y0 y1} {
+  set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : {1.0 0.54}}]
+  set hx [dbu [lindex $halo 0]]
+  set hy [dbu [lindex $halo 1]]
+  set macros {}
+  set cuts [list $y0 $y1]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set m [list [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]]
+    if {[lindex $m 2] <= $x0 || [lindex $m 0] >= $x1 || [lindex $m 3] <= $y0 || [lindex $m 1] >= $y1} {
+      continue
+    }
+    lappend macros $m
+    lappend cuts [expr {max($y0, [lindex $m 1])}] [expr {min($y1, [lindex $m 3])}]
+  }
+  set cuts [lsort -integer -unique $cuts]
+  set boxes {}
+  foreach bottom [lrange $cuts 0 end-1] top [lrange $cuts 1 end] {
+    set spans [list [list $x0 $x1]]
+    foreach m $macros {
+      lassign $m mx0 my0 mx1 my1
+      if {$my1 <= $bottom || $my0 >= $top} {
+        continue
+      }
+      set cut {}
+      foreach span $spans {
+        lassign $span a b
+        if {$mx1 <= $a || $mx0 >= $b} {
+          lappend cut $span
+          continue
+        }
+        if {$mx0 > $a} {
+          lappend cut [list $a $mx0]
+        }
+        if {$mx1 < $b} {
+          lappend cut [list $mx1 $b]
+        }
+      }
+      set spans $cut
+    }
+    foreach span $spans {
+      if {[lindex $span 1] - [lindex $span 0] >= [dbu 1.0]} {
+        lappend boxes [list [lindex $span 0] $bottom [lindex $span 1] $top]
+      }
+    }
+  }
+  return $boxes
 }
 proc fence_new_cells {} {
   set block [ord::get_db_block]
@@ -193,23 +274,59 @@ proc fence_new_cells {} {
   set added 0
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED PLACED} && ![[$inst getMaster] isBlock] &&
-        [$inst getGroup] eq "NULL" && ![edge_port_cell $inst $low $high]} {
-      $group addInst $inst
+        [$inst getGroup] eq "NULL"} {
+      set side [edge_port_side $inst $low $high]
+      if {$side eq ""} {
+        $group addInst $inst
+      } else {
+        [$block findGroup edge_fence_$side] addInst $inst
+      }
       incr added
     }
   }
   return $added
 }
+proc unplace_outside_fences {} {
+  set count 0
+  foreach group [[ord::get_db_block] getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set inside 0
+      foreach box $boxes {
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+            [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        $inst setPlacementStatus UNPLACED
+        incr count
+      }
+    }
+  }
+  return $count
+}
 proc remove_fence {} {
   set block [ord::get_db_block]
-  set group [$block findGroup rows_fence]
-  if {$group ne "NULL"} {
-    set region [$group getRegion]
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
+  foreach name {rows_fence edge_fence_west edge_fence_east} {
+    set group [$block findGroup $name]
+    if {$group ne "NULL"} {
+      set region [$group getRegion]
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+      odb::dbRegion_destroy $region
     }
-    odb::dbGroup_destroy $group
-    odb::dbRegion_destroy $region
   }
 }
 
@@ -240,6 +357,48 @@ proc legalize {} {
   if {$moved} {
     puts "legalize: $moved cells moved across into the spine first"
   }
+  # The global placer reads a fence as its bounding box, so it puts cells over the reference store's
+  # SRAMs in the spine as well, and the legalizer failed on 49 of them (run 010). At a level with
+  # hardened blocks, a cell over another macro first moves to that macro's nearest side.
+  if {[env_list BLOCKS] ne ""} {
+    set halo [expr {[info exists ::env(MACRO_HALO)] ? $::env(MACRO_HALO) : {1.0 0.54}}]
+    set hx [dbu [lindex $halo 0]]
+    set hy [dbu [lindex $halo 1]]
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni [env_list BLOCKS]} {
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $hx}] [expr {[$box yMin] - $hy}] \
+                          [expr {[$box xMax] + $hx}] [expr {[$box yMax] + $hy}]]
+      }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach m $macros {
+        lassign $m mx0 my0 mx1 my1
+        if {[$box xMax] <= $mx0 || [$box xMin] >= $mx1 || [$box yMax] <= $my0 || [$box yMin] >= $my1} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        set choices [list \
+          [list [expr {[$box xMax] - $mx0}] [expr {$mx0 - [$box getDX]}] $y] \
+          [list [expr {$mx1 - [$box xMin]}] $mx1 $y] \
+          [list [expr {[$box yMax] - $my0}] $x [expr {$my0 - [$box getDY]}]] \
+          [list [expr {$my1 - [$box yMin]}] $x $my1]]
+        lassign [lindex [lsort -integer -index 0 $choices] 0] distance new_x new_y
+        $inst setLocation $new_x $new_y
+        incr moved
+        break
+      }
+    }
+    if {$moved} {
+      puts "legalize: $moved cells moved off the macros first"
+    }
+  }
   detailed_placement
 }
 
@@ -269,6 +428,70 @@ proc remove_unrowed_taps {} {
       }
     }
   }
+}
+
+# The copies of a hardened block, and its closed M6 tracks from the abstract (abstract.tcl)
+proc block_insts {name} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+proc block_m6_file {name} {
+  set path $::env(BLOCK_DIR)/${name}_m6.obs
+  if {![file exists $path]} {
+    error "no closed M6 track list for $name: $path"
+  }
+  return $path
+}
+proc block_m6_share {name} {
+  set file [open [block_m6_file $name]]
+  set share ""
+  while {[gets $file line] >= 0} {
+    if {[lindex $line 0] eq "closed_share"} {
+      set share [lindex $line 1]
+    }
+  }
+  close $file
+  if {$share eq ""} {
+    error "no closed_share line in [block_m6_file $name]"
+  }
+  return $share
+}
+# Routing obstructions on M6 over each copy of a block, one a closed track, mirrored with the copy
+proc block_m6_obstructions {name} {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set file [open [block_m6_file $name]]
+  set spans {}
+  while {[gets $file line] >= 0} {
+    if {[string is integer -strict [lindex $line 0]]} {
+      lappend spans $line
+    }
+  }
+  close $file
+  set count 0
+  foreach inst [block_insts $name] {
+    set box [$inst getBBox]
+    set mirrored [expr {[$inst getOrient] in {MX R180}}]
+    foreach span $spans {
+      lassign $span low high
+      if {$mirrored} {
+        set y0 [expr {[$box yMax] - $high}]
+        set y1 [expr {[$box yMax] - $low}]
+      } else {
+        set y0 [expr {[$box yMin] + $low}]
+        set y1 [expr {[$box yMin] + $high}]
+      }
+      odb::dbObstruction_create $block $m6 [$box xMin] $y0 [$box xMax] $y1
+      incr count
+    }
+  }
+  puts "M6 obstructions over the copies of $name: $count"
+  return $count
 }
 
 proc master_area {master} {

@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# The closed M6 tracks of each block copy, which its place-and-route abstract leaves out for the
+# global router (global_route.tcl)
+foreach name [env_list BLOCKS] {
+  block_m6_obstructions $name
+}
 detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/5_route.drc
 
 # The kit's technology LEF states no antenna rules and its libraries have no diode, so there is

@@ -90,13 +90,19 @@ tapcell -distance $::env(TAP_DISTANCE) \
   -row_min_width $::env(ROW_MIN_WIDTH)
 
 
-# M6 tracks that cross a tile: those without an M6 obstruction of the tile and clear of its M6
-# supply pins. The obstructions lie on the tile's own tracks, so they are looked up by centre.
+# M6 tracks that cross a tile: those that the tile does not close and clear of its M6 supply pins.
+# The closed tracks come from the tile's list (the place-and-route abstract has no M6 obstructions,
+# abstract.tcl) and lie on the tile's own tracks, so they are looked up by centre.
 set closed [dict create]
-foreach box [$tile_master getObstructions] {
-  if {[[$box getTechLayer] getName] eq "M6"} {
-    dict set closed [expr {([$box yMin] + [$box yMax]) / 2}] 1
+set obs_file [open [block_m6_file malambo_tile]]
+while {[gets $obs_file line] >= 0} {
+  if {[string is integer -strict [lindex $line 0]]} {
+    dict set closed [expr {([lindex $line 0] + [lindex $line 1]) / 2}] 1
   }
+}
+close $obs_file
+if {[dict size $closed] == 0} {
+  error "floorplan: no closed M6 tracks read for the tile"
 }
 set straps {}
 foreach mterm [$tile_master getMTerms] {

@@ -20,7 +20,12 @@ foreach inst [$block getInsts] {
     repair_tie_fanout -separation 0 $master/[string index $level 0]
   }
 }
-buffer_ports
+# At the top a port buffer stands at its edge and drives across a tile to the spine, about 140 um
+if {[env_list PORT_BUFFER] ne ""} {
+  buffer_ports -buffer_cell $::env(PORT_BUFFER)
+} else {
+  buffer_ports
+}
 if {[env_list FENCE_TO_ROWS] eq "1"} {
   fence_to_rows
 }
@@ -30,8 +35,19 @@ if {[env_list FENCE_TO_ROWS] eq "1"} {
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+# repair_design leaves its buffers where it made them, over the tiles too, and the incremental
+# placement skips a design whose cells are all placed (GPL-0156): in run 010 the legalizer then
+# moved 2,686 such cells to the spine's edges and failed on two. With those cells taken off the die,
+# the incremental placement diverged (GPL-0304). So where cells lie outside their fence, the whole
+# global placement runs again, fences and repair buffers included.
 fence_new_cells
-global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+set outside [unplace_outside_fences]
+if {$outside > 0} {
+  puts "global_place: $outside cells outside their fence, global placement again"
+  global_placement -routability_driven -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
+}
 # The legalizer's placement check fails on a fence where rows are missing, so the fence goes once
 # the global placement is done; later cells come onto the rows with legalize
 remove_fence

@@ -70,6 +70,17 @@ typical-only views, and the top's timing on the tile's Liberty views.
   is the next change. Its detailed route, GDS, `signoff run`,
   flat timing across the hierarchy (`scripts/flat_timing.tcl`, run on placed databases only), the
   top's IR drop and the sum of both levels' drops, and the top's SLVT share are not measured.
+- Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
+  tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
+  west edge, and the port buffers were not at the edges. The top's stages now read an abstract
+  without M6 obstructions (`malambo_tile_pnr.lef`), lower M6 over the tiles by the closed share at
+  global route and put the closed tracks back as obstructions for the detailed route, and fence the
+  port buffers at their edges. A global route of such a placement overflowed by 6,881 (from
+  177,421). The top's placement with these changes has not completed yet (its legalization failed
+  next to the store SRAMs; the SRAMs now join the spine's fence, not yet run), so no top figure
+  after run 009 comes from a finished stage. The tile's corrected second repair round (`make
+  tile-eco2`) ran: 22 transition misses left after sizing, setup -4.0 ps, but hold -25.7 ps at FF on
+  SRAM write-data inputs, so the tile keeps run 008.
 - The top's paths that cross a tile are tight: `res_ready` enters at the east edge with 380 ps of
   input budget, crosses the east tile in about 140 ps and enables the result merger's 132 port and
   skid registers (-145 ps after placement), and `s_axis_tready` has 240 ps from its register to the
