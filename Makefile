@@ -69,6 +69,8 @@ ECO_SLEW_ROUNDS := 6
 # or every signal net from its guides (all). With nets, detailed route stopped three times on one
 # scan input pin without access point (DRT-1231) whose cell and net the repair had not changed.
 ECO_REROUTE := all
+# The second round keeps the clock nets' wires (run 008: rerouted, they cost 25.7 ps of SRAM hold)
+ECO2_REROUTE := data
 
 # Setup slack (ps) that an SLVT cell must have to take its LVT twin after routing, largest first
 VT_RECOVERY_MARGINS := 150 100 70 50 35
@@ -238,7 +240,7 @@ tile-eco2: tile-eco
 	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
 	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO2) INPUT=$(TILE_ECO)/6_final.odb SPEF=$(TILE_ECO)/6_final.spef \
-	  OUTPUT=$(TILE_ECO2)/6_final.odb HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) \
+	  OUTPUT=$(TILE_ECO2)/6_final.odb HOLD_MARGIN=$(ECO2_HOLD_MARGIN) ECO_REROUTE=$(ECO2_REROUTE) \
 	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
 	  LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
 	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
@@ -257,6 +259,20 @@ views = $(1)/malambo_tile.lef $(1)/malambo_tile_pnr.lef $(1)/malambo_tile_m6.obs
   $(1)/malambo_tile_fast.lib
 TILE_VIEWS = $(call views,$(TILE))
 TILE_EARLY_VIEWS = $(call views,$(TILE_EARLY))
+# The views of the tile that the top's clock tree, global and detailed route read: the routed tile's
+# (final), or with TOP_TILE_VIEWS=early those of the tile with its clock tree, so that the top can be
+# routed while the tile is; the outline, pins and obstructions are the same, the timing is not
+TOP_TILE_VIEWS ?= final
+ifeq ($(TOP_TILE_VIEWS),early)
+TOP_VIEWS = $(TILE_EARLY_VIEWS)
+TOP_VIEWS_TARGET := tile-early-views
+TOP_ROUTE_SETTINGS = $(TOP_EARLY_SETTINGS)
+else
+TOP_VIEWS = $(TILE_VIEWS)
+TOP_VIEWS_TARGET := tile-abstract
+TOP_ROUTE_SETTINGS = $(TOP_SETTINGS)
+endif
+
 tile-early-views: tile-cts
 	$(call stage,$(TILE_EARLY),4_abstract,\
 	  $(TILE)/4_cts.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
@@ -326,10 +342,10 @@ top-place: top-gpl
 	  $(OPENROAD) $(SCRIPTS)/detail_place.tcl,\
 	  $(TOP)/3_place.odb)
 
-top-cts: top-place tile-abstract
+top-cts: top-place $(TOP_VIEWS_TARGET)
 	$(call stage,$(TOP),4_cts,\
-	  $(TOP)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
+	  $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
 	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) \
 	  MOVE_LATE_GATES=1 HOLD_UNREPAIRED_CLOCKS=axil_clk,\
@@ -338,8 +354,8 @@ top-cts: top-place tile-abstract
 
 top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
-	  $(TOP)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
+	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
+	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES),\
@@ -348,8 +364,8 @@ top-grt: top-cts
 
 top-route: top-grt
 	$(call stage,$(TOP),5_route,\
-	  $(TOP)/5_grt.odb $(TILE_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
-	  $(TOP_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_route.odb \
+	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
+	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_route.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER),\
 	  $(OPENROAD) $(SCRIPTS)/detail_route.tcl,\
 	  $(TOP)/5_route.odb)

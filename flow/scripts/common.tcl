@@ -286,7 +286,10 @@ proc fence_new_cells {} {
   }
   return $added
 }
-proc unplace_outside_fences {} {
+# Each fenced cell that lies outside its fence moves to the nearest place inside one of the fence's
+# boxes. Placing the whole design again after repair_design (run 010's way) left the repair's 7,161
+# buffers where the new placement no longer wanted them, and setup at -365 ps after it (run 011).
+proc move_into_fences {} {
   set count 0
   foreach group [[ord::get_db_block] getGroups] {
     set region [$group getRegion]
@@ -299,16 +302,24 @@ proc unplace_outside_fences {} {
         continue
       }
       set cell [$inst getBBox]
-      set inside 0
+      set w [$cell getDX]
+      set h [$cell getDY]
+      set best {}
       foreach box $boxes {
-        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
-            [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-          set inside 1
-          break
+        if {[$box getDX] < $w || [$box getDY] < $h} {
+          continue
+        }
+        set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - $w)}]
+        set y [expr {min(max([$cell yMin], [$box yMin]), [$box yMax] - $h)}]
+        set distance [expr {abs($x - [$cell xMin]) + abs($y - [$cell yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $x $y]
         }
       }
-      if {!$inside} {
-        $inst setPlacementStatus UNPLACED
+      if {$best ne "" && [lindex $best 0] > 0} {
+        lassign $best distance x y
+        lassign [$inst getLocation] lx ly
+        $inst setLocation [expr {$lx + $x - [$cell xMin]}] [expr {$ly + $y - [$cell yMin]}]
         incr count
       }
     }
@@ -399,7 +410,12 @@ proc legalize {} {
       puts "legalize: $moved cells moved off the macros first"
     }
   }
-  detailed_placement
+  # In the spine the cells that come across from the tiles can crowd the store's SRAMs: after the
+  # top's first clock tree, 10 wire buffers found no site within the legalizer's default reach (run 011)
+  if {[catch {detailed_placement} message]} {
+    puts "legalize: $message; again with a reach of 200 x 60 um"
+    detailed_placement -max_displacement {200 60}
+  }
 }
 
 # Taps and end caps that no longer stand on a row, once rows are removed

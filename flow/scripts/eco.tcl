@@ -188,10 +188,12 @@ foreach inst $added {
     }
   }
 }
-# ECO_REROUTE=all routes every signal net again from its guides
-if {[env_list ECO_REROUTE] eq "all"} {
+# ECO_REROUTE=all routes every signal net again from its guides; ECO_REROUTE=data does so but keeps
+# the wires of the clock nets whose pins did not change: with every clock net routed again, the second
+# round of run 008 clocked an SRAM 72 ps after its input register at FF and lost 25.7 ps of hold there
+if {[env_list ECO_REROUTE] in {all data}} {
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
+    if {![$net isSpecial] && !([env_list ECO_REROUTE] eq "data" && [$net getSigType] eq "CLOCK")} {
       dict set touched [$net getName] $net
     }
   }

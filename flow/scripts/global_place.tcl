@@ -38,16 +38,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # repair_design leaves its buffers where it made them, over the tiles too, and the incremental
 # placement skips a design whose cells are all placed (GPL-0156): in run 010 the legalizer then
 # moved 2,686 such cells to the spine's edges and failed on two. With those cells taken off the die,
-# the incremental placement diverged (GPL-0304). So where cells lie outside their fence, the whole
-# global placement runs again, fences and repair buffers included.
+# the incremental placement diverged (GPL-0304), and the whole global placement again left setup at
+# -365 ps (run 011). So each cell outside its fence moves to the nearest place inside it.
 fence_new_cells
-set outside [unplace_outside_fences]
-if {$outside > 0} {
-  puts "global_place: $outside cells outside their fence, global placement again"
-  global_placement -routability_driven -density $::env(PLACE_DENSITY)
-} else {
-  global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
-}
+set outside [move_into_fences]
+puts "global_place: $outside cells moved into their fence"
 # The legalizer's placement check fails on a fence where rows are missing, so the fence goes once
 # the global placement is done; later cells come onto the rows with legalize
 remove_fence

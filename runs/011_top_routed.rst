@@ -1,0 +1,45 @@
+011: the top placed with the store in its fence, clocked and routed
+===================================================================
+
+Every result of this run was rebuilt from a clean checkout (the build folder of runs 001 to 010 was
+lost with its machine). The tile was rebuilt with ``make tile-eco`` (8 threads); its die is again
+132.354 x 262.710 um, and its placement matches run 008's (setup +2.1 ps at SS after placement, 78,222
+synthesized cells). The top takes the flow of the commit that adds this record.
+
+Placement (8 threads; ideal clocks, the platform's signal-wire estimate)
+------------------------------------------------------------------------
+
+With the reference store's four SRAMs made members of the spine's fence, the global placer kept the
+cells off them, and legalization succeeded where run 010's had failed. Two ways of bringing the
+repair buffers of global placement back into their fences were compared on the same database:
+
+::
+
+    after repair_design at global placement   3_gpl WNS   3_place WNS   TNS          cells
+    A  the whole global placement again         -365.1 ps   -96.1 ps      -10,707 ps   29,898
+    B  each cell moved to the nearest place     -74.3 ps    -124.2 ps     -10,475 ps   27,409
+       inside its fence (move_into_fences)
+
+A placed the 7,161 repair buffers again as if they were logic, so that the nets they had buffered
+came out long (-365 ps at global placement), and the placement stage's repair then added 3,533
+buffers more. B keeps the repair where it was made and moves 875 cells across into the spine and 17
+off the store's SRAMs at legalization. Its worst path is ``res_ready`` again: the port buffer at the
+east edge drives 27 fF across the east tile (103 ps on the platform's 32 ohm/um estimate, where the
+top routes over the tiles on M6 and M7 at about 12 ohm/um), then four wire buffers that the
+legalizer stacked at the spine's edge, and the merger's skid-enable tree. The flow takes B, with
+2,489 fewer cells and the same TNS within 2%; the crossing paths are judged at global route, where the
+wires have their layers.
+
+A third trial (``EDGE_CONES``, not kept) fenced ``res_ready``'s fanout up to its first registers
+(440 cells, the 135 port and skid registers of the merger among them) and ``tready_block``'s path to
+``s_axis_tready`` (5 cells) into the rows at their edges. The merger's own logic then crossed the east
+tile into those registers (-151 ps at ``res_data[127]``), and ``tready_block``, whose other loads stay in
+the spine, drove 26 fF across the west tile (-183 ps at ``s_axis_tready``), both worse than in the
+spine.
+
+Clock tree
+----------
+
+The first clock tree run on placement B (with the tile's early views) stopped in legalization: 10
+wire buffers at the spine's edges found no site within the legalizer's default reach of about 27 um
+(DPL-0036). ``legalize`` now tries once more with a reach of 200 x 60 um when the first pass fails.
