@@ -48,6 +48,8 @@ SPINE_WIDTH := 50.0
 STORE_CHANNEL := 8.0
 STORE_CLEARANCE := 2.0
 PIN_TRACK_STEP := 2
+# the west edge's pins on every fifth free M6 track across the west tiles (run 011)
+WEST_PIN_TRACK_STEP := 5
 TOP_ROW_MIN_WIDTH := 6.0
 # Setup repair passes after the top's tree and at its global route
 TOP_SETUP_PASSES := 10
@@ -308,7 +310,7 @@ top-floorplan: top-synth tile-early-views
 	  $(TOP)/1_synth.v $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/floorplan_top.tcl,\
 	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/1_synth.v OUTPUT=$(TOP)/2_floorplan.odb CORE_MARGIN=$(TOP_MARGIN) \
 	  TILE_CHANNEL=$(TILE_CHANNEL) SPINE_WIDTH=$(SPINE_WIDTH) STORE_CHANNEL=$(STORE_CHANNEL) \
-	  STORE_CLEARANCE=$(STORE_CLEARANCE) PIN_TRACK_STEP=$(PIN_TRACK_STEP) TAP_DISTANCE=$(TAP_DISTANCE) \
+	  STORE_CLEARANCE=$(STORE_CLEARANCE) PIN_TRACK_STEP=$(PIN_TRACK_STEP) WEST_PIN_TRACK_STEP=$(WEST_PIN_TRACK_STEP) TAP_DISTANCE=$(TAP_DISTANCE) \
 	  MACRO_HALO='$(MACRO_HALO)' ROW_MIN_WIDTH=$(TOP_ROW_MIN_WIDTH),\
 	  $(OPENROAD) $(SCRIPTS)/floorplan_top.tcl,\
 	  $(TOP)/2_floorplan.odb)
@@ -357,7 +359,7 @@ top-grt: top-cts
 	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
-	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 10' \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES),\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)

@@ -91,7 +91,10 @@ set first_stages [get_pins -hierarchical *first_stage*/D]
 # raw reset inputs
 set reset_inputs [get_ports {core_rst_n axil_rst_n fab_rst_n}]
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock axil_clk [get_ports axil_rst_n]
+# axil_rst_n is timed from core_clk, the master of axil_clk: from a generated clock, OpenSTA adds the
+# clock's source latency (the top's tree up to the axil_clk gate, 743 ps after the top's clock tree)
+# to the input's arrival, which set_max_delay -ignore_clock_latency does not take off (run 011)
+set_input_delay 0 -clock core_clk [get_ports axil_rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 
 # The reset inputs are asynchronous and reach only their own synchronizers. Bound them to 800 ps so

@@ -223,7 +223,10 @@ no false path or clock group between whole clocks.
        first stages, hold cut
      - top
      - The resets are asynchronous and reach only their own two-flop synchronizers. A reset edge lands
-       within one core cycle at every first stage.
+       within one core cycle at every first stage. ``axil_rst_n`` takes its input delay from
+       ``core_clk``, the master of ``axil_clk``: from the generated clock, OpenSTA adds the clock's
+       source latency (743 ps after the top's clock tree in run 011) to the input's arrival, which
+       ``-ignore_clock_latency`` does not remove.
    * - ``core_clk`` and ``fab_clk`` to every synchronizer first stage: maximum delay 800 ps, hold cut
      - top
      - The FIFO's Gray pointers, its write-hold and flush-done levels, and the core reset's hold

@@ -43,3 +43,41 @@ Clock tree
 The first clock tree run on placement B (with the tile's early views) stopped in legalization: 10
 wire buffers at the spine's edges found no site within the legalizer's default reach of about 27 um
 (DPL-0036). ``legalize`` now tries once more with a reach of 200 x 60 um when the first pass fails.
+
+The second run (8 threads, 526 s, the tile's early views) built the tree and legalized in the second
+pass. Its report showed ``axil_rst_n`` 94 ps over its 800 ps bound to the ``axil_clk`` reset
+synchronizer with only two buffers on the path: the input delay was given on ``axil_clk``, and OpenSTA
+adds a generated clock's source latency (743 ps of the top's tree up to the ``axil_clk`` gate) to the
+input's arrival, which ``set_max_delay -ignore_clock_latency`` does not take off. Both top SDC files
+now give ``axil_rst_n`` its input delay on ``core_clk``, the master clock. The clock tree stage again
+with that SDC:
+
+::
+
+    4_cts   setup WNS (SS) -47.8 ps, TNS -3,090 ps (merger/res_data behind res_ready);
+            s_axis_tready -26.7 ps against its 240 ps; hold WNS (FF) +4.2 ps, (SS) +8.7 ps
+            29,711 cells, 4,575.2 um2
+
+Global route
+------------
+
+The first global route (10% derating, M6 over the tiles lowered by 0.708, two congestion iterations)
+overflowed by 12,074, 8,446 of it horizontal, nearly all over the west tiles between y = 200 and
+350 um and at the spine's west side, and 3,634 vertical in the spine between y = 250 and 300 um:
+
+::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      1405120    130289    9.27%      554
+    M3      1509124    294846   19.54%    1,663
+    M4      1305388    152998   11.72%      778
+    M5      1114194    198952   17.86%    1,259
+    M6      4120932    154347    3.75%    7,116
+    M7      3436636    119225    3.47%      704
+
+The west edge's pins (about 400) stood on every second free M6 track across the west tiles, a band of
+about 150 um in the edge's middle, so each global-route cell there had one or two free tracks for
+about two crossing nets. On those routes, the repair at global route started from -335.9 ps (the
+crossings detoured), and the stage was stopped. The west pins now stand on every fifth free track
+(``WEST_PIN_TRACK_STEP``), about 390 um of the edge, and the top's global route runs ten congestion
+iterations instead of two.

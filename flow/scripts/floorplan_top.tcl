@@ -147,11 +147,10 @@ proc crossing_tracks {low high} {
 }
 
 # Edge pins on M6, each on a track that runs straight across the tile beside it, as one group
-# centred on the middle of the edge
-proc place_edge_pins {names x} {
+# centred on the middle of the edge, on every STEP-th such track
+proc place_edge_pins {names x step} {
   global die_height
   set tracks [crossing_tracks 1.0 [expr {$die_height - 1.0}]]
-  set step $::env(PIN_TRACK_STEP)
   set middle [lsearch -sorted -real -bisect $tracks [expr {$die_height / 2}]]
   set index [expr {$middle - $step * [llength $names] / 2}]
   foreach name $names {
@@ -171,8 +170,10 @@ if {[llength $west] + [llength $east] + [llength $south] != [llength $signals]} 
   error "floorplan: some pins have no edge group"
 }
 suppress_message PPL 70
-place_edge_pins $west 0.0
-place_edge_pins $east $die_width
+# The west edge's 400 or so pins on every second free track took a band of about 150 um across the
+# west tiles, where the global route overflowed by 8,446 on M6 (run 011); they now spread wider
+place_edge_pins $west 0.0 $::env(WEST_PIN_TRACK_STEP)
+place_edge_pins $east $die_width $::env(PIN_TRACK_STEP)
 set x [expr {$spine_x + 2.0}]
 foreach name $south {
   place_pin -pin_name $name -layer M5 -location [list [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}] 0.0] \
