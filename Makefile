@@ -354,12 +354,15 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TOP)/4_cts.odb)
 
+# Two congestion iterations: with ten, the router kept overflow after them and then took the
+# non-default rule off one clock net at a time, ten iterations each, for more than 15 minutes (run 011);
+# the detailed router takes what is left
 top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
 	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
-	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 10' \
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES),\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)

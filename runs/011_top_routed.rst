@@ -81,3 +81,34 @@ about two crossing nets. On those routes, the repair at global route started fro
 crossings detoured), and the stage was stopped. The west pins now stand on every fifth free track
 (``WEST_PIN_TRACK_STEP``), about 390 um of the edge, and the top's global route runs ten congestion
 iterations instead of two.
+
+With the west pins spread, placement and the clock tree came out as before (3_place -122.8 ps at
+``res_data``, ``s_axis_tready`` -0.8 ps; 4_cts -77.8 ps, TNS -2,892 ps), but the worst path after the
+tree was now a stream input, ``s_axis_tdata[47]``, at -77.8 ps: its port buffer stood in the west
+edge's fence 60 um or more from its pin, where the global placer had put it between the pin and its
+loads, so the net crossed the west tile three times (33 fF and 32 fF legs at 134 and 127 ps). The
+port buffers now move level with their pins right after the global placement
+(``pull_port_buffers``), before the repair. A global route trial on the earlier placement with 30
+congestion iterations in place of 2 had reached its 20th iteration after 20 minutes and was stopped.
+
+With the port buffers at their pins, the clock tree stage (8 threads, 644 s) ended at -73.2 ps
+(``res_data`` behind ``res_ready``), ``s_axis_tready`` -18.6 ps, hold +5.0 ps at FF; the stream
+inputs have 180 ps to spare. Ten congestion iterations in the global route did not remove the
+overflow, and the router then took the non-default rule off one clock net at a time, ten iterations
+each; after 15 minutes that run was stopped, and the global route keeps two iterations. Its first
+pass on this placement (3 minutes) overflowed by 6,082, half that of the narrow pin band:
+
+::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      1404922    121614    8.66%      946
+    M3      1509124    301299   19.97%      820
+    M4      1305388    137781   10.55%      309
+    M5      1114194    204968   18.40%      544
+    M6      4120932    166075    4.03%    3,001
+    M7      3436636    112984    3.29%      462
+
+The horizontal overflow (4,268) is now spread thinly over the whole 350 um of the west tiles, two or
+three nets a 40 um column, and is highest at the spine's west side at y = 200 to 300 um; the vertical
+overflow (1,815) sits in the spine's middle, y = 250 to 300 um, where the store's SRAMs, the tiles'
+pin edges and both edges' crossings meet.

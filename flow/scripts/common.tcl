@@ -286,6 +286,38 @@ proc fence_new_cells {} {
   }
   return $added
 }
+# Each port buffer in an edge's fence moves level with its pin. The global placer put them anywhere in
+# their fence's height, between the pin and their loads: with the west pins spread over 350 um, a
+# stream input then crossed the west tile three times, out to the spine, back to its buffer and on
+# to the FIFO (-78 ps after the clock tree, run 011).
+proc pull_port_buffers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach side {west east} {
+    set group [$block findGroup edge_fence_$side]
+    if {$group eq "NULL"} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      set pin_y ""
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getBTerms]] == 1} {
+          set box [[lindex [$net getBTerms] 0] getBBox]
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+      if {$pin_y eq ""} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setLocation $x [expr {$pin_y - [[$inst getBBox] getDY] / 2}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # Each fenced cell that lies outside its fence moves to the nearest place inside one of the fence's
 # boxes. Placing the whole design again after repair_design (run 010's way) left the repair's 7,161
 # buffers where the new placement no longer wanted them, and setup at -365 ps after it (run 011).

@@ -33,6 +33,9 @@ if {[env_list FENCE_TO_ROWS] eq "1"} {
 # The placer's timing-driven mode rebuffers every net at each reweighting and took about 30 minutes
 # on the tile, so the nets are buffered once here and the placement is refined from there.
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
+if {[env_list FENCE_TO_ROWS] eq "1"} {
+  puts "global_place: [pull_port_buffers] port buffers level with their pins"
+}
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 # repair_design leaves its buffers where it made them, over the tiles too, and the incremental

@@ -16,8 +16,9 @@ repaired on its routed database and run through sign-off: SIGNOFF OPEN, 23 check
 check is not judged in the run that writes `runs/signoff.csv`), and ir, slack, clocks and electrical
 are open, each in `signoff/pending` with its figure; slack misses by a few picoseconds (setup
 -2.3 ps, output setup -13.8 ps, hold -3.9 ps at FF). The top has been placed with its cells fenced into
-the spine, clocked and globally routed; its global route overflows in the spine, so its detailed
-route, GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+the spine, clocked and globally routed again on the rebuilt tile (run 011: overflow 6,082 from
+12,074 after the west pins were spread; setup -169.9 ps at global route behind `res_ready`); its
+detailed route, GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
@@ -47,7 +48,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels | CI on dc79074, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top | as above | cells fenced into the spine, placed and clocked (setup -254 ps at SS after the tree); first global route 221,010 over; not detail-routed | 009 |
+| top | as above | cells in the spine with the store SRAMs in the fence; clock tree -73.2 ps at SS, hold +5.0 ps at FF; global route 6,082 over, setup -169.9 ps at `res_data` behind `res_ready`; detailed route running, not judged | 011 |
 
 ## What is open
 
@@ -75,12 +76,15 @@ typical-only views, and the top's timing on the tile's Liberty views.
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
   without M6 obstructions (`malambo_tile_pnr.lef`), lower M6 over the tiles by the closed share at
   global route and put the closed tracks back as obstructions for the detailed route, and fence the
-  port buffers at their edges. A global route of such a placement overflowed by 6,881 (from
-  177,421). The top's placement with these changes has not completed yet (its legalization failed
-  next to the store SRAMs; the SRAMs now join the spine's fence, not yet run), so no top figure
-  after run 009 comes from a finished stage. The tile's corrected second repair round (`make
-  tile-eco2`) ran: 22 transition misses left after sizing, setup -4.0 ps, but hold -25.7 ps at FF on
-  SRAM write-data inputs, so the tile keeps run 008.
+  port buffers at their edges.
+- Run 011 (runs/011_top_routed.rst) rebuilt both levels from a clean checkout (the earlier build was
+  lost with its machine). The top now legalizes (store SRAMs in the spine's fence, repair buffers
+  moved into their fence rather than a second global placement, a wider second legalization), times
+  `axil_rst_n` from `core_clk` (a generated clock's source latency had put it 94 ps over its bound),
+  spreads the west pins over 350 um and pulls each port buffer level with its pin. Its global route
+  on the tile's early views overflows by 6,082, and setup at global route is -169.9 ps at the
+  merger's `res_data` registers: `res_ready` crosses the east tile, and those registers are clocked
+  117 to 124 ps before the port registers' mean arrival that the input budget refers to.
 - The top's paths that cross a tile are tight: `res_ready` enters at the east edge with 380 ps of
   input budget, crosses the east tile in about 140 ps and enables the result merger's 132 port and
   skid registers (-145 ps after placement), and `s_axis_tready` has 240 ps from its register to the
@@ -123,6 +127,7 @@ fixed thread count (`THREADS`, 8 by default).
 | `bash .ci/run` (or `make ci`) | the landing checks: benches, mutants and coverage through sign-off, the four-state reset simulation, the tile flow to global placement with its scan shift simulation, macro and supply checks, the early sign-off of both levels and the floorplan check with its bad-input cases |
 | `make tile-final`, `make top-final` | synthesis and the own stages through routing, fill and GDS |
 | `make tile-eco` | the tile's repair on its routed database (rail vias, transition, hold and setup, every net routed again from its guides, extraction and GDS): the tile's final database, `build/malambo_tile/eco/6_final` |
+| `make top-route TOP_TILE_VIEWS=early` | the top's clock tree, global and detailed route on the tile's early views (its clock-tree database), so that the top is routed while the tile is; same outline, pins and obstructions, other timing |
 | `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first (not part of the final flow yet, runs/008) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
