@@ -112,3 +112,64 @@ The horizontal overflow (4,268) is now spread thinly over the whole 350 um of th
 three nets a 40 um column, and is highest at the spine's west side at y = 200 to 300 um; the vertical
 overflow (1,815) sits in the spine's middle, y = 250 to 300 um, where the store's SRAMs, the tiles'
 pin edges and both edges' crossings meet.
+
+The global route stage (8 threads, 2,061 s) repaired on the global-route parasitics from -241.7 ps
+to -188.3 ps in its ten setup passes and ended at:
+
+::
+
+    5_grt   setup WNS (SS) -169.9 ps, TNS -18,239 ps; s_axis_tready -15.5 ps; hold WNS (FF) +5.3 ps
+            31,385 cells, 4,832.4 um2; 247 hold buffers (0.37% of cell area); SLVT 25.7% of cells
+            (scripts/vt_share.tcl, before the SLVT recovery of the final stage)
+
+The worst path is ``res_ready`` into ``merger/res_data[70]``: the port's budget of 380 ps counts from
+the mean clock arrival at the port registers (908.8 ps at SS), while ``res_data[70]`` is clocked at
+784.4 ps, 124 ps earlier, and the crossing of the east tile takes 138 ps on one BUFx16f. The
+``res_data`` registers are themselves port registers, so the top's tree leaves them far from the mean.
+
+Detailed route
+--------------
+
+The detailed route (8 threads, the closed M6 tracks of each tile copy as obstructions) ended its first
+pass after 54 minutes with 170,375 violations, nearly all on M2 to M5:
+
+::
+
+    Viol/Layer      M2      V2     M3      V3     M4      V4     M5     V5    M6     V6    M7
+    Short        15255    1631  28430     430   9277     517   5310    160  2698    143   740
+    eolKeepOut   13431       0  12909       0  19097       0  10162      0  3738      0   621
+    Metal Spc.    2754       0   5527       0   2129       0   3924      0  2982      0   321
+    EOL           3148       0   4362       0   2962       0   1929      0   628      0   192
+    CutSpcTbl        0       0      0    4777      0    4370      0   1161     0    718      0
+    peak memory 21.7 GB; wire 654,324 um
+
+At about 50 minutes a pass, the router could not finish in this session, so the top has no routed
+database, GDS or sign-off run. The placement picture of the global-route database
+(``top_011_grt.png``) shows why the lower layers crowd: the spine's 4,832 um2 of cells sit at the
+placement density of 0.60 in about 120 um of its height around the store's SRAMs, where the four
+tiles' pin edges (M4 pins at 0.096 um) and both edges' crossings also arrive, while the rest of the
+spine's 27,660 um2 is nearly empty. A lower density at the top, so that the spine's cells spread
+along its length, is the next change; it has not been tried.
+
+Tile, rebuilt (signoff run signoff/malambo_tile.toml --record, 5 jobs)
+----------------------------------------------------------------------
+
+The rebuilt tile's repair stage (``make tile-eco``, 6,357 s with the top's stages beside it) rerouted
+92,458 nets to no violations. Sign-off: SIGNOFF OPEN, 23 checks pass, open ir, slack, clocks and
+electrical, all close to run 008:
+
+::
+
+    check        run 011                                         run 008
+    setup SS     -6.6 ps, 3 endpoints                            -2.3 ps, 6 endpoints
+    output SS    -3.8 ps at cfg_rdata[35]                        -13.8 ps
+    hold FF      -4.6 ps at cfg_wdata[30], 2 endpoints           -3.9 ps, 2 endpoints
+    port skew    47.9 ps against 42.1 (1 of 594)                 47.5 ps
+    slew         96 pins over 120 ps at SS, worst 259 ps         94 pins, worst 279 ps
+    ir           VDD 2.05%, VSS 2.16% against 2%                 2.04%, 2.16%
+
+The project's own figures (``scripts/project_checks.sh``): utilization 48.69%, hold buffers 2.96%
+of cell area, SLVT 5.0%, insertion delay 481.3 / 300.0 ps (SS / FF), clock-pin transition 141.7 /
+124.3 ps against 60 ps, SRAM clock lead mean 47.2 / 13.0 ps with least -0.4 / -22.7 ps against 30 ps,
+port-register spread 47.9 / 38.3 ps against 30 ps. The top's rows of that script fail, since the top
+has no routed database.

@@ -151,6 +151,36 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 221,010 (first pass)
      - 4,717 (placed, tiles as macros)
      - not run
+   * - 010
+     - top
+     - 360cbd7
+     - global-route trials of run 009's placement with two abstracts; edge fences
+     -
+     -
+     -
+     - 6,881 (trial C)
+     -
+     - not run
+   * - 011
+     - tile
+     - 113f446 and this record's commit (rebuilt from a clean checkout)
+     - synthesis to the repaired routed tile; sign-off run with --record
+     - -6.6 (sign-off; output -3.8)
+     -
+     - -4.6 (FF, sign-off)
+     - 0 (incremental)
+     - 11,538 (sign-off)
+     - 0 (router); sign-off: routing, drc and lvs pass
+   * - 011
+     - top
+     - 113f446 and this record's commit
+     - placed, clock tree and global route on the tile's early views; detailed route not finished
+     - -169.9 (global route)
+     - -18,239
+     - +5.3 (FF)
+     - 6,082 (first pass)
+     - 4,832.4 (tiles as macros)
+     - 170,375 after the first pass
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -15,34 +15,36 @@ The design is **not signed off**. The tile has been taken to GDS with the projec
 repaired on its routed database and run through sign-off: SIGNOFF OPEN, 23 checks pass (the record
 check is not judged in the run that writes `runs/signoff.csv`), and ir, slack, clocks and electrical
 are open, each in `signoff/pending` with its figure; slack misses by a few picoseconds (setup
--2.3 ps, output setup -13.8 ps, hold -3.9 ps at FF). The top has been placed with its cells fenced into
+-6.6 ps, output setup -3.8 ps, hold -4.6 ps at FF; run 011, the tile rebuilt from a clean checkout).
+The top has been placed with its cells fenced into
 the spine, clocked and globally routed again on the rebuilt tile (run 011: overflow 6,082 from
 12,074 after the west pins were spread; setup -169.9 ps at global route behind `res_ready`); its
-detailed route, GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+detailed route did not finish in its session (170,375 violations after the router's first pass, on
+M2 to M5 in the crowded middle of the spine), so its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
 Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
-`signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 008
-(`build/malambo_tile/eco/6_final`, flow of commit 04b7c0e), with the configuration and open items of
-commit 12b430e (SIGNOFF OPEN); flow figures are the flow's own extraction. The SRAM figures rest on
+`signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 011
+(`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit 113f446 and
+the configuration of the commit that records it; SIGNOFF OPEN); flow figures are the flow's own extraction. The SRAM figures rest on
 typical-only views, and the top's timing on the tile's Liberty views.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on dc79074 |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 11 of 11 runs; top 97.9% / 96.6%, tile 98.2% / 98.6%; mutants pass at both levels | CI on dc79074 |
-| tile setup WNS at SS | at least 0 | -2.3 ps on 6 internal endpoints; output setup -13.8 ps at `cfg_rdata[35]` (sign-off) | 008 |
-| tile hold at FF | at least 0, 5 ps uncertainty | -3.9 ps at 2 endpoints (`cfg_wdata[30]`, sign-off) | 008 |
-| tile data-net transition | at most 120 ps | 94 pins over at SS, worst 279 ps (sign-off); 37 in the second-round trial | 008 |
-| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 47.5 ps (sign-off) | 008 |
-| tile clock nets at SS | at most 60 ps | 139.5 ps at the SRAM clock pins, 79 pins over (`scripts/clock_report.tcl`) | 008 |
-| tile IR drop | 2% of the 3% per rail | VDD 2.04%, VSS 2.16% (sign-off), from 3.75% / 2.94% before the rail vias | 008 |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 008 |
-| tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 008 |
-| SLVT share | at most 25% of cells per level | tile 5.0%; top not measured | 008 |
-| hold buffers | at most 10% of cell area | tile 2.97% (4,696 cells) | 008 |
+| tile setup WNS at SS | at least 0 | -6.6 ps on 3 internal endpoints; output setup -3.8 ps at `cfg_rdata[35]` (sign-off) | 011 |
+| tile hold at FF | at least 0, 5 ps uncertainty | -4.6 ps at 2 endpoints (`cfg_wdata[30]`, sign-off) | 011 |
+| tile data-net transition | at most 120 ps | 96 pins over at SS, worst 259 ps (sign-off) | 011 |
+| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 47.9 ps (sign-off) | 011 |
+| tile clock nets at SS | at most 60 ps | 141.7 ps, 81 clock pins over (`scripts/clock_report.tcl`) | 011 |
+| tile IR drop | 2% of the 3% per rail | VDD 2.05%, VSS 2.16% (sign-off), from 3.75% / 2.94% before the rail vias of run 008 | 011 |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 011 |
+| tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
+| SLVT share | at most 25% of cells per level | tile 5.0%; top 25.7% at global route, before the final stage's recovery | 011 |
+| hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells); top 0.37% at global route | 011 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks; the top's global router counts the free tracks as blocked (runs/009) | 008 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
@@ -52,25 +54,21 @@ typical-only views, and the top's timing on the tile's Liberty views.
 
 ## What is open
 
-- The tile's sign-off misses in `signoff/pending`: setup -2.3 ps on 6 internal endpoints, output
-  setup -13.8 ps at `cfg_rdata[35]`, hold -3.9 ps at FF on 2 input paths, 94 pins over the
-  transition limit (most of them `cfg_rdata` outputs), one port register 47.5 ps from the mean, IR
-  drop 2.04% / 2.16% against 2%, and the SRAM clock pins' 143 ps of transition. The repair stage's
+- The tile's sign-off misses in `signoff/pending` (run 011): setup -6.6 ps on 3 internal endpoints,
+  output setup -3.8 ps at `cfg_rdata[35]`, hold -4.6 ps at FF on 2 input paths, 96 pins over the
+  transition limit (most of them `cfg_rdata` outputs), one port register 47.9 ps from the mean, IR
+  drop 2.05% / 2.16% against 2%, and the SRAM clock pins' 142 ps of transition. The repair stage's
   `repair_design` reads no extracted parasitics; a second round that sizes drivers by STA's own
   transition misses (`make tile-eco2`) met the output budget and left 37 transition misses, but in
   its trial the sizing came after the hold repair and 289 SRAM inputs lost their hold (-18.9 ps), so
   the tile keeps the first round (runs/008). The stage now sizes first; that round is the next run.
 - The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
   nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
-- The top: the cells now sit in the spine (runs/009), and the first global route there overflows by
-  221,010 (177,536 before the tree; 129,683 in a trial with a 100 um spine). Most of it is on the
-  horizontal layers over the tiles, where the global router counts no capacity at all: the tile's
-  abstract closes two of every three M6 tracks with a wire-wide obstruction, and the global router
-  counts none of the free tracks between them (obstructions 4 nm narrower a side changed nothing),
-  so every bus that crosses a tile overflows. Giving the global router the free third over the tiles
-  is the next change. Its detailed route, GDS, `signoff run`,
-  flat timing across the hierarchy (`scripts/flat_timing.tcl`, run on placed databases only), the
-  top's IR drop and the sum of both levels' drops, and the top's SLVT share are not measured.
+- The top is not routed: its detailed route, GDS, `signoff run`, flat timing across the hierarchy
+  (`scripts/flat_timing.tcl`, run on placed databases only), the top's IR drop and the sum of both
+  levels' drops, and the top's final SLVT share (25.7% at global route, before the final stage's
+  recovery) are not measured. Run 009 put its cells in the spine and overflowed by 221,010 at global
+  route; runs 010 and 011 brought that to 6,082.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
@@ -84,15 +82,21 @@ typical-only views, and the top's timing on the tile's Liberty views.
   spreads the west pins over 350 um and pulls each port buffer level with its pin. Its global route
   on the tile's early views overflows by 6,082, and setup at global route is -169.9 ps at the
   merger's `res_data` registers: `res_ready` crosses the east tile, and those registers are clocked
-  117 to 124 ps before the port registers' mean arrival that the input budget refers to.
+  117 to 124 ps before the port registers' mean arrival that the input budget refers to. Its
+  detailed route had 170,375 violations after the first of its passes (54 minutes), nearly all on M2
+  to M5, where the spine's cells crowd about 120 um of its height around the store at the placement
+  density of 0.60; it was stopped at the end of the session. A lower placement density at the top is
+  the next change, not yet tried. The second tile repair round now keeps the clock nets' wires
+  (`ECO_REROUTE=data`), not yet run.
 - The top's paths that cross a tile are tight: `res_ready` enters at the east edge with 380 ps of
   input budget, crosses the east tile in about 140 ps and enables the result merger's 132 port and
-  skid registers (-145 ps after placement), and `s_axis_tready` has 240 ps from its register to the
+  skid registers (-132 ps after placement and -170 ps at global route in run 011), and `s_axis_tready` has 240 ps from its register to the
   west edge.
-- The top is clocked with the tile's views from its repair stage; run 008's trial second round is
-  not in the views.
-- The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -24 ps), short of the plan's
-  35 ps at FF; the port registers spread 47.5 ps (SS) and 37.3 ps (FF) from their mean against 30 ps.
+- Run 011 clocked and routed the top on the tile's early views (`TOP_TILE_VIEWS=early`), whose
+  clock latency differs from the routed tile's; the Makefile's default is the routed tile's views.
+- The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -23 ps), short of the plan's
+  35 ps at FF; the port registers spread 47.9 ps (SS) and 38.3 ps (FF) from their mean against 30 ps
+  (run 011).
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
