@@ -84,6 +84,10 @@ lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # Placement and scan
 PLACE_DENSITY := 0.60
+# The top's spine holds its cells at about 17% of its area. At 0.60 they crowded about 120 um of it
+# around the store, and the detailed route had 170,375 violations on M2 to M5 after its first pass;
+# at 0.30 the first global route overflowed by 2,383 instead of 6,082, 260 of it on M2 to M5 (run 011)
+TOP_PLACE_DENSITY := 0.30
 SCAN_CHAINS := 8
 SCAN_STRIP := 10
 
@@ -332,7 +336,7 @@ top-pdn: top-scan
 top-gpl: top-pdn
 	$(call stage,$(TOP),3_gpl,\
 	  $(TOP)/3_pdn.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
-	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) FENCE_TO_ROWS=1 PORT_BUFFER=BUFx4f_ASAP7_75t_L \
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(TOP_PLACE_DENSITY) FENCE_TO_ROWS=1 PORT_BUFFER=BUFx4f_ASAP7_75t_L \
 	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8',\
 	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
 	  $(TOP)/3_gpl.odb $(TOP)/3_gpl.chains.txt)

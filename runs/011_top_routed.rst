@@ -143,7 +143,8 @@ pass after 54 minutes with 170,375 violations, nearly all on M2 to M5:
     CutSpcTbl        0       0      0    4777      0    4370      0   1161     0    718      0
     peak memory 21.7 GB; wire 654,324 um
 
-At about 50 minutes a pass, the router could not finish in this session, so the top has no routed
+The second pass stood at 169,178 after its first 10% when it was stopped. At about 50 minutes a
+pass, the router could not finish in this session, so the top has no routed
 database, GDS or sign-off run. The placement picture of the global-route database
 (``top_011_grt.png``) shows why the lower layers crowd: the spine's 4,832 um2 of cells sit at the
 placement density of 0.60 in about 120 um of its height around the store's SRAMs, where the four
@@ -173,3 +174,23 @@ of cell area, SLVT 5.0%, insertion delay 481.3 / 300.0 ps (SS / FF), clock-pin t
 124.3 ps against 60 ps, SRAM clock lead mean 47.2 / 13.0 ps with least -0.4 / -22.7 ps against 30 ps,
 port-register spread 47.9 / 38.3 ps against 30 ps. The top's rows of that script fail, since the top
 has no routed database.
+
+Placement density at the top (trial, 6 threads, the tile's early views)
+-----------------------------------------------------------------------
+
+The same floorplan placed at a density of 0.30 instead of 0.60 spread the spine's cells along its
+length. Setup came out worse at global placement but better once the placement stage had repaired
+it, and the first global route overflowed by 2,383 instead of 6,082, with the lower layers nearly
+clear:
+
+::
+
+    density   3_gpl WNS / TNS        3_place WNS / TNS     4_cts WNS      first global route
+    0.60      -115.2 / -282 ps       -132.3 / -8,183 ps    -73.2 ps       6,082 (M2-M5 2,619; M6 3,001)
+    0.30      -254.4 / -90,981 ps    -92.3 / -1,019 ps     -383.6 ps*     2,383 (M2-M5 260; M6 2,122)
+
+    * a scan hop into slave/s_axil_rresp[1]/SI, which the flow times with scan_en free; the worst
+      functional path was res_data[21] at -44.2 ps (-73.2 ps at 0.60), s_axis_tready -26.4 ps
+
+The flow now places the top at 0.30 (``TOP_PLACE_DENSITY``). No detailed route has been run at that
+density yet, and the scan hop needs a look at the chain order across the longer spine.
