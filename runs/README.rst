@@ -189,4 +189,5 @@ Runs 002c and 003b are the tile and top of the README; 003b is placed with the a
 CI from an empty clone: on commit 8ed8c01, 13 steps passed and none failed in about 18 minutes (tile flow
 to global placement 638 s, top mutants 764 s beside it); on commit bdfba14, 13 passed and none failed
 in about 22 minutes with other runs on the machine (tile flow 719 s, top mutants 841 s). On commit 1a69a1d, 19 passed
-and none failed in about 24 minutes.
+and none failed in about 24 minutes. On commit 102484b, 19 passed and none failed in
+about 38 minutes with the top's runs beside it.

@@ -85,8 +85,9 @@ typical-only views, and the top's timing on the tile's Liberty views.
   117 to 124 ps before the port registers' mean arrival that the input budget refers to. Its
   detailed route had 170,375 violations after the first of its passes (54 minutes), nearly all on M2
   to M5, where the spine's cells crowd about 120 um of its height around the store at the placement
-  density of 0.60; it was stopped at the end of the session. A lower placement density at the top is
-  the next change, not yet tried. The second tile repair round now keeps the clock nets' wires
+  density of 0.60; it was stopped at the end of the session. The flow now places the top at a density of
+  0.30 (`TOP_PLACE_DENSITY`): in a trial its first global route overflowed by 2,383 instead of
+  6,082, with 260 left on M2 to M5; no detailed route has been run at that density yet. The second tile repair round now keeps the clock nets' wires
   (`ECO_REROUTE=data`), not yet run.
 - The top's paths that cross a tile are tight: `res_ready` enters at the east edge with 380 ps of
   input budget, crosses the east tile in about 140 ps and enables the result merger's 132 port and
@@ -138,4 +139,5 @@ fixed thread count (`THREADS`, 8 by default).
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
 
 The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 24 minutes on 15
-cores; 19 steps passed and none failed on 1a69a1d, from an empty clone with an empty HOME).
+cores alone, 38 minutes beside other runs; 19 steps passed and none failed on 102484b, from an empty
+clone with an empty HOME).
