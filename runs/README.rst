@@ -181,6 +181,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 6,082 (first pass)
      - 4,832.4 (tiles as macros)
      - 170,375 after the first pass
+   * - 012
+     - top
+     - c04ae42
+     - placed at density 0.30, clock tree, global and detailed route on the routed tile's views
+     - -159.5 (global route; functional -76.9)
+     - -3,015
+     - +4.0 (FF)
+     - 2,360
+     - 4,914.0 (tiles as macros)
+     - 28,670 after the first pass
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -20,7 +20,10 @@ The top has been placed with its cells fenced into
 the spine, clocked and globally routed again on the rebuilt tile (run 011: overflow 6,082 from
 12,074 after the west pins were spread; setup -169.9 ps at global route behind `res_ready`); its
 detailed route did not finish in its session (170,375 violations after the router's first pass, on
-M2 to M5 in the crowded middle of the spine), so its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+M2 to M5 in the crowded middle of the spine). Run 012 placed the top at a density of 0.30 and
+routed it on the routed tile's views: global route 2,360 over, setup -159.5 ps at global route (-76.9 ps
+on functional paths, the rest a scan hop that only the flow times), and 28,670 violations after the
+detailed router's first pass; its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
