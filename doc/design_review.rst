@@ -81,7 +81,11 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - medium
      - Sign-off gets run-time copies of the SRAM views without internal and leakage power.
      - tile sign-off power check passes with the stripped views (59.5 mW for the tile, runs/006 and
-       the repaired tile of runs/008); the per-instance report is not yet read out
+       the repaired tile of runs/008). Its per-instance report of run 011 (``power/instances.tsv`` of
+       the sign-off run) gives each of the 19 SRAM instances no internal and no leakage power, and
+       0.0625 mW of pin switching in all; the run's macro power, 32.46 mW, is the 16 x 1.8 mW and
+       3 x 1.2 mW of the locked estimates plus that switching, so each instance counts at its
+       estimate. The top's store is to be read the same way on its sign-off run, which has not run yet
    * - R10
      - Result registers 300 to 380 ps into the tree would miss the 380 ps output budget.
      - none
@@ -97,8 +101,11 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - The frame buffer spans the south end, row 0 is an east-west band, each operand sees four lanes,
        and every third M6 track is left free.
      - runs/002: no global-route overflow; repaired tile (runs/008, ``scripts/band_use.py``): over
-       row 0, M5 11.9% and M6 7.1% of the tile's own tracks. At the top the global router counts the
-       free M6 tracks as blocked (runs/009), open
+       row 0, M5 11.9% and M6 7.1% of the tile's own tracks. At the top the global router counted the
+       free M6 tracks as blocked (runs/009); with the place-and-route abstract and the lowered M6
+       capacity (runs/010) the top's global route of run 012 uses 2.88% of M6 and overflows on it by
+       2,099 edges, mostly where the west edge's buses cross the west tiles; the top is not yet
+       routed in detail, so the free tracks' use by the routed top is open
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low

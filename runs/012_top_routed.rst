@@ -64,5 +64,19 @@ left functional setup at -76.9 ps (``merger/res_data[54]``, 112 endpoints in all
 Detailed route
 --------------
 
-The router's first pass (34 minutes, 21.8 GB peak) ended with 28,670 violations, against 170,375 at the
-density of 0.60 (run 011).
+``-droute_end_iter 64``, 8 threads, 20 to 26 GB. Violations after each pass of the router (time of the
+pass):
+
+::
+
+    pass   0        1        2        3       4       5       6       7       8       9
+    viol.  28,670   12,518   12,071   4,622   3,333   2,605   1,929   1,740   1,454   1,178
+    time   34 min   37 min   15 min   16 min  10 min  8 min   7 min   7 min   8 min   10 min
+
+    pass   10    11    12
+    viol.  886   789   665
+    time   8 min 9 min 10 min
+
+against 170,375 after the first pass at the density of 0.60 (run 011). After pass 12, 440 of the 665 are
+shorts on M3, the spine's vertical layer below M5, and 50 spacing violations on M6; the router was
+still running when this record was written, each pass taking off 10 to 25% of what was left.

@@ -23,7 +23,7 @@ detailed route did not finish in its session (170,375 violations after the route
 M2 to M5 in the crowded middle of the spine). Run 012 placed the top at a density of 0.30 and
 routed it on the routed tile's views: global route 2,360 over, setup -159.5 ps at global route (-76.9 ps
 on functional paths, the rest a scan hop that only the flow times), and 28,670 violations after the
-detailed router's first pass; its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+detailed router's first pass, 613 after its thirteenth; its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
@@ -46,14 +46,14 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile IR drop | 2% of the 3% per rail | VDD 2.05%, VSS 2.16% (sign-off), from 3.75% / 2.94% before the rail vias of run 008 | 011 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 011 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
-| SLVT share | at most 25% of cells per level | tile 5.0%; top 25.7% at global route, before the final stage's recovery | 011 |
-| hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells); top 0.37% at global route | 011 |
+| SLVT share | at most 25% of cells per level | tile 5.0% (011); top 24.9% at global route, before the final stage's recovery (012) | 011, 012 |
+| hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells, 011); top 1.23% at global route (828 cells, 012) | 011, 012 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks; the top's global router counts the free tracks as blocked (runs/009) | 008 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels | CI on dc79074, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top | as above | cells in the spine with the store SRAMs in the fence; clock tree -73.2 ps at SS, hold +5.0 ps at FF; global route 6,082 over, setup -169.9 ps at `res_data` behind `res_ready`; detailed route running, not judged | 011 |
+| top | as above | placed at density 0.30 on the routed tile's views; global route 2,360 over, setup -159.5 ps at SS (-76.9 ps on functional paths, at `res_data` behind `res_ready`), hold +4.0 ps at FF; detailed route 613 violations after 13 passes and still running, so nothing routed is judged | 012 |
 
 ## What is open
 
@@ -67,11 +67,15 @@ typical-only views, and the top's timing on the tile's Liberty views.
   the tile keeps the first round (runs/008). The stage now sizes first; that round is the next run.
 - The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
   nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
-- The top is not routed: its detailed route, GDS, `signoff run`, flat timing across the hierarchy
-  (`scripts/flat_timing.tcl`, run on placed databases only), the top's IR drop and the sum of both
-  levels' drops, and the top's final SLVT share (25.7% at global route, before the final stage's
-  recovery) are not measured. Run 009 put its cells in the spine and overflowed by 221,010 at global
-  route; runs 010 and 011 brought that to 6,082.
+- The top is not routed: its detailed route, GDS, `signoff run` on the layout, flat timing across
+  the hierarchy (`scripts/flat_timing.tcl`, run on placed databases only), the top's IR drop and the
+  sum of both levels' drops, and the top's final SLVT share (24.9% at global route in run 012, before
+  the final stage's recovery) are not measured. Run 009 put its cells in the spine and overflowed by
+  221,010 at global route; runs 010 and 011 brought that to 6,082, and run 012 (density 0.30) to
+  2,360. Run 012's detailed route went from 28,670 violations after its first pass to 613 after its
+  thirteenth (about 3.5 hours at 8 threads), 440 of the last ones shorts on M3 in the spine; it had not
+  finished when these figures were written. The RTL-level checks of the top's sign-off (lock, design,
+  bench, coverage, mutants, size) pass in a partial run (`--only`) on this commit's RTL.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
