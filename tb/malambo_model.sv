@@ -353,7 +353,7 @@ package malambo_model;
       foreach (mac_due[s]) mac_due[s] = 0;
 
       for (t = 0; t < 1000000; t++) begin
-        bit mark_now;
+        int mark_count;
         bit all_done;
         bit pending;
 
@@ -378,7 +378,7 @@ package malambo_model;
 
         // every row executes one word, from the registers as they stand at the start of the cycle
         held = result;
-        mark_now = 0;
+        mark_count = 0;
         for (int r = 0; r < row_count; r++) begin
           logic [63:0] word;
           int op;
@@ -430,10 +430,8 @@ package malambo_model;
             OP_HOLD: ;
             default: write_now[r] = !suppressed;
           endcase
-          if (r == LAST_ROW && word[46] && op != OP_ABSD) begin
-            if (suppressed) note($sformatf("tile %0d marks a word whose write an ABSD suppresses", id));
-            mark_now = 1;
-          end
+          // a marked word after an ABSD samples the ABSD's result, in the same cycle as the ABSD's own mark
+          if (r == LAST_ROW && word[46] && op != OP_ABSD) mark_count++;
           previous_absd[r] = (op == OP_ABSD);
 
           // sequencing
@@ -453,7 +451,7 @@ package malambo_model;
         for (int r = 0; r < row_count; r++) begin
           if (absd_land[r]) begin
             for (int i = 0; i < alu_count; i++) result[r][i] = absd_land_value[r][i];
-            if (absd_land_mark[r]) mark_now = 1;
+            if (absd_land_mark[r]) mark_count++;
           end
           if (write_now[r]) begin
             for (int i = 0; i < alu_count; i++) result[r][i] = write_value[r][i];
@@ -472,7 +470,7 @@ package malambo_model;
           end
           mac_due[t % 4] = 0;
         end
-        if (mark_now) begin
+        for (int m = 0; m < mark_count; m++) begin
           marks++;
           if (lane) begin
             if (records.size() < LANE_RECORDS_KEPT) begin

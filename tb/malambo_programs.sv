@@ -8,6 +8,7 @@ package malambo_programs;
   localparam int ROW_PASS_SHIFT = 2;
   localparam int COLUMN_PASS_SHIFT = 9;
   localparam int COLUMNS_PER_PASS = 4;
+  localparam int SRC_ZERO = 5;
 
   int block_size = 16;
   int block_beat_count = BLOCK_BEATS;
@@ -213,6 +214,53 @@ package malambo_programs;
     code.add(LAST_ROW, make_word(OP_RDACC, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
     for (int k = 0; k < LAST_ROW; k++) code.add(LAST_ROW, make_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, 1));
     for (int r = 0; r < row_count; r++) code.set_control(r, 0, 127, ROWS);
+    return code;
+  endfunction
+
+  // rows before the last that only hold
+  function automatic void idle_rows(kernel code);
+    for (int r = 0; r < LAST_ROW; r++) begin
+      code.add(r, hold_word());
+      code.set_control(r, 0, 127, 0);
+    end
+  endfunction
+
+  // Last row: a marked ABSD of an immediate and the marked HOLD after it, which sample the ABSD
+  // result twice in one cycle, then two marked subtractions. The four samples fall, so a search
+  // pass scores candidates 0 and 1 alike and candidate 3 lowest.
+  function automatic kernel double_mark_kernel(int value);
+    kernel code;
+    code = new();
+    idle_rows(code);
+    code.add(LAST_ROW, make_word(OP_ABSD, SRC_IMM, 0, SRC_ZERO, 0, 0, value, 0, 0, 0, 0, 1));
+    code.add(LAST_ROW, make_word(OP_HOLD, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
+    code.add(LAST_ROW, make_word(OP_SUB, SRC_OWN, 0, SRC_IMM, 0, 0, 1, 0, 0, 0, 0, 1));
+    code.add(LAST_ROW, make_word(OP_SUB, SRC_OWN, 0, SRC_IMM, 0, 0, 3, 0, 0, 0, 0, 1));
+    code.set_control(LAST_ROW, 0, 127, 3);
+    return code;
+  endfunction
+
+  // Row 0 clips window lanes, negative ones among them, against a high and a low bound, two
+  // steps a window; the other rows pass the results on and the last row emits each step.
+  function automatic kernel clip_kernel();
+    kernel code;
+    code = new();
+    code.add(0, make_word(OP_CLIP, SRC_NEAR, 0, SRC_IMM, 0, 0, 16'h7FFF, 0, 0, 0, 0, 0));
+    code.add(0, make_word(OP_CLIP, SRC_NEAR, 1, SRC_IMM, 0, 0, 16'h2000, 0, 0, 0, 0, 0));
+    for (int r = 1; r <= LAST_ROW; r++) begin
+      code.repeat_word(r, make_word(OP_PASS, SRC_NEAR, 0, SRC_NEAR, 0, 0, 0, 0, 0, 0, 0, r == LAST_ROW), 2);
+    end
+    for (int r = 0; r < row_count; r++) code.set_control(r, 0, 1, 1);
+    return code;
+  endfunction
+
+  // Last row: one marked PASS of each coefficient, so record k holds coefficient k of every ALU
+  function automatic kernel coefficient_kernel();
+    kernel code;
+    code = new();
+    idle_rows(code);
+    for (int k = 0; k < 8; k++) code.add(LAST_ROW, make_word(OP_PASS, SRC_LOCAL, 0, SRC_LOCAL, 0, k, 0, 0, 0, 0, 0, 1));
+    code.set_control(LAST_ROW, 0, 127, 7);
     return code;
   endfunction
 

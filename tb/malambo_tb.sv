@@ -971,6 +971,10 @@ module malambo_tb;
     axi.check(REG_ID);
     axi.check_bits(REG_STATUS, 32'hFFFFFFFF);
     axi.check(REG_LOADS);
+    axi.check(REG_CFG_SELECT);
+    axi.check(REG_CFG_DATA_LO);
+    axi.check(REG_RUN_POSITION);
+    axi.check(REG_RUN_COUNT);
   endtask
 
   // the rows' results and accumulators as they stand, through the state program
@@ -1418,6 +1422,8 @@ module malambo_tb;
     int number;
     int start;
     int records_before;
+    int tries;
+    longint run_cycle;
     logic [31:0] data;
     logic [1:0] response;
     bit lost;
@@ -1433,8 +1439,9 @@ module malambo_tb;
     // The second window fills the other half at once. The third waits in the store for the
     // pass on this half, and the beats of the fourth wait in the FIFO behind it.
     records_before = search_records;
-    axi.search(4'hF, 10, 26, 8, 8);
+    axi.search(4'hF, 10, 26, 8, 10);
     sync();
+    run_cycle = core_cycle;
     raw_read(REG_STATUS, data, response, lost);
     if (data[3:0] != 4'hF || !data[STATUS_PENDING_SEARCH]) fail($sformatf("STATUS reads %h while all tiles search", data));
     second = new();
@@ -1447,6 +1454,16 @@ module malambo_tb;
     load_window(third);
     load_block(next_block);
     load_window(fourth);
+    tries = 0;
+    forever begin
+      raw_read(REG_STATUS, data, response, lost);
+      if (data[STATUS_WINDOW_HALF] == 1'b0) break;
+      if (search_records != records_before) fail("the second window waited for a pass on the other half");
+      tries++;
+      if (tries > 2000) fail("the second window was never broadcast");
+      cycles(4);
+    end
+    report($sformatf("the second window was broadcast %0d core cycles after RUN, during the search", core_cycle - run_cycle));
     wait_beats(start + 2 * REFERENCE_BEATS);
     cycles(40);
     raw_read(REG_STATUS, data, response, lost);
@@ -1630,6 +1647,11 @@ module malambo_tb;
     load_window(window);
     load_block(block);
     settle();
+
+    // The rows hold results from a search and are idle when the reset comes, so only the reset
+    // opens their clock gates.
+    axi.search(4'hF, 3, 5, 2, 2);
+    wait_idle();
     while (!s_axis_tready) @(posedge fab_clk);
     @(negedge fab_clk);
     fab_enable = 0;
@@ -1670,6 +1692,7 @@ module malambo_tb;
   task automatic test_alu();
     window_image window;
     block_image block;
+    logic [63:0] coefficients;
     window = new();
     block = new();
     load_window(window);
@@ -1714,6 +1737,36 @@ module malambo_tb;
       axi.search(4'hF, $urandom_range(0, 31), $urandom_range(0, 63), 3, 2);
       wait_idle();
     end
+
+    // row 0 clips on lanes of both signs
+    axi.install(clip_kernel(), 4'hF);
+    axi.lane_pass(4'hF, $urandom_range(0, 31), $urandom_range(0, 63), 4, 2);
+    wait_idle();
+
+    // Coefficients read back through a program. The program's own words and a context word of
+    // row 0 share indices with them, and the last request before the pass is that context word.
+    // Coefficient 5 of ALU 0 differs from 0x41, the low byte of the program's word 5.
+    for (int k = 0; k < 8; k++) begin
+      logic [63:0] word;
+      word = {$urandom(), $urandom()};
+      if (k == 5 && word[7:0] == 8'h41) word[7:0] = 8'h14;
+      axi.configure_word(4'hF, LAST_ROW_MASK, 2, k, word);
+      if (k == 5) coefficients = word;
+    end
+    axi.install(coefficient_kernel(), 4'hF);
+    axi.configure_word(4'hF, 5'b00001, 0, 5, ~coefficients & 64'h00007FFFFFFFFFFF);
+    axi.lane_pass(4'hF, 0, 0, 1, 1);
+    wait_idle();
+
+    // Two samples in one cycle. After the double score at candidates 0 and 1 the candidate
+    // position steps by two, and candidate 3 at x = 3 scores lowest on every tile.
+    axi.install(double_mark_kernel(16'h3C64), 4'hF);
+    for (int t = 0; t < TILES; t++) begin
+      axi.search(4'(1 << t), 0, $urandom_range(0, 63), 4, 1);
+      wait_idle();
+    end
+    axi.lane_pass(4'hF, 0, 0, 1, 1);
+    wait_idle();
   endtask
 
   // The loader acts on a beat a few cycles after the port takes it, so the status is read
