@@ -655,6 +655,8 @@ first core cycle after the ``axil_clk`` edge at which it is taken.
      - R
      - ``[15:0]`` reference loads completed, ``[31:16]`` current-block loads completed (both wrap)
 
+``CFG_SELECT``, ``CFG_DATA_LO``, ``RUN_POSITION`` and ``RUN_COUNT`` read 0 after a core reset.
+
 The write response of ``CFG_DATA_HI`` comes once the word is written in every selected tile, and the read
 data of ``CFG_READ_LO`` once it has been read, so configuration accesses never overtake each other.
 Configuration of a tile that is busy waits until its pass has ended and its results have left the
