@@ -57,7 +57,10 @@ Global route
     M7      3436636     80259    2.34%        0
     total                                 2,360
 
-against 6,082 at the density of 0.60 (run 011); M2 to M5 carry 261 of it. The repair at global route
+against 6,082 at the density of 0.60 (run 011); M2 to M5 carry 261 of it. The placement picture of
+the global-route database (``top_012_grt.png``) shows the spine's cells spread from y = 60 to 500 um,
+but still full in the four bands beside and between the store's SRAMs in the middle of the spine,
+where the merger, the store's logic and the tiles' pin edges meet. The repair at global route
 left functional setup at -76.9 ps (``merger/res_data[54]``, 112 endpoints in all with the scan hop),
 ``s_axis_tready`` +5.6 ps, hold +4.0 ps at FF; 31,529 cells.
 
@@ -73,10 +76,24 @@ pass):
     viol.  28,670   12,518   12,071   4,622   3,333   2,605   1,929   1,740   1,454   1,178
     time   34 min   37 min   15 min   16 min  10 min  8 min   7 min   7 min   8 min   10 min
 
-    pass   10    11    12
-    viol.  886   789   665
-    time   8 min 9 min 10 min
+    pass   10     11     12      13      14      15      16      17
+    viol.  886    789    665     613     541     489     430     1,756
+    time   8 min  9 min  10 min  11 min  14 min  13 min  13 min  17 min
 
-against 170,375 after the first pass at the density of 0.60 (run 011). After pass 12, 440 of the 665 are
-shorts on M3, the spine's vertical layer below M5, and 50 spacing violations on M6; the router was
-still running when this record was written, each pass taking off 10 to 25% of what was left.
+against 170,375 after the first pass at the density of 0.60 (run 011). After pass 16, 323 of the 430
+were shorts on M3, the spine's vertical layer below M5, and 38 spacing violations on M6 over the tiles.
+Pass 17 reopened the work (1,756, again 432 M3 shorts among them), as the router's later passes
+rip up wider areas. At about 4.5 hours and 17 passes of the 64 allowed, the route had not finished
+before this record was written, so the top has no routed database, no GDS and no sign-off run on its
+layout. The router's violation report is written only at its end, so where the M3 shorts lie was not
+seen.
+
+What the next run of the top should take from this:
+
+- The detailed route of this placement takes longer than a session leaves after placement, clock
+  tree and global route (about 45 minutes to there). It must start at the beginning of a session, or
+  from this run's global-route database where the build folder survives.
+- The global route left 2,360 overflow, 2,099 of it on M6 over the tiles, and functional setup at
+  -76.9 ps. The plan's rule is to route in detail only with no overflow and timing nearly met;
+  this run went ahead to learn the router's behaviour on the lower layers, which the lower density
+  fixed (28,670 after the first pass against 170,375).

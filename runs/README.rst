@@ -190,7 +190,7 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - +4.0 (FF)
      - 2,360
      - 4,914.0 (tiles as macros)
-     - 28,670 after the first pass
+     - 28,670 after the first pass, 430 after the 16th, 1,756 after the 17th; not finished
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

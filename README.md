@@ -23,7 +23,8 @@ detailed route did not finish in its session (170,375 violations after the route
 M2 to M5 in the crowded middle of the spine). Run 012 placed the top at a density of 0.30 and
 routed it on the routed tile's views: global route 2,360 over, setup -159.5 ps at global route (-76.9 ps
 on functional paths, the rest a scan hop that only the flow times), and 28,670 violations after the
-detailed router's first pass, 613 after its thirteenth; its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+detailed router's first pass, 430 after its sixteenth and 1,756 after the seventeenth, where the
+router's later passes reopen wider areas; it had not finished, so its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
@@ -53,7 +54,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels | CI on dc79074, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top | as above | placed at density 0.30 on the routed tile's views; global route 2,360 over, setup -159.5 ps at SS (-76.9 ps on functional paths, at `res_data` behind `res_ready`), hold +4.0 ps at FF; detailed route 613 violations after 13 passes and still running, so nothing routed is judged | 012 |
+| top | as above | placed at density 0.30 on the routed tile's views; global route 2,360 over, setup -159.5 ps at SS (-76.9 ps on functional paths, at `res_data` behind `res_ready`), hold +4.0 ps at FF; detailed route not finished (430 violations after 16 passes, 1,756 after the 17th), so nothing routed is judged | 012 |
 
 ## What is open
 
@@ -72,9 +73,10 @@ typical-only views, and the top's timing on the tile's Liberty views.
   sum of both levels' drops, and the top's final SLVT share (24.9% at global route in run 012, before
   the final stage's recovery) are not measured. Run 009 put its cells in the spine and overflowed by
   221,010 at global route; runs 010 and 011 brought that to 6,082, and run 012 (density 0.30) to
-  2,360. Run 012's detailed route went from 28,670 violations after its first pass to 613 after its
-  thirteenth (about 3.5 hours at 8 threads), 440 of the last ones shorts on M3 in the spine; it had not
-  finished when these figures were written. The RTL-level checks of the top's sign-off (lock, design,
+  2,360. Run 012's detailed route went from 28,670 violations after its first pass to 430 after its
+  sixteenth (323 of them shorts on M3 in the spine) and 1,756 after its seventeenth, about 4.5 hours
+  at 8 threads; it had not finished when these figures were written, and a detailed route of the top
+  needs a session of its own (runs/012). The RTL-level checks of the top's sign-off (lock, design,
   bench, coverage, mutants, size) pass in a partial run (`--only`) on this commit's RTL.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
