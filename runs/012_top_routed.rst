@@ -58,7 +58,7 @@ Global route
     total                                 2,360
 
 against 6,082 at the density of 0.60 (run 011); M2 to M5 carry 261 of it. The placement picture of
-the global-route database (``top_012_grt.png``) shows the spine's cells spread from y = 60 to 500 um,
+the global-route database (``top_012_grt.png``) shows the spine's cells spread along most of its length,
 but still full in the four bands beside and between the store's SRAMs in the middle of the spine,
 where the merger, the store's logic and the tiles' pin edges meet. The repair at global route
 left functional setup at -76.9 ps (``merger/res_data[54]``, 112 endpoints in all with the scan hop),
