@@ -107,15 +107,18 @@ typical-only views, and the top's timing on the tile's Liberty views.
 - The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -23 ps), short of the plan's
   35 ps at FF; the port registers spread 47.9 ps (SS) and 38.3 ps (FF) from their mean against 30 ps
   (run 011).
-- The mutants check passes at both levels but left survivors: 7 in the top's run of run 012's
-  partial sign-off and 5 in the tile's sign-off of run 011. The bench now catches 8 of these 12 (reset
-  values of the core-side registers, the second window's broadcast during a pass, row results after a
-  core reset, row 0 clipping, coefficient read-back and double-mark kernels), each seen failing on the
-  mutation made by hand; sign-off has not been run again on that bench. Four cannot be seen at the
-  ports and stay: the reset of a frame-buffer write enable (both halves are undefined after a core
-  reset and rewritten before use), `pass_kind` in a lane pass's sample (only the records' timing,
-  which the interface leaves open, changes), and a clock gate's test enable held at 1 or inverted
-  (the gates only open more often in functional mode, and the RTL has no scan chains to observe).
+- The mutants check passes at both levels but left survivors: 7 in the top's partial sign-off run of
+  run 012 and 5 in the tile's sign-off of run 011. The bench now checks the reset values of the
+  core-side registers, the second window's broadcast during a pass, row results after a core reset,
+  row 0 clipping, coefficient read-back and double-mark kernels. Run again on commit dcebd94
+  (`signoff run --only mutants,coverage` at each level), the top keeps 2 survivors (13 and 28) and the
+  tile 3 (17, 91 and 93); coverage passes at both. Survivor 91 (the second record of a double mark
+  in result slot 4) was caught on a hand-made mutation of another slot, but sign-off's own mutant
+  still survives and needs a check of that slot. The other four cannot be seen at the ports: the
+  reset of a frame-buffer write enable (both halves are undefined after a core reset and rewritten
+  before use), `pass_kind` in a lane pass's sample (only the records' timing, which the interface
+  leaves open, changes), and a clock gate's test enable held at 1 or inverted (the gates then only
+  open more often in functional mode, and the RTL has no scan chains to observe).
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
