@@ -371,12 +371,17 @@ top-grt: top-cts
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 
+# The top's detailed route took 4.6 hours at 8 threads for 19 passes in run 012 (430 violations after
+# the sixteenth, more after the seventeenth), so it runs at 12 threads and stops after the seventeenth
+# pass (iterations 0 to 16); what is left goes to the violation report and sign-off's drc check
+TOP_ROUTE_THREADS := 12
+TOP_DRT_END_ITER := 17
 top-route: top-grt
 	$(call stage,$(TOP),5_route,\
 	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_route.odb \
-	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER),\
-	  $(OPENROAD) $(SCRIPTS)/detail_route.tcl,\
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER),\
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/detail_route.tcl,\
 	  $(TOP)/5_route.odb)
 
 top-final: top-route

@@ -12,7 +12,13 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 foreach name [env_list BLOCKS] {
   block_m6_obstructions $name
 }
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/5_route.drc
+# The last optimization pass: 64 by default; a level may stop earlier so that its run ends with a
+# database and a violation report in a known time (DRT_END_ITER)
+set end_iter 64
+if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
+  set end_iter $::env(DRT_END_ITER)
+}
+detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $build_dir/5_route.drc
 
 # The kit's technology LEF states no antenna rules and its libraries have no diode, so there is
 # nothing to repair; the check is kept so that its report shows that
