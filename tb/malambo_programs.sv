@@ -227,16 +227,19 @@ package malambo_programs;
 
   // Last row: a marked ABSD of an immediate and the marked HOLD after it, which sample the ABSD
   // result twice in one cycle, then two marked subtractions. The four samples fall, so a search
-  // pass scores candidates 0 and 1 alike and candidate 3 lowest.
-  function automatic kernel double_mark_kernel(int value);
+  // pass scores candidates 0 and 1 alike and candidate 3 lowest. Marked PASS words of 0, 1 and so
+  // on go ahead of the ABSD, so that in a lane pass its two samples land in records
+  // earlier_marks and earlier_marks + 1.
+  function automatic kernel double_mark_kernel(int value, int earlier_marks);
     kernel code;
     code = new();
     idle_rows(code);
+    for (int k = 0; k < earlier_marks; k++) code.add(LAST_ROW, make_word(OP_PASS, SRC_IMM, 0, SRC_IMM, 0, 0, k, 0, 0, 0, 0, 1));
     code.add(LAST_ROW, make_word(OP_ABSD, SRC_IMM, 0, SRC_ZERO, 0, 0, value, 0, 0, 0, 0, 1));
     code.add(LAST_ROW, make_word(OP_HOLD, SRC_OWN, 0, SRC_OWN, 0, 0, 0, 0, 0, 0, 0, 1));
     code.add(LAST_ROW, make_word(OP_SUB, SRC_OWN, 0, SRC_IMM, 0, 0, 1, 0, 0, 0, 0, 1));
     code.add(LAST_ROW, make_word(OP_SUB, SRC_OWN, 0, SRC_IMM, 0, 0, 3, 0, 0, 0, 0, 1));
-    code.set_control(LAST_ROW, 0, 127, 3);
+    code.set_control(LAST_ROW, 0, 127, earlier_marks + 3);
     return code;
   endfunction
 

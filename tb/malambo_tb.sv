@@ -1693,6 +1693,7 @@ module malambo_tb;
     window_image window;
     block_image block;
     logic [63:0] coefficients;
+    logic [127:0] earlier_record;
     window = new();
     block = new();
     load_window(window);
@@ -1760,12 +1761,28 @@ module malambo_tb;
 
     // Two samples in one cycle. After the double score at candidates 0 and 1 the candidate
     // position steps by two, and candidate 3 at x = 3 scores lowest on every tile.
-    axi.install(double_mark_kernel(16'h3C64), 4'hF);
+    axi.install(double_mark_kernel(16'h3C64, 0), 4'hF);
     for (int t = 0; t < TILES; t++) begin
       axi.search(4'(1 << t), 0, $urandom_range(0, 63), 4, 1);
       wait_idle();
     end
     axi.lane_pass(4'hF, 0, 0, 1, 1);
+    wait_idle();
+
+    // Two samples in one cycle that fill records 3 and 4. The second pass writes record 4 with
+    // another value than the first, so a tile that keeps the old record 4 is seen at the port.
+    axi.install(double_mark_kernel(16'h1208, 3), 4'hF);
+    axi.lane_pass(4'hF, 0, 0, 1, 1);
+    sync();
+    earlier_record = model.expected_lane[0][4].data;
+    wait_idle();
+    axi.install(double_mark_kernel(16'h3C64, 3), 4'hF);
+    axi.lane_pass(4'hF, 0, 0, 1, 1);
+    sync();
+    for (int t = 0; t < TILES; t++) begin
+      if (model.expected_lane[t].size() != 7) fail($sformatf("the model gives tile %0d %0d records", t, model.expected_lane[t].size()));
+    end
+    if (model.expected_lane[0][4].data == earlier_record) fail("record 4 of the double-mark pass does not change");
     wait_idle();
   endtask
 
