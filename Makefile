@@ -372,10 +372,11 @@ top-grt: top-cts
 	  $(TOP)/5_grt.odb)
 
 # The top's detailed route took 4.6 hours at 8 threads for 19 passes in run 012 (430 violations after
-# the sixteenth, more after the seventeenth), so it runs at 12 threads and stops after the seventeenth
-# pass (iterations 0 to 16); what is left goes to the violation report and sign-off's drc check
+# the sixteenth, more after the seventeenth), so it runs at 12 threads and stops after the twelfth
+# pass (iterations 0 to 11, about three hours, 789 violations at that point in run 012); what is left
+# goes to the violation report and sign-off's drc check
 TOP_ROUTE_THREADS := 12
-TOP_DRT_END_ITER := 17
+TOP_DRT_END_ITER := 12
 top-route: top-grt
 	$(call stage,$(TOP),5_route,\
 	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
