@@ -110,15 +110,15 @@ typical-only views, and the top's timing on the tile's Liberty views.
 - The mutants check passes at both levels but left survivors: 7 in the top's partial sign-off run of
   run 012 and 5 in the tile's sign-off of run 011. The bench now checks the reset values of the
   core-side registers, the second window's broadcast during a pass, row results after a core reset,
-  row 0 clipping, coefficient read-back and double-mark kernels. Run again on commit dcebd94
-  (`signoff run --only mutants,coverage` at each level), the top keeps 2 survivors (13 and 28) and the
-  tile 3 (17, 91 and 93); coverage passes at both. Survivor 91 (the second record of a double mark
-  in result slot 4) was caught on a hand-made mutation of another slot, but sign-off's own mutant
-  still survives and needs a check of that slot. The other four cannot be seen at the ports: the
-  reset of a frame-buffer write enable (both halves are undefined after a core reset and rewritten
-  before use), `pass_kind` in a lane pass's sample (only the records' timing, which the interface
-  leaves open, changes), and a clock gate's test enable held at 1 or inverted (the gates then only
-  open more often in functional mode, and the RTL has no scan chains to observe).
+  row 0 clipping, coefficient read-back and double-mark kernels, two of which put the second record
+  of a double mark into record 4 with a new value. Run again (`signoff run --only mutants,coverage`
+  at each level), the top keeps 2 survivors (13 and 28, on commit dcebd94) and the tile 2 (17 and 93,
+  on commit 7ab5555, where tile coverage is 99.6% of lines and 99.5% of branches). The four cannot be
+  seen at the ports: the reset of a frame-buffer write enable (both halves are undefined after a core
+  reset and rewritten before use), `pass_kind` in a lane pass's sample (only the records' timing,
+  which the interface leaves open, changes), and a clock gate's test enable held at 1 or inverted
+  (the gates then only open more often in functional mode, and the RTL has no scan chains to
+  observe).
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
