@@ -63,6 +63,9 @@ M7_STRAP_PITCH := 5.4
 # which is about 35 ps at the fast one where the SRAMs' 50 ps input hold binds, and the hold margin
 # that repair keeps beyond the SDC's uncertainty for flat timing
 SRAM_CLOCK_LEAD := 70
+# Transition at which the clock tree stage splits a tree net or repeats it, below the 60 ps of the
+# specification, since placement estimates and routed parasitics differ
+CLOCK_NET_SLEW := 55
 HOLD_MARGIN := 5
 # The first repair round on the routed tile left 3.9 ps of hold at FF after its detailed route (run 008)
 ECO2_HOLD_MARGIN := 10
@@ -186,7 +189,7 @@ tile-cts: tile-place
 	$(call stage,$(TILE),4_cts,\
 	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb OUTPUT=$(TILE)/4_cts.odb \
-	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN),\
+	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN),\
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TILE)/4_cts.odb)
 
@@ -352,7 +355,7 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 	$(call stage,$(TOP),4_cts,\
 	  $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
-	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
+	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) \
 	  MOVE_LATE_GATES=1 HOLD_UNREPAIRED_CLOCKS=axil_clk,\
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\

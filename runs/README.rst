@@ -191,6 +191,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 2,360
      - 4,914.0 (tiles as macros)
      - 28,670 after the first pass, 430 after the 16th, 1,756 after the 17th; not finished
+   * - 014
+     - tile
+     - this record's commit
+     - clock tree stage only, on run 011's placement: clock nets split and repeated, SRAM clock pin buffers, stronger gates
+     - +0.1 (clock tree)
+     - 0.0
+     - +1.8 (FF)
+     - not run
+     - 11,303.7
+     - not run
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -57,6 +57,16 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: [llength $block_pins] block clock pins taken off the tree"
 
+# Clock gates
+# The RTL's ICGx1 left 105 to 141 ps on the wire to its tree's root at SS (run 011), so every gate
+# takes the x4 drive before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}
+
 # Register and SRAM trees
 set clock_buffers [lmap drive {4 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_L $drive}]
 estimate_parasitics -placement
@@ -74,6 +84,145 @@ write_db $build_dir/4_cts.tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Clock nets over the transition target
+# The tree builder's upper levels drive up to 19 leaf buffers, 60 to 79 ps at SS (run 011). A
+# buffered net whose loads see more than CLOCK_NET_SLEW gets a twin of its driver for the half of
+# its loads along the wider side, or, with fewer than four loads, a repeater halfway to them. Twins
+# sit at the same depth, so the balance below is kept.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x [expr {int($load_x) / [llength $iterms]}]
+    incr y [expr {int($load_y) / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
+proc split_clock_net {net name} {
+  set block [ord::get_db_block]
+  set inst [[$net getFirstOutput] getInst]
+  set points {}
+  foreach iterm [clock_loads $net] {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set kept [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set moved [lmap point [lrange $points $half end] {lindex $point 0}]
+
+  set twin [odb::dbInst_create $block [$inst getMaster] "${name}_twin"]
+  set twin_net [odb::dbNet_create $block "${name}_twin_out"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  # a gate's roots stay beside the gate
+  set source [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    $twin setLocation {*}[$inst getLocation]
+    $twin setPlacementStatus PLACED
+    return
+  }
+  foreach cell [list $inst $twin] group [list $kept $moved] {
+    $cell setLocation {*}[centre $group]
+    $cell setPlacementStatus PLACED
+  }
+}
+
+proc repeat_clock_net {net name} {
+  set block [ord::get_db_block]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set loads [clock_loads $net]
+  lassign [centre $loads] load_x load_y
+  set repeater [odb::dbInst_create $block $::port_buffer "${name}_repeater"]
+  set out [odb::dbNet_create $block "${name}_repeater_out"]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $out
+  $repeater setLocation [expr {int($driver_x + $load_x) / 2}] [expr {int($driver_y + $load_y) / 2}]
+  $repeater setPlacementStatus PLACED
+}
+
+proc repair_clock_slew {prefix} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads [clock_loads $net]
+    set worst 0.0
+    foreach iterm $loads {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $::env(CLOCK_NET_SLEW)} {
+      continue
+    }
+    if {[llength $loads] >= 4} {
+      split_clock_net $net ${prefix}_$changed
+    } else {
+      repeat_clock_net $net ${prefix}_$changed
+    }
+    incr changed
+  }
+  legalize
+  estimate_parasitics -placement
+  puts "clock_tree: $changed clock nets over $::env(CLOCK_NET_SLEW) ps split or repeated"
+  return $changed
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  if {[repair_clock_slew clock_split_$round] == 0} {
+    break
+  }
+}
+
+# Each gate's roots beside the gate, since the wire from a gate to a root that the tree builder put
+# among the registers was 28 to 51 um long
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach iterm [clock_loads [[$inst findITerm GCLK] getNet]] {
+    set root [$iterm getInst]
+    if {[string match BUF* [[$root getMaster] getName]]} {
+      $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+      $root setPlacementStatus PLACED
+    }
+  }
+}
+legalize
 estimate_parasitics -placement
 
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -359,6 +508,42 @@ proc driver_arrival {pins} {
   return [expr {$sum / [llength $clock_pins]}]
 }
 
+# A buffer at each SRAM clock pin
+# The tree builder's SRAM leaves drove four to six 25 fF clock pins across the frame buffer, 80 to
+# 140 ps at SS (run 011). Each pin now gets its own BUFx12f just outside the macro's halo.
+set pin_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $::env(SRAM_MACROS)} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $pin_buffer "sram_clock_buffer_$count"]
+    set out [odb::dbNet_create $block "sram_clock_buffer_${count}_out"]
+    $out setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $iterm connect $out
+    lassign [$iterm getAvgXY] found x y
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - 1500 - [$pin_buffer getWidth]}]
+    } else {
+      set x [expr {[$box xMax] + 1500}]
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+}
+legalize
+estimate_parasitics -placement
+
 # SRAM trees ahead of their input registers
 # The SRAMs have 50 ps of hold on every input, so each tree that holds SRAMs alone is started
 # earlier than the registers that feed its SRAMs by about the lead: its root buffer moves up the
@@ -490,6 +675,15 @@ dict for {key group} $sram_groups {
 }
 close $report
 puts [exec cat $build_dir/4_cts.sram.rpt]
+
+# The SRAM trees' new roots
+for {set round 0} {$round < 2} {incr round} {
+  if {[repair_clock_slew sram_split_$round] == 0} {
+    break
+  }
+}
+legalize
+estimate_parasitics -placement
 
 # Timing repair on the built tree, both corners
 repair_design -slew_margin 10 -cap_margin 10
