@@ -375,9 +375,9 @@ top-grt: top-cts
 	  $(TOP)/5_grt.odb)
 
 # The top's detailed route took 4.6 hours at 8 threads for 19 passes in run 012 (430 violations after
-# the sixteenth, more after the seventeenth), so it runs at 12 threads and stops after the twelfth
-# pass (iterations 0 to 11, about three hours, 789 violations at that point in run 012); what is left
-# goes to the violation report and sign-off's drc check
+# the sixteenth, more after the seventeenth), so it runs at 12 threads and ends with the pass of
+# index 12, its thirteenth (2.8 hours and 665 violations in run 013); what is left goes to the
+# violation report and sign-off's drc check
 TOP_ROUTE_THREADS := 12
 TOP_DRT_END_ITER := 12
 top-route: top-grt

@@ -85,7 +85,8 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        the sign-off run) gives each of the 19 SRAM instances no internal and no leakage power, and
        0.0625 mW of pin switching in all; the run's macro power, 32.46 mW, is the 16 x 1.8 mW and
        3 x 1.2 mW of the locked estimates plus that switching, so each instance counts at its
-       estimate. The top's store is to be read the same way on its sign-off run, which has not run yet
+       estimate. At the top (runs/013) the four store SRAMs have no internal and no leakage power and
+       0.011 to 0.018 mW of pin switching each, beside the locked 1.5 mW each
    * - R10
      - Result registers 300 to 380 ps into the tree would miss the 380 ps output budget.
      - none
@@ -131,7 +132,9 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - none
      - No change: sign-off counts each hardened tile at its own run's power at the top. The top's power
        report is to show it.
-     - top sign-off power and IR run (not run yet)
+     - top sign-off power check on the routed top (runs/013): passes at 261.4 mW, each tile counted
+       with the 59.51 mW of its own run, as the check's note states; the top's IR check fails (VDD
+       5.21%, VSS 1.75% against 1%)
    * - S4
      - ``fab_clk`` stops with ``s_axis_tready`` high, a core reset times out, and when ``fab_clk``
        restarts two beats are taken while the loader is in reset.

@@ -191,6 +191,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 2,360
      - 4,914.0 (tiles as macros)
      - 28,670 after the first pass, 430 after the 16th, 1,756 after the 17th; not finished
+   * - 013
+     - top
+     - 62c3ba2 and this record's commit
+     - run 012's global route routed in detail (13 passes), finished, GDS; sign-off in parts
+     - -93.4 (sign-off; output -89.3)
+     - -7,817
+     - -68.2 (FF, sign-off)
+     - 2,360 (run 012's global route)
+     - 4,914.0 (tiles as macros)
+     - 665 (router); sign-off: routing and lvs fail, drc not judged
    * - 014
      - tile
      - this record's commit

@@ -76,10 +76,10 @@ gds = "build/malambo_tile/eco/6_final.gds"
 lib = { slow = "build/malambo_tile/malambo_tile_slow.lib", typical = "build/malambo_tile/malambo_tile_typical.lib", fast = "build/malambo_tile/malambo_tile_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; each tile's chains then start at the end of the top's, and a tile reads its scan inputs only with scan_en at 1"
 
 # Crossings: every input that the specification calls asynchronous, and every synchronizer
 [[crossing]]
@@ -89,8 +89,8 @@ reason = "asynchronous reset pins, each into a two-flop synchronizer in its own 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo*write_gray*", "*fifo*read_gray*"]
-reason = "Gray-coded stream FIFO pointers, one two-flop synchronizer per bit"
+from = ["*fifo*write_gray*", "*fifo*read_gray*", "fifo.write_pointer[2]", "fifo.read_pointer[2]"]
+reason = "Gray-coded stream FIFO pointers, one two-flop synchronizer per bit; the Gray code's top bit equals the binary pointer's, so synthesis keeps one register for both and bit 2 leaves the pointer register"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,3 +106,14 @@ reason = "FIFO entries, read on core_clk only once the synchronized write pointe
 scheme = "other"
 from = ["*resets*tready_block*"]
 reason = "core_clk level that masks s_axis_tready at the port after a core reset timed out on a stopped fab_clk; it rises while fab_clk is stopped and falls only while the fab_clk ready register is low, and no fab_clk flop samples it"
+
+# AXI4-Lite responses are OKAY (00) or SLVERR (10), and wstrb is taken as all ones
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low response bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "every write is of a whole register, so the interface takes wstrb as all ones"

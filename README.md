@@ -16,15 +16,13 @@ repaired on its routed database and run through sign-off: SIGNOFF OPEN, 23 check
 check is not judged in the run that writes `runs/signoff.csv`), and ir, slack, clocks and electrical
 are open, each in `signoff/pending` with its figure; slack misses by a few picoseconds (setup
 -6.6 ps, output setup -3.8 ps, hold -4.6 ps at FF; run 011, the tile rebuilt from a clean checkout).
-The top has been placed with its cells fenced into
-the spine, clocked and globally routed again on the rebuilt tile (run 011: overflow 6,082 from
-12,074 after the west pins were spread; setup -169.9 ps at global route behind `res_ready`); its
-detailed route did not finish in its session (170,375 violations after the router's first pass, on
-M2 to M5 in the crowded middle of the spine). Run 012 placed the top at a density of 0.30 and
-routed it on the routed tile's views: global route 2,360 over, setup -159.5 ps at global route (-76.9 ps
-on functional paths, the rest a scan hop that only the flow times), and 28,670 violations after the
-detailed router's first pass, 430 after its sixteenth and 1,756 after the seventeenth, where the
-router's later passes reopen wider areas; it had not finished, so its GDS and sign-off are open. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked and
+routed on the routed tile's views (runs 012 and 013), taken to GDS and run through sign-off on that
+layout (run 013, in parts with `--only`): SIGNOFF FAIL, with size, power, placement, parasitics,
+corners, grid, constrained, exceptions, sdc, structure, crossings, equiv and rtl passing, and
+routing, LVS, macros, IR drop, slack, clocks and electrical failing, each in `signoff/pending` with
+its figure. Its detailed route was stopped after 13 passes with 665 violations, most of them M3
+shorts against the supply stacks beside the store's SRAMs. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
@@ -32,7 +30,7 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
 `signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 011
 (`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit 113f446 and
-the configuration of the commit that records it; SIGNOFF OPEN); flow figures are the flow's own extraction. The SRAM figures rest on
+the configuration of the commit that records it; SIGNOFF OPEN) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 013's routed top (flow of commit 62c3ba2, configuration of the commit that records run 013; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
 typical-only views, and the top's timing on the tile's Liberty views.
 
 | target | specification | measured | run |
@@ -47,14 +45,18 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile IR drop | 2% of the 3% per rail | VDD 2.05%, VSS 2.16% (sign-off), from 3.75% / 2.94% before the rail vias of run 008 | 011 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 011 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
-| SLVT share | at most 25% of cells per level | tile 5.0% (011); top 24.9% at global route, before the final stage's recovery (012) | 011, 012 |
-| hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells, 011); top 1.23% at global route (828 cells, 012) | 011, 012 |
+| SLVT share | at most 25% of cells per level | tile 5.0% (011); top 5.4% after the final stage's recovery (24.9% at global route) | 011, 013 |
+| hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells, 011); top 1.23% (828 cells, 013) | 011, 013 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks; the top's global router counts the free tracks as blocked (runs/009) | 008 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels | CI on dc79074, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top | as above | placed at density 0.30 on the routed tile's views; global route 2,360 over, setup -159.5 ps at SS (-76.9 ps on functional paths, at `res_data` behind `res_ready`), hold +4.0 ps at FF; detailed route not finished (430 violations after 16 passes, 1,756 after the 17th), so nothing routed is judged | 012 |
+| top setup WNS at SS | at least 0 | -93.4 ps, `res_ready` to `merger/res_data[54]` (323 endpoints); output -89.3 ps at `res_data[46]` (sign-off) | 013 |
+| top hold | at least 0 | -68.2 ps at FF on a scan hop from `axil_clk` to `core_clk`, 56 endpoints (sign-off) | 013 |
+| top IR drop | 1% of the 3% per rail | VDD 5.21%, VSS 1.75% (sign-off) | 013 |
+| top routing, DRC, LVS | clean | 665 router violations; LVS 14 shorts; DRC not judged yet | 013 |
+| top transition | clock 60 ps, data 120 ps | clock 645 ps at the tiles' clock buffers, 549 pins over 120 ps at SS (sign-off) | 013 |
 
 ## What is open
 
@@ -68,16 +70,18 @@ typical-only views, and the top's timing on the tile's Liberty views.
   the tile keeps the first round (runs/008). The stage now sizes first; that round is the next run.
 - The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
   nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
-- The top is not routed: its detailed route, GDS, `signoff run` on the layout, flat timing across
-  the hierarchy (`scripts/flat_timing.tcl`, run on placed databases only), the top's IR drop and the
-  sum of both levels' drops, and the top's final SLVT share (24.9% at global route in run 012, before
-  the final stage's recovery) are not measured. Run 009 put its cells in the spine and overflowed by
-  221,010 at global route; runs 010 and 011 brought that to 6,082, and run 012 (density 0.30) to
-  2,360. Run 012's detailed route went from 28,670 violations after its first pass to 430 after its
-  sixteenth (323 of them shorts on M3 in the spine) and 1,756 after its seventeenth, about 4.5 hours
-  at 8 threads; it had not finished when these figures were written, and a detailed route of the top
-  needs a session of its own (runs/012). The RTL-level checks of the top's sign-off (lock, design,
-  bench, coverage, mutants, size) pass in a partial run (`--only`) on this commit's RTL.
+- The top's layout (run 013, runs/013_top_routed.rst): the detailed route left 665 violations after
+  13 passes (2 hours 42 minutes at 12 threads), 430 of them M3 shorts against VDD or VSS in the band
+  beside the store's SRAMs; LVS finds 14 shorts, one of them VDD to VSS; IR drop is 5.21% on VDD and
+  1.75% on VSS against the top's 1%; setup misses by 93.4 ps behind `res_ready` and the result
+  outputs by 89.3 ps; hold misses by 68.2 ps at FF on scan hops from `axil_clk`, whose hold the flow
+  leaves unrepaired; the wire from the clock root to the tiles' clock buffers has 645 ps of
+  transition; and the tile's M6 obstructions in the routed database differ from its LEF. The top's
+  DRC run and the flat timing across both levels had not ended when these figures were written.
+- The clock tree stage now splits or repeats clock nets over 55 ps, puts a buffer at each SRAM
+  clock pin and uses ICGx4 gates (runs/014). On the tile's placement the clock transition falls from
+  174.6 to 54.9 ps at SS, with placement estimates; the tile has not been routed or signed off with
+  it, and the top has not been clocked with it.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
