@@ -81,6 +81,29 @@ buffered at global route whose repair read no extracted parasitics (up to 422 ps
 the spine's dense band, with VDD three times VSS; VDD also has 1,921 fewer supply stacks than VSS,
 and where they are missing was not looked at.
 
+Project checks
+--------------
+
+``scripts/project_checks.sh`` on this database and the tile of run 011, with sign-off's parasitics
+of both levels (every figure of the tile as in run 011):
+
+::
+
+    key                                   result  figure
+    utilization/malambo_top               pass    79.99% of the core, tiles as macros (no target)
+    hold_buffer_area/malambo_top          pass    1.23%, 828 hold buffers
+    slvt_share/malambo_top                pass    5.4% of 31,529 cells
+    clock_transition/malambo_top          fail    645.1 ps (SS), 655.2 ps (FF) at block_clock_buffer_tile_2/A
+    sram_clock_lead/malambo_top           pass at SS (least 46.4 ps), fail at FF (least 29.2 ps)
+    port_register_spread/malambo_top      fail    39.8 ps (SS), 39.3 ps (FF) against 30 ps
+    flat_timing_func_slow                 fail    setup -121.2 ps at res_data[46]; hold -55.7 ps
+    flat_timing_func_fast                 fail    hold -68.2 ps on the scan hop above
+    flat_timing_shift_slow, _fast         fail    hold -55.7 / -68.2 ps on the same hop; setup met
+    ir_sum                                fail    VDD 2.05% + 5.21% = 7.26%, VSS 2.16% + 1.75% = 3.91%
+
+Flat timing times the result outputs 31.9 ps worse than sign-off on the tile's views. Sign-off counts
+output budgets from the port registers' mean clock arrival; the difference was not traced further.
+
 What the next top run takes from this:
 
 - The top's clock tree stage now repairs clock nets over 55 ps (runs/014), which takes in the root's

@@ -76,8 +76,10 @@ typical-only views, and the top's timing on the tile's Liberty views.
   1.75% on VSS against the top's 1%; setup misses by 93.4 ps behind `res_ready` and the result
   outputs by 89.3 ps; hold misses by 68.2 ps at FF on scan hops from `axil_clk`, whose hold the flow
   leaves unrepaired; the wire from the clock root to the tiles' clock buffers has 645 ps of
-  transition; and the tile's M6 obstructions in the routed database differ from its LEF. The top's
-  DRC run and the flat timing across both levels had not ended when these figures were written.
+  transition; and the tile's M6 obstructions in the routed database differ from its LEF. Flat timing
+  across both levels (`scripts/project_checks.sh`) misses setup by 121.2 ps at `res_data[46]` and hold
+  by 68.2 ps at FF on the same scan hop, and the two levels' IR drops add up to 7.26% on VDD and
+  3.91% on VSS against 3% per rail. The top's DRC run had not ended when these figures were written.
 - The clock tree stage now splits or repeats clock nets over 55 ps, puts a buffer at each SRAM
   clock pin and uses ICGx4 gates (runs/014). On the tile's placement the clock transition falls from
   174.6 to 54.9 ps at SS, with placement estimates; the tile has not been routed or signed off with
