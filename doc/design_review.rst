@@ -74,7 +74,9 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        at FF with 10 ps (worst -3.4 ps), about 17 cells for the B0 ECO (0.02% of cells; 129 pins on
        the routed tile of run 006); the lead is 12.9 ps at FF on average (least -23.7 ps), short of
        the plan, open. A repair round that sized drivers for transition after its hold repair left
-       289 SRAM inputs 18.9 ps short at 5 ps (runs/008): these pins have no margin for faster drivers
+       289 SRAM inputs 18.9 ps short at 5 ps (runs/008): these pins have no margin for faster drivers.
+       On the routed top of runs/013, 2 of the store's 296 SRAM input pins are short at FF with
+       10 ps (worst -0.7 ps), about 2 cells for the B0 ECO
    * - R9
      - The kit's SRAM Liberty states about 3.2 mW per running clock pin and sign-off adds the estimate
        to it, so a tile's SRAMs count 151 mW instead of 33.6 mW.
@@ -105,8 +107,9 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        row 0, M5 11.9% and M6 7.1% of the tile's own tracks. At the top the global router counted the
        free M6 tracks as blocked (runs/009); with the place-and-route abstract and the lowered M6
        capacity (runs/010) the top's global route of run 012 uses 2.88% of M6 and overflows on it by
-       2,099 edges, mostly where the west edge's buses cross the west tiles; the top is not yet
-       routed in detail, so the free tracks' use by the routed top is open
+       2,099 edges, mostly where the west edge's buses cross the west tiles; the top routed in
+       detail (runs/013) keeps 50 M6 spacing violations over the tiles; the routed top's use of the
+       free tracks was not measured
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low
