@@ -511,34 +511,19 @@ proc block_m6_share {name} {
 }
 # Routing obstructions on M6 over each copy of a block, one a closed track, mirrored with the copy
 proc block_m6_obstructions {name} {
-  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $name]
   set m6 [[[ord::get_db] getTech] findLayer M6]
   set file [open [block_m6_file $name]]
-  set spans {}
+  set count 0
   while {[gets $file line] >= 0} {
     if {[string is integer -strict [lindex $line 0]]} {
-      lappend spans $line
-    }
-  }
-  close $file
-  set count 0
-  foreach inst [block_insts $name] {
-    set box [$inst getBBox]
-    set mirrored [expr {[$inst getOrient] in {MX R180}}]
-    foreach span $spans {
-      lassign $span low high
-      if {$mirrored} {
-        set y0 [expr {[$box yMax] - $high}]
-        set y1 [expr {[$box yMax] - $low}]
-      } else {
-        set y0 [expr {[$box yMin] + $low}]
-        set y1 [expr {[$box yMin] + $high}]
-      }
-      odb::dbObstruction_create $block $m6 [$box xMin] $y0 [$box xMax] $y1
+      lassign $line low high
+      odb::dbBox_create $master $m6 0 $low [$master getWidth] $high
       incr count
     }
   }
-  puts "M6 obstructions over the copies of $name: $count"
+  close $file
+  puts "M6 obstructions on $name: $count"
   return $count
 }
 

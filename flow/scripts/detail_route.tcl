@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-# The closed M6 tracks of each block copy, which its place-and-route abstract leaves out for the
+# The closed M6 tracks on each block's master, which its place-and-route abstract leaves out for the
 # global router (global_route.tcl)
 foreach name [env_list BLOCKS] {
   block_m6_obstructions $name
