@@ -78,8 +78,10 @@ The worst hold path at every corner is a scan hop from ``slave/s_axil_bresp[1]``
 sign-off, and nothing has repaired it since. The worst slews are the wire from the root's port buffer
 to the four tiles' clock buffers, which crosses the die unbuffered (526 to 645 ps), and data wires
 buffered at global route whose repair read no extracted parasitics (up to 422 ps). The IR drop sits in
-the spine's dense band, with VDD three times VSS; VDD also has 1,921 fewer supply stacks than VSS,
-and where they are missing was not looked at.
+the spine's dense band, with VDD three times VSS; VDD also has 1,921 fewer supply stacks than VSS. Counted in
+25 x 50 um bins, VDD has about half of VSS's stacks in the port-buffer rows and channels outside the
+spine and more than VSS inside it, while the bins around the VDD hotspot hold equal numbers, so the
+stack count does not explain the hotspot.
 
 Project checks
 --------------
