@@ -103,6 +103,11 @@ of both levels (every figure of the tile as in run 011):
     flat_timing_shift_slow, _fast         fail    hold -55.7 / -68.2 ps on the same hop; setup met
     ir_sum                                fail    VDD 2.05% + 5.21% = 7.26%, VSS 2.16% + 1.75% = 3.91%
 
+The scan shift simulation (``scripts/scan_shift/scan_shift.sh malambo_top`` on this database and
+the tile of run 011) traces and shifts all nine chains through the top's flops and the four tiles'
+(4,816 to 4,821 flops in chains 0 to 7, 1,322 in the ``fab_clk`` chain 8) and passes; building the
+simulation took 35 minutes.
+
 Flat timing times the result outputs 31.9 ps worse than sign-off on the tile's views. Sign-off counts
 output budgets from the port registers' mean clock arrival; the difference was not traced further.
 
