@@ -66,6 +66,8 @@ the partial run of run 012 on the same RTL and were not run again here; gatesim 
     macros       fail     the tile's M6 obstructions differ from the LEF that the layout was made with
     routing      fail     the router's violations above
     lvs          fail     14 shorts, one of them VDD to VSS
+    drc          fail     5 deck violations: M4.S.2 and M5.S.2 (2 each) at (161.6, 228.6 um), V4.S.1-2-3 at
+                          (150.8, 325.3 um); 2 hours 22 minutes
     ir           fail     VDD 5.21% at clkbuf_leaf_105_core_clk_buffered (189.6, 330.8 um), VSS 1.75%, limit 1%
     slack        fail     setup -93.4 ps res_ready to merger/res_data[54] (323 endpoints), output -89.3 ps
                           at res_data[46] (71), hold -68.2 ps at FF (56 endpoints)

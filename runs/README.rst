@@ -200,7 +200,7 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - -68.2 (FF, sign-off)
      - 2,360 (run 012's global route)
      - 4,914.0 (tiles as macros)
-     - 665 (router); sign-off: routing and lvs fail, drc not judged
+     - 665 (router); sign-off: routing, lvs and drc (5) fail
    * - 014
      - tile
      - this record's commit

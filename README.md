@@ -55,7 +55,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | top setup WNS at SS | at least 0 | -93.4 ps, `res_ready` to `merger/res_data[54]` (323 endpoints); output -89.3 ps at `res_data[46]` (sign-off) | 013 |
 | top hold | at least 0 | -68.2 ps at FF on a scan hop from `axil_clk` to `core_clk`, 56 endpoints (sign-off) | 013 |
 | top IR drop | 1% of the 3% per rail | VDD 5.21%, VSS 1.75% (sign-off) | 013 |
-| top routing, DRC, LVS | clean | 665 router violations; LVS 14 shorts; DRC not judged yet | 013 |
+| top routing, DRC, LVS | clean | 665 router violations; LVS 14 shorts; DRC 5 deck violations (M4.S.2, M5.S.2, V4.S.1-2-3) | 013 |
 | top transition | clock 60 ps, data 120 ps | clock 645 ps at the tiles' clock buffers, 549 pins over 120 ps at SS (sign-off) | 013 |
 
 ## What is open
@@ -79,7 +79,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
   transition; and the tile's M6 obstructions in the routed database differ from its LEF. Flat timing
   across both levels (`scripts/project_checks.sh`) misses setup by 121.2 ps at `res_data[46]` and hold
   by 68.2 ps at FF on the same scan hop, and the two levels' IR drops add up to 7.26% on VDD and
-  3.91% on VSS against 3% per rail. The top's DRC run had not ended when these figures were written.
+  3.91% on VSS against 3% per rail. The kit's DRC deck finds 5 spacing violations in the top's GDS.
 - The clock tree stage now splits or repeats clock nets over 55 ps, puts a buffer at each SRAM
   clock pin and uses ICGx4 gates (runs/014). On the tile's placement the clock transition falls from
   174.6 to 54.9 ps at SS, with placement estimates; the tile has not been routed or signed off with
