@@ -20,7 +20,7 @@ The top has been placed at a density of 0.30 with its cells fenced into the spin
 routed on the routed tile's views (runs 012 and 013), taken to GDS and run through sign-off on that
 layout (run 013, in parts with `--only`): SIGNOFF FAIL, with size, power, placement, parasitics,
 corners, grid, constrained, exceptions, sdc, structure, crossings, equiv and rtl passing, and
-routing, LVS, macros, IR drop, slack, clocks and electrical failing, each in `signoff/pending` with
+routing, DRC, LVS, macros, IR drop, slack, clocks and electrical failing, each in `signoff/pending` with
 its figure. Its detailed route was stopped after 13 passes with 665 violations, most of them M3
 shorts against the supply stacks beside the store's SRAMs. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
