@@ -41,6 +41,13 @@ still at one pin, ``frames/bank_group[0].banks/bank[2]`` ``wclk``, whose write a
 on different SRAM trees; the lead target of 30 ps stays open there. A first version that put the
 gates' roots beside them after the gate balancing left first-row registers 31.3 ps early at SS.
 
-Not run: global and detailed route, the repair stage and sign-off of a tile with this tree. The
+The same tile was then taken on in a build folder of its own (``make TILE=build/tile015 ... tile-eco``,
+8 threads): global route setup -0.6 ps and hold +4.9 ps at FF on 88,655 cells (run 011: -8.4 ps,
++4.7 ps, 90,455 cells); detailed route 0 violations in 88 minutes; the final stage's own report
+setup -3.8 ps and hold -2.1 ps at FF (run 011: -0.9 ps, -10.2 ps). Its repair stage was running when
+this record was written.
+
+Not run: the repair stage's result, the clock figures on routed parasitics and sign-off of a tile
+with this tree. The
 tile's sign-off figures in the README remain run 011's, made with the earlier stage. The same stage
 builds the top's tree, which was not rebuilt either.
