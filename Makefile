@@ -58,6 +58,8 @@ TOP_SETUP_PASSES := 10
 M5_STRAP_PITCH := 5.4
 M6_STRAP_PITCH := 21.6
 M7_STRAP_PITCH := 5.4
+# Cuts across an M7 strap in the top's stacks from the M2 rails (pdn_top.tcl)
+TOP_STACK_COLUMNS := 3
 
 # Clock tree and repair (ps): SRAM clock pins ahead of their input registers at the slow corner,
 # which is about 35 ps at the fast one where the SRAMs' 50 ps input hold binds, and the hold margin
@@ -124,7 +126,7 @@ TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
 .PHONY: tile-eco tile-eco2 tile-early-views tile-abstract
-.PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-route top-final clean
+.PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
 
@@ -332,7 +334,8 @@ top-scan: top-floorplan
 top-pdn: top-scan
 	$(call stage,$(TOP),3_pdn,\
 	  $(TOP)/2_scan.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/pdn_top.tcl,\
-	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/2_scan.odb OUTPUT=$(TOP)/3_pdn.odb M7_STRAP_PITCH=$(M7_STRAP_PITCH),\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/2_scan.odb OUTPUT=$(TOP)/3_pdn.odb M7_STRAP_PITCH=$(M7_STRAP_PITCH) \
+	  STACK_COLUMNS=$(TOP_STACK_COLUMNS) MACRO_HALO='$(MACRO_HALO)',\
 	  $(OPENROAD) $(SCRIPTS)/pdn_top.tcl,\
 	  $(TOP)/3_pdn.odb)
 
@@ -374,16 +377,27 @@ top-grt: top-cts
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 
+# Hold at the fast corner alone, for the paths to and from the divided clocks that the stages with
+# both corners leave (hold_fast.tcl says why)
+top-hold: top-grt
+	$(call stage,$(TOP),5_hold,\
+	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/hold_fast.tcl,\
+	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_hold.odb CORNERS=fast \
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) \
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2',\
+	  $(OPENROAD) $(SCRIPTS)/hold_fast.tcl,\
+	  $(TOP)/5_hold.odb)
+
 # The top's detailed route took 4.6 hours at 8 threads for 19 passes in run 012 (430 violations after
 # the sixteenth, more after the seventeenth), so it runs at 12 threads and ends with the pass of
 # index 12, its thirteenth (2.8 hours and 665 violations in run 013); what is left goes to the
 # violation report and sign-off's drc check
 TOP_ROUTE_THREADS := 12
 TOP_DRT_END_ITER := 12
-top-route: top-grt
+top-route: top-hold
 	$(call stage,$(TOP),5_route,\
-	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
-	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_route.odb \
+	  $(TOP)/5_hold.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
+	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_hold.odb OUTPUT=$(TOP)/5_route.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER),\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/detail_route.tcl,\
 	  $(TOP)/5_route.odb)

@@ -527,6 +527,24 @@ proc block_m6_obstructions {name} {
   return $count
 }
 
+# Over each block, M6 keeps only the tracks that the block leaves open. The block's abstract for
+# place and route has no M6 obstructions, since the global router widens each one by the spacing and
+# so closed the open tracks between them as well; the capacity there is lowered by the closed share
+# instead, and the detailed route puts the closed tracks back as obstructions (detail_route.tcl).
+# Where a block's supply strap pin already leaves no capacity, the router reports an underflow
+# (GRT-0113) and counts that edge as free: those edges lie under the straps and lead nowhere.
+proc block_m6_adjustment {} {
+  foreach block [env_list BLOCKS] {
+    set share [block_m6_share $block]
+    foreach inst [block_insts $block] {
+      set box [$inst getBBox]
+      set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
+        -layer M6 -adjustment $share
+    }
+    puts "global_route: M6 over [llength [block_insts $block]] $block copies lowered by $share"
+  }
+}
+
 proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }

@@ -10,21 +10,7 @@ set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # The top routes mostly in channels and over the tiles on M6 and M7, so it takes less derating
 set_global_routing_layer_adjustment M2-$top_layer [expr {[env_list LAYER_ADJUSTMENT] ne "" ? $::env(LAYER_ADJUSTMENT) : 0.25}]
-# Over each block, M6 keeps only the tracks that the block leaves open. The block's abstract for
-# place and route has no M6 obstructions, since the global router widens each one by the spacing and
-# so closed the open tracks between them as well; the capacity there is lowered by the closed share
-# instead, and the detailed route puts the closed tracks back as obstructions (detail_route.tcl).
-# Where a block's supply strap pin already leaves no capacity, the router reports an underflow
-# (GRT-0113) and counts that edge as free: those edges lie under the straps and lead nowhere.
-foreach block [env_list BLOCKS] {
-  set share [block_m6_share $block]
-  foreach inst [block_insts $block] {
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \
-      -layer M6 -adjustment $share
-  }
-  puts "global_route: M6 over [llength [block_insts $block]] $block copies lowered by $share"
-}
+block_m6_adjustment
 # GLOBAL_ROUTE_ARGS lets a level finish with congestion left, for the detailed router and its report
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt.congestion.rpt -verbose \
   {*}[env_list GLOBAL_ROUTE_ARGS]

@@ -18,13 +18,30 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch $::env(M7_STRAP_PITCH) \
   -offset [expr {$::env(M7_STRAP_PITCH) / 2}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-# M5 straps would stop at every tile, whose M5 is closed, so the rails go straight up to M7
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_pitch
+# M5 straps would stop at every tile, whose M5 is closed, so the rails go straight up to M7. Each
+# stack's pads on M3 to M6 were as wide as the 0.544 um strap, so under each strap the vertical M3
+# and M5 tracks met a pad at every rail: about a fifth of M3 in the spine, and the detailed route left
+# 430 M3 shorts against VDD and VSS beside the store's SRAMs (run 013). STACK_COLUMNS caps the cuts
+# across a strap. Each stack feeds a few to some tens of microamperes, so three cuts a level add well
+# under a millivolt against the M1 and M2 rails' 28 ohm/um.
+set stack_args {}
+if {[env_list STACK_COLUMNS] ne ""} {
+  set stack_args [list -max_columns $::env(STACK_COLUMNS)]
+}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $v6_pitch {*}$stack_args
 
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells malambo_tile -halo {0 0 0 0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $v6_pitch
 
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACROS) -halo {1.0 1.0 1.0 1.0}
+# The grid leaves out the core's stacks inside a macro grid's halo. With 1 um above and below each
+# store SRAM, the rails of the rows next to its lower and upper edges, which the placement halo
+# (MACRO_HALO, 0.54 um there) leaves open to cells, had no stack along the SRAM's whole width and were
+# fed over up to 25 um of M1 and M2 rail: the top's IR drop peaked there (VDD 5.21% at (189.6, 330.8),
+# VSS 1.75% at (190.4, 181.4), below store/bank[1] and bank[3], run 013). The grid's halo is now the
+# placement halo.
+lassign $::env(MACRO_HALO) halo_x halo_y
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACROS) \
+  -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch $v6_pitch
 
 pdngen

@@ -1,0 +1,46 @@
+# Hold repair at the fast corner alone, after global route
+#
+# With both corners in one session, OpenSTA gives a divided clock the slow corner's latency up to its
+# gate at the fast corner too, so the stages that load both leave hold to and from those clocks
+# unrepaired (HOLD_UNREPAIRED_CLOCKS, global_route.tcl). Sign-off loads one corner at a time and found
+# 56 such endpoints at FF, down to -68.2 ps, on scan hops from axil_clk registers into core_clk ones
+# (run 013). This session loads the fast corner alone (CORNERS=fast), where the divided clock's
+# latency is its own, routes globally again for parasitics and repairs hold on every endpoint.
+# Setup is not seen here: the paths it lengthens are short hold paths, and sign-off judges setup.
+
+set ::clock_tree_built 1
+source [file dirname [info script]]/common.tcl
+if {$corners ne "fast"} {
+  error "hold_fast.tcl needs CORNERS=fast, not '$corners'"
+}
+load_design $::env(INPUT)
+unset_case_analysis [get_ports scan_en]
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
+block_m6_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_hold.congestion.rpt \
+  {*}[env_list GLOBAL_ROUTE_ARGS]
+estimate_parasitics -global_routing
+
+set before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+puts [format "hold_fast: hold WNS before repair %.1f ps" $before]
+report_checks -path_delay min -group_path_count 5 -format end > $build_dir/5_hold.before.rpt
+report_checks -path_delay min -digits 1 >> $build_dir/5_hold.before.rpt
+
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+puts "hold_fast: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $build_dir/5_hold.incremental.rpt \
+  {*}[env_list GLOBAL_ROUTE_ARGS]
+
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_db $::env(OUTPUT)
+report_stage 5_hold [list "hold WNS before" [format "%.1f ps" $before] "hold WNS (fast)" \
+  [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]]
+report_checks -path_delay min -group_path_count 5 -format end >> $build_dir/5_hold.rpt
