@@ -138,9 +138,13 @@ proc split_clock_net {net name} {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  # a gate's roots stay beside the gate
-  set source [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+  # a gate's roots stay beside the gate, and a port's buffer at its pin, since the wire from the pin
+  # has only the outside driver (a split that moved the top's core_clk buffer 128 um away from its pin
+  # left 674 ps on that wire, run 015)
+  set input [[$inst findITerm A] getNet]
+  set source [$input getFirstOutput]
+  if {[$input getBTerms] ne {} ||
+      ($source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]])} {
     $twin setLocation {*}[$inst getLocation]
     $twin setPlacementStatus PLACED
     return
@@ -336,6 +340,43 @@ foreach entry $block_pins {
 legalize
 estimate_parasitics -placement
 
+# A trunk from each root to its blocks
+# The top's clock pin is on the die's south edge, 230 to 330 um from the tiles' clock pins, and the
+# unbuffered wire from its port buffer to the tiles' buffers had 645 ps of transition at them (run
+# 013); a split of that net moved the port buffer away from its pin instead (674 ps on the port's own
+# wire, at the first clock tree of run 015). The blocks' buffers now hang on a trunk of repeaters, one
+# every TRUNK_STEP um on the line from the root's driver to their centre, and the balance below counts
+# the trunk's delay.
+set trunk_step [expr {[env_list TRUNK_STEP] ne "" ? $::env(TRUNK_STEP) : 50}]
+set trunk_heads [dict create]
+dict for {net blocks} $block_clock_pins {
+  set buffers [lmap entry $blocks {lindex $entry 2}]
+  lassign [[$net getFirstOutput] getAvgXY] found x0 y0
+  lassign [centre [lmap buffer $buffers {$buffer findITerm A}]] x1 y1
+  set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / [dbu $trunk_step])}]
+  set driver_net $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set repeater [odb::dbInst_create $block $port_buffer "[$net getName]_trunk_$k"]
+    if {$k == 1} {
+      dict set trunk_heads $net $repeater
+    }
+    [$repeater findITerm A] connect $driver_net
+    set driver_net [odb::dbNet_create $block "[$net getName]_trunk_${k}_out"]
+    $driver_net setSigType CLOCK
+    [$repeater findITerm Y] connect $driver_net
+    set share [expr {double($k) / ($count + 1)}]
+    $repeater setLocation [expr {int($x0 + $share * ($x1 - $x0))}] [expr {int($y0 + $share * ($y1 - $y0))}]
+    $repeater setPlacementStatus PLACED
+  }
+  foreach buffer $buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $driver_net
+  }
+  puts "clock_tree: [$net getName], $count trunk repeaters to [llength $buffers] block clock buffers"
+}
+legalize
+estimate_parasitics -placement
+
 # The rest of a root net's loads move behind a chain of delay buffers
 proc block_registers_mean {blocks} {
   set sum 0.0
@@ -347,7 +388,12 @@ proc block_registers_mean {blocks} {
 }
 
 dict for {net blocks} $block_clock_pins {
-  set keep [lmap entry $blocks {lindex $entry 2}]
+  # the blocks' clock buffers, or the trunk that feeds them, stay on the root net
+  if {[dict exists $trunk_heads $net]} {
+    set keep [list [dict get $trunk_heads $net]]
+  } else {
+    set keep [lmap entry $blocks {lindex $entry 2}]
+  }
   set moved {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [$iterm getInst] ni $keep} {
