@@ -5,7 +5,9 @@
 # unrepaired (HOLD_UNREPAIRED_CLOCKS, global_route.tcl). Sign-off loads one corner at a time and found
 # 56 such endpoints at FF, down to -68.2 ps, on scan hops from axil_clk registers into core_clk ones
 # (run 013). This session loads the fast corner alone (CORNERS=fast), where the divided clock's
-# latency is its own, routes globally again for parasitics and repairs hold on every endpoint.
+# latency is its own, takes the global route's guides from the database and repairs hold on every
+# endpoint; a global route of its own gave other wires than the stage before (s_axis_tready's wire to
+# its port 202 ps at FF against 123 ps at SS, run 015).
 # Setup is not seen here: the paths it lengthens are short hold paths, and sign-off judges setup.
 
 set ::clock_tree_built 1
@@ -20,8 +22,8 @@ set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
 block_m6_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_hold.congestion.rpt \
-  {*}[env_list GLOBAL_ROUTE_ARGS]
+# the global route of the database's guides
+global_route -start_incremental
 estimate_parasitics -global_routing
 
 set before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
@@ -32,7 +34,6 @@ report_checks -path_delay min -digits 1 >> $build_dir/5_hold.before.rpt
 set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 puts "hold_fast: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
-global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/5_hold.incremental.rpt \
   {*}[env_list GLOBAL_ROUTE_ARGS]
