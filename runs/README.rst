@@ -211,6 +211,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - not run
      - 11,303.7
      - not run
+   * - 015
+     - tile
+     - a7a0ab2 (flow), this record's commit
+     - synthesis to the repaired routed tile from a clean checkout, clock tree of run 014; sign-off run with --record
+     - -16.4 (sign-off; output met)
+     - -197.6 (repair stage)
+     - +2.9 (FF, sign-off)
+     - not reported
+     - 11,384.8
+     - 0 (router); sign-off DRC, LVS pass
+   * - 015t
+     - top
+     - 46da87b to 3b58aac
+     - trials to global route and the hold stage on the tile's early views: grid stacks, clock trunk, fast-corner hold
+     - -44.4 (global route, slow corner alone)
+     - -638.6
+     - +5.2 (FF, hold stage)
+     - 2,545
+     - 4,942.9 (tiles as macros)
+     - not run
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

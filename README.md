@@ -12,10 +12,13 @@ hardened once and placed four times under `malambo_top`.
 ![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
 
 The design is **not signed off**. The tile has been taken to GDS with the project's own stages,
-repaired on its routed database and run through sign-off: SIGNOFF OPEN, 23 checks pass (the record
-check is not judged in the run that writes `runs/signoff.csv`), and ir, slack, clocks and electrical
-are open, each in `signoff/pending` with its figure; slack misses by a few picoseconds (setup
--6.6 ps, output setup -3.8 ps, hold -4.6 ps at FF; run 011, the tile rebuilt from a clean checkout).
+repaired on its routed database and run through sign-off (run 015, the tile rebuilt from a clean
+checkout with the clock tree stage of runs/014): 23 checks pass (the record check is not judged in the
+run that writes `runs/signoff.csv`); setup misses by 16.4 ps on 41 internal endpoints, the VDD drop
+is 2.18% against 2%, 86 pins are over the transition limit and one port register is 49.1 ps from the
+mean, each in `signoff/pending` with its figure; output setup and hold at FF are met. The verdict of
+that run is SIGNOFF FAIL only because two pending rows it made obsolete were still listed; they are
+removed.
 The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked and
 routed on the routed tile's views (runs 012 and 013), taken to GDS and run through sign-off on that
 layout (run 013, in parts with `--only`): SIGNOFF FAIL, with size, power, placement, parasitics,
@@ -28,22 +31,22 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 ## Targets and measured results
 
 Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
-`signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 011
-(`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit 113f446 and
-the configuration of the commit that records it; SIGNOFF OPEN) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 013's routed top (flow of commit 62c3ba2, configuration of the commit that records run 013; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
+`signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 015
+(`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit a7a0ab2 and
+the configuration of the commit that records it) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 013's routed top (flow of commit 62c3ba2, configuration of the commit that records run 013; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
 typical-only views, and the top's timing on the tile's Liberty views.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on dc79074 |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 11 of 11 runs; top 97.9% / 96.6%, tile 98.2% / 98.6%; mutants pass at both levels | CI on dc79074 |
-| tile setup WNS at SS | at least 0 | -6.6 ps on 3 internal endpoints; output setup -3.8 ps at `cfg_rdata[35]` (sign-off) | 011 |
-| tile hold at FF | at least 0, 5 ps uncertainty | -4.6 ps at 2 endpoints (`cfg_wdata[30]`, sign-off) | 011 |
-| tile data-net transition | at most 120 ps | 96 pins over at SS, worst 259 ps (sign-off) | 011 |
-| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 47.9 ps (sign-off) | 011 |
-| tile clock nets at SS | at most 60 ps | 141.7 ps, 81 clock pins over (`scripts/clock_report.tcl`) | 011 |
-| tile IR drop | 2% of the 3% per rail | VDD 2.05%, VSS 2.16% (sign-off), from 3.75% / 2.94% before the rail vias of run 008 | 011 |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 011 |
+| tile setup WNS at SS | at least 0 | -16.4 ps on 41 internal endpoints; output setup met (sign-off) | 015 |
+| tile hold at FF | at least 0, 5 ps uncertainty | +2.9 ps, met (sign-off) | 015 |
+| tile data-net transition | at most 120 ps | 86 pins over at SS, worst 306 ps (sign-off) | 015 |
+| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 49.1 ps (sign-off) | 015 |
+| tile clock nets at SS | at most 60 ps | 93.8 ps, 14 of 10,452 clock pins over (`scripts/clock_report.tcl`; 141.7 ps and 81 pins in run 011) | 015 |
+| tile IR drop | 2% of the 3% per rail | VDD 2.18%, VSS 1.95% (sign-off) | 015 |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 015 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
 | SLVT share | at most 25% of cells per level | tile 5.0% (011); top 5.4% after the final stage's recovery (24.9% at global route) | 011, 013 |
 | hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells, 011); top 1.23% (828 cells, 013) | 011, 013 |
@@ -60,14 +63,16 @@ typical-only views, and the top's timing on the tile's Liberty views.
 
 ## What is open
 
-- The tile's sign-off misses in `signoff/pending` (run 011): setup -6.6 ps on 3 internal endpoints,
-  output setup -3.8 ps at `cfg_rdata[35]`, hold -4.6 ps at FF on 2 input paths, 96 pins over the
-  transition limit (most of them `cfg_rdata` outputs), one port register 47.9 ps from the mean, IR
-  drop 2.05% / 2.16% against 2%, and the SRAM clock pins' 142 ps of transition. The repair stage's
-  `repair_design` reads no extracted parasitics; a second round that sizes drivers by STA's own
-  transition misses (`make tile-eco2`) met the output budget and left 37 transition misses, but in
-  its trial the sizing came after the hold repair and 289 SRAM inputs lost their hold (-18.9 ps), so
-  the tile keeps the first round (runs/008). The stage now sizes first; that round is the next run.
+- The tile's sign-off misses in `signoff/pending` (run 015): setup -16.4 ps on 41 internal
+  endpoints (the repair stage's reroute left it worse than the final stage's -5.9 ps), 86 pins over
+  the transition limit (worst 306 ps behind a frame-buffer net, most others `cfg_rdata` outputs),
+  one port register 49.1 ps from the mean, and a VDD drop of 2.18% against 2% at one of the SRAM
+  clock pins' buffers. Own figures: clock-net transition 93.8 ps at SS on 14 of 10,452 clock pins,
+  SRAM clock lead at FF 14.0 ps at the least (mean 33.9 ps; 30.9 ps at SS, which passes), port
+  register spread 49.1 / 34.6 ps against 30. The repair stage's `repair_design` reads no extracted
+  parasitics; a second round that sizes drivers by STA's own transition misses (`make tile-eco2`)
+  met the output budget and left 37 transition misses in its trial of run 008, where the sizing came
+  after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
 - The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
   nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
 - The top's layout (run 013, runs/013_top_routed.rst): the detailed route left 665 violations after
@@ -80,10 +85,17 @@ typical-only views, and the top's timing on the tile's Liberty views.
   across both levels (`scripts/project_checks.sh`) misses setup by 121.2 ps at `res_data[46]` and hold
   by 68.2 ps at FF on the same scan hop, and the two levels' IR drops add up to 7.26% on VDD and
   3.91% on VSS against 3% per rail. The kit's DRC deck finds 5 spacing violations in the top's GDS.
-- The clock tree stage now splits or repeats clock nets over 55 ps, puts a buffer at each SRAM
-  clock pin and uses ICGx4 gates (runs/014). On the tile's placement the clock transition falls from
-  174.6 to 54.9 ps at SS, with placement estimates; the tile has not been routed or signed off with
-  it, and the top has not been clocked with it.
+- The top since run 013 (runs/015, judged at its clock tree and global route on the tile's early
+  views, not routed): its grid now has the supply stacks beside the store SRAMs that run 013's IR
+  drop peaked without, and narrower stack pads on M3 to M6 where run 013 left 430 M3 shorts; its
+  clock pin feeds the tiles' clock buffers over a trunk of repeaters (worst clock transition 124.7 ps
+  at placement estimates against 673.7 ps, most insertion delay 736 ps against 1,078 ps); and a hold
+  stage with the fast corner alone (`make top-hold`) repairs the `axil_clk` scan hops (-58.6 to
+  +5.2 ps at FF). Setup at global route with the slow corner alone is -44.4 ps (`res_ready` into the
+  merger, and the result outputs at -38.2 ps), on wires across a tile that carry no buffer, and 330
+  pins stay over the transition limit there. Its port registers spread -50.5 to +41.5 ps from the
+  clock's mean. The top's next run is its detailed route (about 2.8 hours at 12 threads) on these
+  stages and the tile of run 015.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
@@ -110,9 +122,8 @@ typical-only views, and the top's timing on the tile's Liberty views.
   west edge.
 - Run 011 clocked and routed the top on the tile's early views (`TOP_TILE_VIEWS=early`), whose
   clock latency differs from the routed tile's; the Makefile's default is the routed tile's views.
-- The SRAM clock lead is 47 ps on average at SS but 13 ps at FF (least -23 ps), short of the plan's
-  35 ps at FF; the port registers spread 47.9 ps (SS) and 38.3 ps (FF) from their mean against 30 ps
-  (run 011).
+- The SRAM clock lead is 58.3 ps on average at SS but 33.9 ps at FF (least 14.0 ps), short of the
+  plan's 35 ps at FF at some pins (run 015; 13 ps on average in run 011).
 - The mutants check passes at both levels but left survivors: 7 in the top's partial sign-off run of
   run 012 and 5 in the tile's sign-off of run 011. The bench now checks the reset values of the
   core-side registers, the second window's broadcast during a pass, row results after a core reset,
