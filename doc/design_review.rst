@@ -70,10 +70,12 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - high
      - Each subtree of the tree builder that holds only SRAMs moves up the register tree to lead its
        input registers by 70 ps at SS (about 35 ps at FF); SRAM input drivers are sized for 80 ps.
-     - ``scripts/sram_hold.tcl`` on the repaired tile (runs/008): 17 of 2,491 SRAM input pins short
-       at FF with 10 ps (worst -3.4 ps), about 17 cells for the B0 ECO (0.02% of cells; 129 pins on
-       the routed tile of run 006); the lead is 12.9 ps at FF on average (least -23.7 ps), short of
-       the plan, open. A repair round that sized drivers for transition after its hold repair left
+     - ``scripts/sram_hold.tcl`` on the repaired tile of runs/015 with sign-off's FF parasitics: 4 of
+       2,491 SRAM input pins short at FF with 10 ps (worst -1.0 ps at
+       ``frames/bank_group[2].banks/bank[2]`` ``ren_in``), about 4 cells for the B0 ECO (17 pins in
+       runs/008, 129 on the routed tile of run 006). With the clock tree of runs/014 the lead is
+       33.9 ps at FF on average (least 14.0 ps) and 58.3 ps at SS (least 30.9 ps); at FF some pins
+       stay short of the plan's 35 ps, open. A repair round that sized drivers for transition after its hold repair left
        289 SRAM inputs 18.9 ps short at 5 ps (runs/008): these pins have no margin for faster drivers.
        On the routed top of runs/013, 2 of the store's 296 SRAM input pins are short at FF with
        10 ps (worst -0.7 ps), about 2 cells for the B0 ECO

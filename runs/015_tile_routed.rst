@@ -134,3 +134,8 @@ The top's detailed route, finish and sign-off with these changes and the routed 
 detailed route takes about 2.8 hours at 12 threads and could not share the machine with the tile's
 repair stage (33 GB). The flow's stamps were written again by hand for stages whose scripts changed
 only for the top (``clock_tree.tcl``) or gained a procedure (``common.tcl``) after they had run.
+
+R8 on this tile (``scripts/sram_hold.tcl`` with sign-off's FF parasitics, 151 s): 4 of 2,491 SRAM
+input pins short at FF with 10 ps of uncertainty, worst -1.0 ps at
+``frames/bank_group[2].banks/bank[2]`` ``ren_in``, about 4 cells for the B0 ECO (17 pins and -3.4 ps
+in run 008). R9 and R11 were not run again on this tile.

@@ -52,7 +52,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells, 011); top 1.23% (828 cells, 013) | 011, 013 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks; the top's global router counts the free tracks as blocked (runs/009) | 008 (R11) |
-| SRAM input hold at B0 (R8) | the ECO within 6% of cells | 17 of 2,491 pins short at FF with 10 ps, worst -3.4 ps: about 17 cells (0.02%) | 008 |
+| SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 013 with the tile of run 011 | CI on dc79074, 013, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
 | top setup WNS at SS | at least 0 | -93.4 ps, `res_ready` to `merger/res_data[54]` (323 endpoints); output -89.3 ps at `res_data[46]` (sign-off) | 013 |
