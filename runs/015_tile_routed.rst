@@ -127,6 +127,19 @@ A trial that sized up the drivers of those pins for four rounds inside the globa
 311, 448, 408 and 290 pins over after the rounds (each larger driver loads the net ahead of it), and
 the estimate after it stopped with EST-0104; it was dropped.
 
+Top on the routed tile's views
+------------------------------
+
+After the tile's views were written (``make tile-abstract``, 353 s, one corner a session), the top was
+clocked, routed globally and hold-repaired again on them (``make top-hold``, 6 threads): the delay
+chain ahead of the top's tree took 14 buffers (tiles' registers 3.6 ps from the top's), the global
+route overflows by 2,566, and the hold stage took FF hold from -61.1 ps to within its margin with 144
+cells. Setup with the slow corner alone on the hold stage's database: WNS -97.7 ps at
+``slave/s_axil_rresp[1]/SI`` from ``scan_in[7]`` (a scan input's 337 ps budget and a wire from the
+south edge into the ``axil_clk`` domain), TNS -669.6 ps, the result outputs down to -48.7 ps
+(``res_data[51]``) and ``s_axis_tready`` -20.3 ps. This database (``build/malambo_top/5_hold.odb``) is
+the input of the top's next detailed route.
+
 Not run
 -------
 
