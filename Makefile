@@ -125,7 +125,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-eco2 tile-early-views tile-abstract
+.PHONY: tile-eco tile-eco2 tile-early-views tile-abstract top-eco
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
@@ -411,6 +411,26 @@ top-final: top-route
 	  $(OPENROAD) $(SCRIPTS)/extract.tcl && $(OPENROAD) $(SCRIPTS)/finish.tcl && \
 	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE_FINAL)/6_final.gds,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.v)
+
+# Transition and setup repair on the routed top against its extracted parasitics, with the drivers
+# of pins over the transition limit sized up first: the wires that cross a tile can carry no buffer,
+# so a stronger driver is their only repair. Only the touched nets and their neighbours' are routed
+# again, and the detailed route ends at the same pass as the top's own. Hold to and from axil_clk is
+# left, as in the stages that load both corners (hold_fast.tcl).
+TOP_ECO := $(TOP)/eco
+top-eco: top-final
+	$(call stage,$(TOP_ECO),6_final,\
+	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) $(COMMON_TCL) \
+	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
+	  OUTPUT=$(TOP_ECO)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
+	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  LAYER_ADJUSTMENT=0.10 LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \
+	  INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TOP_ECO) malambo_top $(TILE_FINAL)/6_final.gds,\
+	  $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.v)
 
 # Hand-off views of both levels
 HANDOFF := build/handoff

@@ -90,7 +90,9 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        0.0625 mW of pin switching in all; the run's macro power, 32.46 mW, is the 16 x 1.8 mW and
        3 x 1.2 mW of the locked estimates plus that switching, so each instance counts at its
        estimate. At the top (runs/013) the four store SRAMs have no internal and no leakage power and
-       0.011 to 0.018 mW of pin switching each, beside the locked 1.5 mW each
+       0.011 to 0.018 mW of pin switching each, beside the locked 1.5 mW each. On the tile of
+       runs/015 (sign-off's ``power/instances.tsv``) the 19 SRAM instances again have no internal
+       and no leakage power and 0.062 mW of pin switching in all; macro power is 32.46 mW
    * - R10
      - Result registers 300 to 380 ps into the tree would miss the 380 ps output budget.
      - none
@@ -111,7 +113,8 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        capacity (runs/010) the top's global route of run 012 uses 2.88% of M6 and overflows on it by
        2,099 edges, mostly where the west edge's buses cross the west tiles; the top routed in
        detail (runs/013) keeps 50 M6 spacing violations over the tiles; the routed top's use of the
-       free tracks was not measured
+       free tracks was not measured. On the tile of runs/015 (``scripts/band_use.py`` over
+       y = 57.1 to 111.0 um, the band of run 002), M5 is 11.4% and M6 6.9% used
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low

@@ -209,7 +209,10 @@ if {[env_list ECO_STOP] eq "route"} {
   write_db $build_dir/6_eco_placed.odb
   exit
 }
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build_dir/6_final.drc
+# The last optimization pass: 64 by default, or DRT_END_ITER where a level's route must end in a known
+# time (the top's)
+set end_iter [expr {[env_list DRT_END_ITER] ne "" ? $::env(DRT_END_ITER) : 64}]
+detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $build_dir/6_final.drc
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 
 filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]
