@@ -414,18 +414,19 @@ top-final: top-route
 
 # Transition and setup repair on the routed top against its extracted parasitics, with the drivers
 # of pins over the transition limit sized up first: the wires that cross a tile can carry no buffer,
-# so a stronger driver is their only repair. Only the touched nets and their neighbours' are routed
-# again, and the detailed route ends at the same pass as the top's own. Hold to and from axil_clk is
+# so a stronger driver is their only repair. Only the touched nets, their neighbours' and those in the
+# detailed route's violations are routed again, and the route ends at the same pass as the top's own. Hold to and from axil_clk is
 # left, as in the stages that load both corners (hold_fast.tcl).
 TOP_ECO := $(TOP)/eco
 top-eco: top-final
 	$(call stage,$(TOP_ECO),6_final,\
-	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) $(COMMON_TCL) \
-	  $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/5_route.drc $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) \
+	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
-	  OUTPUT=$(TOP_ECO)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
+	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
 	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
-	  LAYER_ADJUSTMENT=0.10 LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
+	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \
 	  INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
 	  INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \

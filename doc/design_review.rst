@@ -78,7 +78,8 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        stay short of the plan's 35 ps, open. A repair round that sized drivers for transition after its hold repair left
        289 SRAM inputs 18.9 ps short at 5 ps (runs/008): these pins have no margin for faster drivers.
        On the routed top of runs/013, 2 of the store's 296 SRAM input pins are short at FF with
-       10 ps (worst -0.7 ps), about 2 cells for the B0 ECO
+       10 ps (worst -0.7 ps), about 2 cells for the B0 ECO; on the routed top of runs/016 none is
+       (least +2.7 ps at ``store/bank[3]`` ``wd_in[32]``)
    * - R9
      - The kit's SRAM Liberty states about 3.2 mW per running clock pin and sign-off adds the estimate
        to it, so a tile's SRAMs count 151 mW instead of 33.6 mW.
@@ -113,7 +114,10 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        capacity (runs/010) the top's global route of run 012 uses 2.88% of M6 and overflows on it by
        2,099 edges, mostly where the west edge's buses cross the west tiles; the top routed in
        detail (runs/013) keeps 50 M6 spacing violations over the tiles; the routed top's use of the
-       free tracks was not measured. On the tile of runs/015 (``scripts/band_use.py`` over
+       free tracks was not measured. On the routed top of runs/016, M6 wire over the west tiles is
+       12.0% and 12.6% of the open tracks' length there, and next to none over the east tiles; the
+       router's only M6 violations there are one clock net's non-default spacing over tile_0.
+       On the tile of runs/015 (``scripts/band_use.py`` over
        y = 57.1 to 111.0 um, the band of run 002), M5 is 11.4% and M6 6.9% used
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.

@@ -231,6 +231,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 2,545
      - 4,942.9 (tiles as macros)
      - not run
+   * - 016
+     - top
+     - d05fd13 (flow), this record's commit
+     - run 015t's stages on the tile of run 015, routed in detail (13 passes), finished, GDS; every sign-off check in parts
+     - -125.3 (sign-off; output -116.0)
+     - -3,243 (sign-off; outputs -2,357)
+     - -3.1 (FF, sign-off)
+     - 2,566 (global route)
+     - 4,991.9 (tiles as macros)
+     - 151 (router), 100 in sign-off; LVS 3 shorts; DRC not finished
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -198,13 +198,58 @@ if {[env_list ECO_REROUTE] in {all data}} {
     }
   }
 }
+# The nets that the detailed route left in violation (its report in ROUTE_DRC) lose their wires too,
+# so that the router takes them up again; VDD and VSS keep theirs. A clock net whose wire breaks the
+# spacing to a block's M6 obstructions loses its non-default rule: its double spacing fits no open
+# track over a block, between closed ones (fab_clk_buffered over tile_0, run 016).
+if {[env_list ROUTE_DRC] ne ""} {
+  set file [open $::env(ROUTE_DRC)]
+  set report [read $file]
+  close $file
+  set violated 0
+  set unruled 0
+  foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)} $entry -> sources]} {
+      error "eco: no sources in a violation of $::env(ROUTE_DRC): $entry"
+    }
+    set block_source 0
+    # as words, not a list: names keep their escaped brackets (store_read_data\[87\])
+    set sources [regexp -all -inline {\S+} $sources]
+    foreach source $sources {
+      if {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+          set block_source 1
+        }
+      }
+    }
+    foreach source $sources {
+      if {![regexp {^net:(.*)$} $source -> name] || $name in {VDD VSS}} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: net $name of $::env(ROUTE_DRC) is not in the database"
+      }
+      if {![dict exists $touched $name]} {
+        incr violated
+      }
+      dict set touched $name $net
+      if {$block_source && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr unruled
+      }
+    }
+  }
+  puts "eco: $violated nets in the route's violations routed again, $unruled of them without their non-default rule"
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: [llength $added] cells added, resized or moved, [dict size $touched] nets routed again"
-global_route -end_incremental
+global_route -end_incremental {*}[env_list GLOBAL_ROUTE_ARGS]
 if {[env_list ECO_STOP] eq "route"} {
   write_db $build_dir/6_eco_placed.odb
   exit

@@ -112,13 +112,20 @@ cat "$out/trace.log"
 [ -s "$out/chains.txt" ] || fail "the trace wrote no chain table"
 echo "trace: $((SECONDS - start)) s"
 
+# Liberty gives no model of the clock gate: every size and threshold of it in the netlists takes the
+# project's model of ICGx1_ASAP7_75t_R under its own name (repair sizes the gates up: ICGx4 in run 016)
+for gate in $(grep -ho 'ICGx[0-9p]*_ASAP7_75t_[A-Z]*' "${netlists[@]}" | sort -u); do
+    sed "s/ICGx1_ASAP7_75t_R/$gate/" "$root/tb/cells/ICGx1_ASAP7_75t_R.v"
+done > "$out/clock_gates.v"
+[ -s "$out/clock_gates.v" ] || fail "no clock gate in the netlists"
+
 # The bench runs a few thousand cycles, so its C++ is compiled without optimization, which took
 # the tile's build from 340 s to under 130 s.
 start=$SECONDS
 verilator --binary --timing -j $threads -MAKEFLAGS OPT_FAST=-O0 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module scan_shift_bench -Mdir "$out/obj" -o scan_shift \
     "$here/scan_shift_bench.sv" "$here/${level}_shift.v" "$out/cells.v" "$out/physical_cells.v" \
-    "$root/tb/cells/ICGx1_ASAP7_75t_R.v" "$root"/rtl/models/*.v "${netlists[@]}" \
+    "$out/clock_gates.v" "$root"/rtl/models/*.v "${netlists[@]}" \
     > "$out/build.log" 2>&1 || fail "Verilator build, see $out/build.log"
 echo "simulation build: $((SECONDS - start)) s"
 start=$SECONDS

@@ -19,13 +19,16 @@ is 2.18% against 2%, 86 pins are over the transition limit and one port register
 mean, each in `signoff/pending` with its figure; output setup and hold at FF are met. The verdict of
 that run is SIGNOFF FAIL only because two pending rows it made obsolete were still listed; they are
 removed.
-The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked and
-routed on the routed tile's views (runs 012 and 013), taken to GDS and run through sign-off on that
-layout (run 013, in parts with `--only`): SIGNOFF FAIL, with size, power, placement, parasitics,
-corners, grid, constrained, exceptions, sdc, structure, crossings, equiv and rtl passing, and
-routing, DRC, LVS, macros, IR drop, slack, clocks and electrical failing, each in `signoff/pending` with
-its figure. Its detailed route was stopped after 13 passes with 665 violations, most of them M3
-shorts against the supply stacks beside the store's SRAMs. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
+trunk of repeaters, hold-repaired at the fast corner alone, routed on the views of the tile of run
+015, taken to GDS and run through every sign-off check in parts with `--only` (run 016): lock,
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, parasitics, corners, power, constrained, exceptions, sdc and goals pass; routing (100 rule
+violations, 54 shorts), LVS (3 shorts), IR drop (VSS 1.13% against 1%; VDD passes), slack (setup
+-125.3 ps, result outputs -116.0 ps, hold -3.1 ps at FF), clocks, electrical and levels fail, each in
+`signoff/pending` with its figure; its DRC part had not ended when these figures were written, and
+the DRC row keeps run 013's figure. The scan shift simulation passes on all nine chains of the routed
+top with the routed tiles. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
@@ -33,7 +36,7 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
 `signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 015
 (`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit a7a0ab2 and
-the configuration of the commit that records it) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 013's routed top (flow of commit 62c3ba2, configuration of the commit that records run 013; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
+the configuration of the commit that records it) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 016's routed top (flow of commit d05fd13, configuration of the commit that records run 016; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
 typical-only views, and the top's timing on the tile's Liberty views.
 
 | target | specification | measured | run |
@@ -48,18 +51,20 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile IR drop | 2% of the 3% per rail | VDD 2.18%, VSS 1.95% (sign-off) | 015 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 015 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
-| SLVT share | at most 25% of cells per level | tile 5.0% (011); top 5.4% after the final stage's recovery (24.9% at global route) | 011, 013 |
-| hold buffers | at most 10% of cell area | tile 2.96% (4,689 cells, 011); top 1.23% (828 cells, 013) | 011, 013 |
+| SLVT share | at most 25% of cells per level | tile 4.9% (015); top 5.1% after the final stage's recovery (016) | 015, 016 |
+| hold buffers | at most 10% of cell area | tile 1.57% (2,445 cells, 015); top 2.42% (1,658 cells, 016) | 015, 016 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
-| free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.9%, M6 7.1% of the tile's own tracks; the top's global router counts the free tracks as blocked (runs/009) | 008 (R11) |
+| free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
-| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 013 with the tile of run 011 | CI on dc79074, 013, `scripts/scan_shift` |
+| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 016 with the tile of run 015 | CI on dc79074, 016, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top setup WNS at SS | at least 0 | -93.4 ps, `res_ready` to `merger/res_data[54]` (323 endpoints); output -89.3 ps at `res_data[46]` (sign-off) | 013 |
-| top hold | at least 0 | -68.2 ps at FF on a scan hop from `axil_clk` to `core_clk`, 56 endpoints (sign-off) | 013 |
-| top IR drop | 1% of the 3% per rail | VDD 5.21%, VSS 1.75% (sign-off) | 013 |
-| top routing, DRC, LVS | clean | 665 router violations; LVS 14 shorts; DRC 5 deck violations (M4.S.2, M5.S.2, V4.S.1-2-3) | 013 |
-| top transition | clock 60 ps, data 120 ps | clock 645 ps at the tiles' clock buffers, 549 pins over 120 ps at SS (sign-off) | 013 |
+| top setup WNS at SS | at least 0 | -125.3 ps, `scan_in[7]` to `slave/s_axil_rresp[1]/SI` (248 endpoints); output -116.0 ps at `res_data[51]` (sign-off) | 016 |
+| top hold | at least 0 | -3.1 ps at FF on scan hops into `fifo/beat`, 15 endpoints (sign-off; -68.2 ps in 013) | 016 |
+| top IR drop | 1% of the 3% per rail | VDD 0.51% (passes), VSS 1.13% (sign-off) | 016 |
+| IR drop of both levels | 3% per rail | VDD 2.69%, VSS 3.08% (`scripts/ir_sum.tcl`) | 015, 016 |
+| top routing, DRC, LVS | clean | 151 router violations, 100 in sign-off's rule check; LVS 3 shorts; DRC not finished (5 deck violations in 013) | 016 |
+| top transition | clock 60 ps, data 120 ps | clock 71.8 ps at TT on 9 pins (sign-off), 104.9 ps at SS (`scripts/clock_report.tcl`); 483 pins over 120 ps at SS (sign-off) | 016 |
+| flat timing, both levels | setup and hold met | setup -136.4 ps at `res_data[51]` (SS); hold -22.3 ps at FF from `scan_in[0]` (`scripts/flat_timing.tcl`) | 015, 016 |
 
 ## What is open
 
@@ -75,27 +80,25 @@ typical-only views, and the top's timing on the tile's Liberty views.
   after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
 - The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
   nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
-- The top's layout (run 013, runs/013_top_routed.rst): the detailed route left 665 violations after
-  13 passes (2 hours 42 minutes at 12 threads), 430 of them M3 shorts against VDD or VSS in the band
-  beside the store's SRAMs; LVS finds 14 shorts, one of them VDD to VSS; IR drop is 5.21% on VDD and
-  1.75% on VSS against the top's 1%; setup misses by 93.4 ps behind `res_ready` and the result
-  outputs by 89.3 ps; hold misses by 68.2 ps at FF on scan hops from `axil_clk`, whose hold the flow
-  leaves unrepaired; the wire from the clock root to the tiles' clock buffers has 645 ps of
-  transition; and the tile's M6 obstructions in the routed database differ from its LEF. Flat timing
-  across both levels (`scripts/project_checks.sh`) misses setup by 121.2 ps at `res_data[46]` and hold
-  by 68.2 ps at FF on the same scan hop, and the two levels' IR drops add up to 7.26% on VDD and
-  3.91% on VSS against 3% per rail. The kit's DRC deck finds 5 spacing violations in the top's GDS.
-- The top since run 013 (runs/015, judged at its clock tree and global route on the tile's early
-  views, not routed): its grid now has the supply stacks beside the store SRAMs that run 013's IR
-  drop peaked without, and narrower stack pads on M3 to M6 where run 013 left 430 M3 shorts; its
-  clock pin feeds the tiles' clock buffers over a trunk of repeaters (worst clock transition 124.7 ps
-  at placement estimates against 673.7 ps, most insertion delay 736 ps against 1,078 ps); and a hold
-  stage with the fast corner alone (`make top-hold`) repairs the `axil_clk` scan hops (-58.6 to
-  +5.2 ps at FF). Setup at global route with the slow corner alone is -44.4 ps (`res_ready` into the
-  merger, and the result outputs at -38.2 ps), on wires across a tile that carry no buffer, and 330
-  pins stay over the transition limit there. Its port registers spread -50.5 to +41.5 ps from the
-  clock's mean. The top's next run is its detailed route (about 2.8 hours at 12 threads) on these
-  stages and the tile of run 015.
+- The top's layout (run 016, runs/016_top_routed.rst): the detailed route left 151 violations after
+  13 passes (665 in run 013): 52 are the `fab_clk_buffered` wire over tile_0, whose non-default double
+  spacing fits no open M6 track between the tile's closed ones (sign-off holds it to the LEF's
+  spacing and does not count them), and most of the rest are M3 shorts against the supply stacks
+  beside the store's SRAMs and one cluster in the merger; sign-off counts 100 rule violations and 54
+  shorts, and LVS 3 shorts, one of them VDD to VSS. Setup misses by 125.3 ps at SS on the scan input
+  `scan_in[7]`, whose first flop takes its SI from a repair buffer that legalization put 370 um away
+  (962 ps of transition at the pin); the result outputs miss by 116.0 ps on wires that cross the
+  east tiles without a buffer; hold misses by 3.1 ps at FF on 15 scan hops into the stream FIFO; the
+  `merger/res_data` port registers are clocked up to 48.4 ps before the mean; 483 pins are over the
+  transition limit at SS, mostly wires across the tiles driven by repair buffers moved off them; and
+  the VSS drop is 1.13% against the top's 1% (VDD 0.51% passes, 5.21% in run 013). Across both
+  levels, flat timing misses setup by 136.4 ps at `res_data[51]` and hold by 22.3 ps at FF on the
+  input `scan_in[0]`, and the IR drops add up to 2.69% on VDD (passes) and 3.08% on VSS against 3%.
+  The top's DRC part had not ended when these figures were written.
+- A repair stage on the routed top (`make top-eco`): drivers of the pins over the transition limit
+  sized up by the extracted parasitics, `repair_design`, hold and setup repair, and the nets in the
+  route's violations routed again, the clock net over tile_0 without its non-default rule. Its first
+  run (runs/016) had not finished its detailed route when these figures were written.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
