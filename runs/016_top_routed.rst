@@ -67,8 +67,8 @@ goal reads a figure that only the bench check of the same run measures. No check
     ir           fail     VDD passes (5.21% in run 013); VSS 1.13% at tile_1's supply pins (76.2, 142.1 um), limit 1%
     routing      fail     100 violations in sign-off's rule check (74 on M3), 54 shorts
     lvs          fail     3 shorts (14 in run 013), one of them VDD to VSS
-    drc          not finished when this record was written (381 windows at -j 3; the previous run's
-                 took 2 hours 22 minutes); the pending row keeps run 013's figure
+    drc          fail     4 violations, all M4.S.2, in the merger's wiring cluster at (183.2 to 184.0,
+                          286.6 to 288.6 um) (5 in run 013); 3 hours 27 minutes at -j 3
     slack        fail     setup -125.3 ps at SS (248 endpoints), scan_in[7] to slave/s_axil_rresp[1]/SI; output
                           -116.0 ps at res_data[51] (77 of 182); hold -3.1 ps at FF (15 endpoints, 20.8 ps in
                           all; -68.2 ps in run 013); shift output s_axis_tready -29.2 ps
@@ -150,3 +150,16 @@ the 51 nets of the route's violations (the clock net over tile_0 without its non
 2,256 nets lost their wires. Its detailed route at 4 threads had 11,719 violations at 70% of its
 first pass after 40 minutes, so it was stopped and started again at 11 threads; it had not finished
 when this record was written.
+
+What the next top run takes from this
+-------------------------------------
+
+- The result outputs: the merger's ``res_data`` registers sit in the spine and their wires cross the
+  east tiles to the east edge, where no buffer can stand. Fenced into the port-buffer rows at the
+  east edge, the registers would leave the long wire on their D inputs, which have a whole core cycle,
+  rather than on the 380 ps output budget; ``s_axis_tready`` at the west edge likewise.
+- The first flop of each top chain should be the one nearest its scan input, and a repair buffer that
+  legalization moves more than a few microns should be taken out and the net repaired again.
+- The ``fab_clk`` net that crosses tile_0 needs no double spacing there: take the tree's non-default
+  rule off nets that cross a block before the detailed route, not after it.
+- The VSS drop of 1.13% sits at tile_1's supply pins; the top's VDD drop is 0.51%.

@@ -240,7 +240,7 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - -3.1 (FF, sign-off)
      - 2,566 (global route)
      - 4,991.9 (tiles as macros)
-     - 151 (router), 100 in sign-off; LVS 3 shorts; DRC not finished
+     - 151 (router), 100 in sign-off; LVS 3 shorts; DRC 4
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -26,8 +26,8 @@ design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossing
 grid, parasitics, corners, power, constrained, exceptions, sdc and goals pass; routing (100 rule
 violations, 54 shorts), LVS (3 shorts), IR drop (VSS 1.13% against 1%; VDD passes), slack (setup
 -125.3 ps, result outputs -116.0 ps, hold -3.1 ps at FF), clocks, electrical and levels fail, each in
-`signoff/pending` with its figure; its DRC part had not ended when these figures were written, and
-the DRC row keeps run 013's figure. The scan shift simulation passes on all nine chains of the routed
+`signoff/pending` with its figure, as does DRC (4 M4.S.2 violations in one cluster of the merger's
+wiring). The scan shift simulation passes on all nine chains of the routed
 top with the routed tiles. The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
@@ -62,7 +62,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | top hold | at least 0 | -3.1 ps at FF on scan hops into `fifo/beat`, 15 endpoints (sign-off; -68.2 ps in 013) | 016 |
 | top IR drop | 1% of the 3% per rail | VDD 0.51% (passes), VSS 1.13% (sign-off) | 016 |
 | IR drop of both levels | 3% per rail | VDD 2.69%, VSS 3.08% (`scripts/ir_sum.tcl`) | 015, 016 |
-| top routing, DRC, LVS | clean | 151 router violations, 100 in sign-off's rule check; LVS 3 shorts; DRC not finished (5 deck violations in 013) | 016 |
+| top routing, DRC, LVS | clean | 151 router violations, 100 in sign-off's rule check; LVS 3 shorts; DRC 4 deck violations (M4.S.2) | 016 |
 | top transition | clock 60 ps, data 120 ps | clock 71.8 ps at TT on 9 pins (sign-off), 104.9 ps at SS (`scripts/clock_report.tcl`); 483 pins over 120 ps at SS (sign-off) | 016 |
 | flat timing, both levels | setup and hold met | setup -136.4 ps at `res_data[51]` (SS); hold -22.3 ps at FF from `scan_in[0]` (`scripts/flat_timing.tcl`) | 015, 016 |
 
@@ -94,7 +94,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
   the VSS drop is 1.13% against the top's 1% (VDD 0.51% passes, 5.21% in run 013). Across both
   levels, flat timing misses setup by 136.4 ps at `res_data[51]` and hold by 22.3 ps at FF on the
   input `scan_in[0]`, and the IR drops add up to 2.69% on VDD (passes) and 3.08% on VSS against 3%.
-  The top's DRC part had not ended when these figures were written.
+  The kit's DRC deck finds 4 M4 spacing violations in the same merger cluster.
 - A repair stage on the routed top (`make top-eco`): drivers of the pins over the transition limit
   sized up by the extracted parasitics, `repair_design`, hold and setup repair, and the nets in the
   route's violations routed again, the clock net over tile_0 without its non-default rule. Its first
