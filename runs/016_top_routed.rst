@@ -148,8 +148,14 @@ inverters, or by the largest ones), ``repair_design`` added 296 buffers on 349 n
 flow's two-corner view); legalization moved 229 of the new cells off the tiles into the spine. With
 the 51 nets of the route's violations (the clock net over tile_0 without its non-default rule),
 2,256 nets lost their wires. Its detailed route at 4 threads had 11,719 violations at 70% of its
-first pass after 40 minutes, so it was stopped and started again at 11 threads; it had not finished
-when this record was written.
+first pass after 40 minutes, so it was stopped and started again at 11 threads: the stage then took
+8,868 s, its detailed route 16,113 violations after the first pass, 3,747 after the second and 164
+after the thirteenth (151 before the repair). Its own report on its extraction is worse than the
+routed top it started from: setup -400.5 ps at SS (-323.3 ps before, both corners in one session),
+with ``res_valid`` at -347.4 ps and ``res_data[101]`` at -297.1 ps, and hold at FF unchanged at
+-212.5 ps in that mixed view. The new buffers that legalization moved off the tiles lengthened the
+result outputs' wires, so the repair is not taken: the top of record stays this run's
+``build/malambo_top/6_final``, and the stage was not signed off.
 
 What the next top run takes from this
 -------------------------------------

@@ -98,7 +98,9 @@ typical-only views, and the top's timing on the tile's Liberty views.
 - A repair stage on the routed top (`make top-eco`): drivers of the pins over the transition limit
   sized up by the extracted parasitics, `repair_design`, hold and setup repair, and the nets in the
   route's violations routed again, the clock net over tile_0 without its non-default rule. Its first
-  run (runs/016) had not finished its detailed route when these figures were written.
+  run (runs/016, 2.5 hours) left 164 router violations and setup at -400.5 ps in the flow's own
+  report (-323.3 ps before): the buffers that legalization moved off the tiles lengthened the result
+  outputs' wires. It is not taken; the result registers belong at the east edge instead.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
