@@ -5,8 +5,8 @@ out=$root/build/unit_top
 mkdir -p "$out"
 
 # The bench drives the behavioural tile through hierarchical names, so it runs only against that
-# model, which is kept outside the repository.
-stub=${TILE_STUB:-$out/stub/malambo_tile.v}
+# model. TILE_STUB can name another one.
+stub=${TILE_STUB:-$root/tests/unit/malambo_tile_model.v}
 status=0
 if [ ! -f "$stub" ]; then
     echo "bench: FAIL (behavioural tile $stub not found)"
