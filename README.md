@@ -144,9 +144,9 @@ typical-only views, and the top's timing on the tile's Liberty views.
 - The tile is about three times the plan's 27,000-cell estimate (ALUs of about 890 ASAP7 cells and
   multiply-accumulates of about 1,800, runs/001), and the top's 18,771 cells are above its 12,000.
 - The stream FIFO has four entries, so a reference load runs at about 64% of the `fab_clk` rate.
-- The top's unit bench (`tests/unit/top_run_benches.sh`) was run against a behavioural tile that is
-  not in the repository, so it does not run from a clean checkout; the top-level bench covers the
-  same behaviour with the real tile.
+- The top's unit bench (`tests/unit/top_run_benches.sh`) runs against a behavioural tile
+  (`tests/unit/malambo_tile_model.v`), which answers the top's protocol but computes no pixels; the
+  top-level bench covers the same behaviour with the real tile.
 
 ## Layout of the repository
 
