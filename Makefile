@@ -56,7 +56,9 @@ TOP_SETUP_PASSES := 10
 
 # Power grid
 M5_STRAP_PITCH := 5.4
-M6_STRAP_PITCH := 21.6
+# M6 straps: a minimum-width VDD and VSS pair on the two closed tracks of one three-track group,
+# every 24 groups (pdn_tile.tcl)
+M6_STRAP_PITCH := 4.608
 M7_STRAP_PITCH := 5.4
 # Cuts across an M7 strap in the top's stacks from the M2 rails (pdn_top.tcl)
 TOP_STACK_COLUMNS := 3
@@ -74,8 +76,11 @@ ECO2_HOLD_MARGIN := 10
 ECO_SLEW_ROUNDS := 6
 # Nets that the routed-database repair routes again: those it touches and their neighbours' (nets),
 # or every signal net from its guides (all). With nets, detailed route stopped three times on one
-# scan input pin without access point (DRT-1231) whose cell and net the repair had not changed.
-ECO_REROUTE := all
+# scan input pin without access point (DRT-1231) whose cell and net the repair had not changed; with
+# all, the tile lost 10.5 ps of setup to the new wires (-5.9 to -16.4 ps, run 015). So the repair
+# routes its own nets, and a pin that the router then finds without access has its cell's nets and
+# its neighbours' routed again (eco.tcl).
+ECO_REROUTE := nets
 # The second round keeps the clock nets' wires (run 008: rerouted, they cost 25.7 ps of SRAM hold)
 ECO2_REROUTE := data
 
@@ -94,7 +99,16 @@ PLACE_DENSITY := 0.60
 # at 0.30 the first global route overflowed by 2,383 instead of 6,082, 260 of it on M2 to M5 (run 011)
 TOP_PLACE_DENSITY := 0.30
 SCAN_CHAINS := 8
+# The tile's output ports' buffers (global_place.tcl)
+TILE_OUTPUT_PORT_BUFFER := BUFx4f_ASAP7_75t_L
 SCAN_STRIP := 10
+# The result port's registers at the east edge and the register that masks s_axis_tready at the west
+# edge, with the logic between them and their ports (common.tcl)
+TOP_EDGE_REGISTERS := east {merger/res_*} west {resets/tready_block*}
+# The driver of each net across a tile, and the distance from its net's pins at which a repair
+# buffer is taken out and the net repaired again (common.tcl)
+TOP_CROSSING_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_FAR_BUFFER := 50
 
 # A stage runs when the hash of its input files and settings differs from its stamp, or when one of
 # its outputs is missing. The settings are exported to the stage's commands.
@@ -171,7 +185,7 @@ tile-gpl: tile-pdn
 	$(call stage,$(TILE),3_gpl,\
 	  $(TILE)/3_pdn.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE)/3_pdn.odb OUTPUT=$(TILE)/3_gpl.odb PLACE_DENSITY=$(PLACE_DENSITY) \
-	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP),\
+	  OUTPUT_PORT_BUFFER=$(TILE_OUTPUT_PORT_BUFFER) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP),\
 	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
 	  $(TILE)/3_gpl.odb $(TILE)/3_gpl.chains.txt)
 
@@ -233,6 +247,7 @@ tile-eco: tile-final
 	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO) INPUT=$(TILE_ECO)/5_rails.odb SPEF=$(TILE)/6_final.spef \
 	  OUTPUT=$(TILE_ECO)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) \
+	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
 	  TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
 	  INPUT=$(TILE)/6_final.odb OUTPUT=$(TILE_ECO)/5_rails.odb NETS_FILE=$(TILE_ECO)/5_rails.nets \
 	    $(OPENROAD_PYTHON) $(SCRIPTS)/rail_vias.py && \
@@ -343,14 +358,16 @@ top-gpl: top-pdn
 	$(call stage,$(TOP),3_gpl,\
 	  $(TOP)/3_pdn.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_place.tcl,\
 	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_pdn.odb OUTPUT=$(TOP)/3_gpl.odb PLACE_DENSITY=$(TOP_PLACE_DENSITY) FENCE_TO_ROWS=1 PORT_BUFFER=BUFx4f_ASAP7_75t_L \
-	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8',\
+	  SCAN_CHAINS=$(SCAN_CHAINS) SCAN_STRIP=$(SCAN_STRIP) SCAN_COLUMNS=1 SCAN_FIRST_BLOCK=tile_0 SCAN_CLOCK_CHAINS='fab_clk 8' \
+	  EDGE_REGISTERS='$(TOP_EDGE_REGISTERS)' CROSSING_BUFFER=$(TOP_CROSSING_BUFFER),\
 	  $(OPENROAD) $(SCRIPTS)/global_place.tcl,\
 	  $(TOP)/3_gpl.odb $(TOP)/3_gpl.chains.txt)
 
 top-place: top-gpl
 	$(call stage,$(TOP),3_place,\
 	  $(TOP)/3_gpl.odb $(TILE_EARLY_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_place.tcl,\
-	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_gpl.odb OUTPUT=$(TOP)/3_place.odb,\
+	  $(TOP_EARLY_SETTINGS) INPUT=$(TOP)/3_gpl.odb OUTPUT=$(TOP)/3_place.odb CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) \
+	  FAR_BUFFER=$(TOP_FAR_BUFFER),\
 	  $(OPENROAD) $(SCRIPTS)/detail_place.tcl,\
 	  $(TOP)/3_place.odb)
 
@@ -373,7 +390,7 @@ top-grt: top-cts
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
-	  SETUP_PASSES=$(TOP_SETUP_PASSES),\
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER),\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 
@@ -433,6 +450,61 @@ top-eco: top-final
 	  $(SCRIPTS)/gds.sh $(TOP_ECO) malambo_top $(TILE_FINAL)/6_final.gds,\
 	  $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.v)
 
+# B0 stepping: 10 ps of hold uncertainty and 80 ps of data-net transition, by ECO on the routed A0
+# databases. The patches in eco/ go on copies of the SDC, one folder for both levels.
+B0_SDC := build/b0/constraints
+TILE_B0 := $(TILE)/b0
+TOP_B0 := $(TOP)/b0
+TILE_B0_VIEWS = $(call views,$(TILE_B0))
+# Setup slack (ps) under which an endpoint is setup-critical and takes no hold delay: about one
+# BUFx2 at SS
+SETUP_CRITICAL := 30
+# patch will not write through the build link (ELOOP), so its output goes to standard output
+b0_sdc = mkdir -p $(B0_SDC) && for mode in func shift; do \
+    patch -s -o - constraints/$(1).$$mode.sdc eco/$(1).$$mode.sdc.patch > $(B0_SDC)/$(1).$$mode.sdc || exit 1; done
+
+.PHONY: tile-b0 tile-b0-abstract top-b0
+
+tile-b0: tile-eco
+	$(call stage,$(TILE_B0),6_final,\
+	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef constraints/malambo_tile.*.sdc eco/malambo_tile.*.patch \
+	  $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_B0) SDC_FILE=$(B0_SDC)/malambo_tile.func.sdc INPUT=$(TILE_FINAL)/6_final.odb \
+	  SPEF=$(TILE_FINAL)/6_final.spef OUTPUT=$(TILE_B0)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) \
+	  SETUP_CRITICAL=$(SETUP_CRITICAL) ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
+	  LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(call b0_sdc,malambo_tile) && \
+	  $(OPENROAD) $(SCRIPTS)/eco_b0.tcl && \
+	  INPUT=$(TILE_B0)/6_final.odb SPEF=$(TILE_B0)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE_B0) malambo_tile,\
+	  $(TILE_B0)/6_final.odb $(TILE_B0)/6_final.gds $(TILE_B0)/6_final.spef $(TILE_B0)/6_final.v \
+	  $(TILE_B0)/6_final.endpoints.rpt)
+
+tile-b0-abstract: tile-b0
+	$(call stage,$(TILE_B0),6_abstract,\
+	  $(TILE_B0)/6_final.odb $(TILE_B0)/6_final.spef $(B0_SDC)/malambo_tile.func.sdc $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_B0) SDC_FILE=$(B0_SDC)/malambo_tile.func.sdc INPUT=$(TILE_B0)/6_final.odb \
+	  SPEF=$(TILE_B0)/6_final.spef CLOCK_TREE_BUILT=1,\
+	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
+	  $(TILE_B0_VIEWS))
+
+# The top's ECO reads the B0 tile's views, and its GDS takes the B0 tile's
+top-b0: top-final tile-b0-abstract
+	$(call stage,$(TOP_B0),6_final,\
+	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_B0_VIEWS) $(TILE_B0)/6_final.gds constraints/malambo_top.*.sdc \
+	  eco/malambo_top.*.patch $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP_SETTINGS) BLOCK_DIR=$(TILE_B0) BUILD_DIR=$(TOP_B0) SDC_FILE=$(B0_SDC)/malambo_top.func.sdc \
+	  INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUTPUT=$(TOP_B0)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) \
+	  SETUP_CRITICAL=$(SETUP_CRITICAL) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LAYER_ADJUSTMENT=0.10 \
+	  GLOBAL_ROUTE_ARGS='-allow_congestion' LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE_B0)/malambo_tile.lef)',\
+	  $(call b0_sdc,malambo_top) && \
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_b0.tcl && \
+	  INPUT=$(TOP_B0)/6_final.odb SPEF=$(TOP_B0)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TOP_B0) malambo_top $(TILE_B0)/6_final.gds,\
+	  $(TOP_B0)/6_final.odb $(TOP_B0)/6_final.gds $(TOP_B0)/6_final.spef $(TOP_B0)/6_final.v \
+	  $(TOP_B0)/6_final.endpoints.rpt)
+
 # Hand-off views of both levels
 HANDOFF := build/handoff
 handoff: tile-abstract top-final
@@ -448,10 +520,14 @@ handoff: tile-abstract top-final
 
 # Sign-off of every level from the routed databases, then the project's own checks. Every step runs,
 # and the target fails if any of them failed.
-signoff: handoff
+signoff: handoff tile-b0-abstract top-b0
 	status=0; \
 	signoff run signoff/malambo_tile.toml -j $(THREADS) --out build/signoff/malambo_tile || status=1; \
 	signoff run signoff/malambo_top.toml -j $(THREADS) --out build/signoff/malambo_top || status=1; \
+	signoff run signoff/malambo_tile_b0.toml -j $(THREADS) --out build/signoff/malambo_tile_b0 || status=1; \
+	signoff run signoff/malambo_top_b0.toml -j $(THREADS) --out build/signoff/malambo_top_b0 || status=1; \
+	LEVEL=malambo_tile START=$(TILE_FINAL)/6_final.odb FINAL=$(TILE_B0)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl || status=1; \
+	LEVEL=malambo_top START=$(TOP)/6_final.odb FINAL=$(TOP_B0)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl || status=1; \
 	scripts/project_checks.sh || status=1; \
 	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE_FINAL)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	scripts/scan_shift/scan_shift.sh malambo_top $(TOP)/6_final.odb $(TOP)/3_gpl.chains.txt \

@@ -226,8 +226,10 @@ Floorplan
 
 The tile outline is 1:2 (width to height) with all pins on its east edge on M4. Its size is derived from
 the first synthesis at 48% utilization (standard cells, taps and macros over the core), with the height
-rounded to whole rows (0.27 um in ASAP7). The flow computes it from the synthesized area; the figures
-and the run behind them are in the README.
+rounded to whole rows (0.27 um in ASAP7). The flow computes it from the synthesized area, with the flops
+counted as scan flops and a growth of 12% for the port buffers, repair, clock tree and hold buffers that
+come later, so the 48% holds for the routed tile before fill, within a point. After global placement the
+tile is about two points below it. The figures and the run behind them are in the README.
 
 The data flows from south to north. The sixteen frame-buffer macros sit across the south end in two rows
 of eight, mirrored in pairs so that their pin edges face four shared channels of about 7 um, which hold
@@ -249,13 +251,20 @@ the spine's north and south ends. Channels between tiles, and between tiles and 
 12 um. The spine holds the reference-window store near its middle, the stream FIFO and AXI4-Lite slave at
 its west side, and the result merger at its east side with a pipeline stage toward each tile. The stream
 and AXI4-Lite pins are on the west edge and the result pins on the east edge, and they cross the tiles on
-the free M6 tracks. The top routes M1 to M7.
+the free M6 tracks. The result port's registers and the logic between them and the pins sit in the rows
+along the east edge, so only register-to-register wires with a whole cycle cross the east tiles. Every
+other net that crosses a tile is driven by a BUFx12f (or the strongest inverter) on its own side, since
+a wire over a tile can carry no buffer. ``fab_clk`` enters on the west edge in the channel between the two
+west tiles, where its root wire can keep the clock tree's double spacing. The top routes M1 to M7.
 
 Power
 -----
 
 The tile grid has M1 and M2 rails, M5 straps over the rows and macros, and M6 straps, which are its
-supply pins. The top grid adds M7 straps, which are its supply pins, and connects them to the tiles' M6
+supply pins. Each M6 strap is a minimum-width wire on one of the tile's own tracks: VDD and VSS take the
+two closed tracks between a pair of free ones, every 2.304 um, and join the M5 straps with one VIA56 cut
+at each crossing. So no strap covers a free track, and a third of all M6 tracks stays open to the top.
+The top grid adds M7 straps, which are its supply pins, and connects them to the tiles' M6
 straps. The 3% static drop per rail is shared as 2% inside the tile and 1% in the top, since the drops
 of the two levels add.
 
@@ -332,5 +341,7 @@ Test
 Every flop is a scan flop (SDFH, which has only an inverted output, so chains invert). Flops are
 swapped to scan flops after floorplanning and chains are stitched by location after global placement.
 The tile has eight chains. At the top, chain k (k = 0 to 7) runs through the top's own core-side flops
-and then the four tiles' chain k in order, and chain 8 holds the ``fab_clk`` flops. No chain ends on a
+and then the four tiles' chain k in order, and chain 8 holds the ``fab_clk`` flops. The top's scan pins
+are on the south edge under the spine, so its chains run along the spine from south to north, each in
+a strip of about an eighth of its width. No chain ends on a
 synchronizer's first stage.

@@ -458,10 +458,21 @@ if {$level eq "malambo_tile"} {
         }
         set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
+    # The target holds for the routed tile. Before routing, the clock tree and hold repair still
+    # add about three points (46.90% placed and 48.69% routed in run 008).
     set utilization [expr {100.0 * $used / ($width * $height)}]
     set wanted [dict get $target utilization_pct]
-    result utilization [expr {abs($utilization - $wanted) <= 1.0}] \
-        [format "%.2f%% of the core in cells, taps and macros (target %.0f%% within a point)" $utilization $wanted]
+    set routed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    set low [expr {$wanted - ($routed ? 1.0 : 3.0)}]
+    result utilization [expr {$utilization >= $low && $utilization <= $wanted + 1.0}] \
+        [format "%.2f%% of the core in cells, taps and macros, %s (target %.0f%%, %.0f%% to %.0f%% here)" $utilization \
+            [expr {$routed ? "routed" : "before routing"}] $wanted $low [expr {$wanted + 1.0}]]
 
     # pins
     set edges [pin_edges *]
@@ -516,8 +527,11 @@ if {$level eq "malambo_tile"} {
             lappend free $y
         }
     }
-    result keepout/grid [expr {[llength $free] > 0}] \
-        "[llength $tracks] M6 tracks in [dict size $residues] of every 3, [llength $free] free"
+    set all_tracks [expr {[llength $tracks] + [llength $free]}]
+    # a third of all M6 tracks free, to the one track that the die's height leaves over
+    result keepout/grid [expr {[llength $free] > 0 && 3 * [llength $free] >= $all_tracks - 2}] \
+        [format "%d M6 tracks in %d of every 3, %d free: %.1f%% of all %d" [llength $tracks] [dict size $residues] \
+            [llength $free] [expr {$all_tracks ? 100.0 * [llength $free] / $all_tracks : 0}] $all_tracks]
     set boxes {}
     foreach net [$block getNets] {
         foreach swire [$net getSWires] {

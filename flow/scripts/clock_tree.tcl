@@ -731,6 +731,145 @@ for {set round 0} {$round < 2} {incr round} {
 legalize
 estimate_parasitics -placement
 
+# Port registers to their clock's mean
+# The port budgets count from the mean arrival of all registers of a clock, and the specification
+# holds every port register within 30 ps of it. The gate balance above keeps each branch's mean
+# there, but single registers still stood 49.1 ps off on the routed tile (run 015) and 48.4 ps at the
+# top (merger/res_data[126], run 016). A port register more than PORT_REGISTER_WINDOW ps early gets
+# delay buffers in front of its clock pin; one that late moves to the clock net within 30 um whose
+# registers arrive nearest the mean, where one is nearer by at least 5 ps. The estimates here are
+# placement ones, so the window is kept below the specification's.
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni {scan_en}} {
+      lappend inputs $port
+    }
+  }
+  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set pins [dict create]
+  foreach end $ends {
+    set cell [get_cells -quiet -of_objects $end]
+    if {$cell eq "" || [string match fake* [get_property $cell ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $pins]
+}
+proc clock_means {} {
+  set sums [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fake* [get_property $cell ref_name]] || ![llength [get_property $pin clocks]]} {
+      continue
+    }
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    dict incr counts $clock
+    dict set sums $clock [expr {[expr {[dict exists $sums $clock] ? [dict get $sums $clock] : 0.0}] + [get_property $pin arrival_max_rise]}]
+  }
+  set means [dict create]
+  dict for {clock sum} $sums {
+    dict set means $clock [expr {$sum / [dict get $counts $clock]}]
+  }
+  return $means
+}
+# The clock gate or port above a clock net, up through the tree's buffers: a register moves only
+# between nets under the same one
+proc gate_of {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+set window [expr {[env_list PORT_REGISTER_WINDOW] ne "" ? $::env(PORT_REGISTER_WINDOW) : 20.0}]
+set means [clock_means]
+# clock nets with register loads, by driver location
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks]} {
+    lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+    lappend leaf_nets [list $net $net_x $net_y $sinks [gate_of $net]]
+  }
+}
+proc sinks_mean {sinks} {
+  set pins {}
+  foreach iterm $sinks {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return [mean_arrival $pins]
+}
+set early 0
+set late 0
+set moved 0
+set taken [dict create]
+set reach [dbu 30.0]
+foreach pin [port_register_pins] {
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks]} {
+    continue
+  }
+  set mean [dict get $means [get_name [lindex $clocks 0]]]
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$offset < -$window} {
+    incr early
+    set length [expr {max(1, round(-$offset / 15.0))}]
+    set_delay_chain $iterm [$iterm getNet] {} $length "port_register_$early"
+  } elseif {$offset > $window} {
+    incr late
+    lassign [$iterm getAvgXY] found x y
+    set gate [gate_of [$iterm getNet]]
+    set best {}
+    foreach entry $leaf_nets {
+      lassign $entry net net_x net_y sinks net_gate
+      if {$net eq [$iterm getNet] || $net_gate ne $gate || $gate eq {} ||
+          abs($net_x - $x) + abs($net_y - $y) > $reach ||
+          ([dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 2)} {
+        continue
+      }
+      set candidate [expr {abs([sinks_mean $sinks] - $mean)}]
+      if {$best eq {} || $candidate < [lindex $best 0]} {
+        set best [list $candidate $net]
+      }
+    }
+    if {$best ne {} && [lindex $best 0] < $offset - 5.0} {
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      dict incr taken [[lindex $best 1] getName]
+      incr moved
+    }
+  }
+}
+# each clock net takes at most two moved registers, and the nets are split again where they are over
+estimate_parasitics -placement
+repair_clock_slew port_split
+legalize
+estimate_parasitics -placement
+puts "clock_tree: port registers over $window ps from their clock's mean: $early early, delayed; $late late, $moved of them moved to a nearer clock net"
+
 # Timing repair on the built tree, both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes [expr {[env_list SETUP_PASSES] ne "" ? $::env(SETUP_PASSES) : 200}]

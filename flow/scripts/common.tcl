@@ -208,7 +208,94 @@ proc fence_to_rows {} {
       }
     }
   }
+  puts "fence: [fence_edge_registers] port registers and their port logic in the edge fences"
   fence_new_cells
+}
+# Port registers at their edge. The result outputs left the merger's port registers in the spine and
+# crossed the east tiles to the east edge on wires that carry no buffer (output setup -116.0 ps at
+# res_data[51], run 016). EDGE_REGISTERS names a side and the instance patterns of the port registers
+# that stand at it; those registers join the side's fence with the logic between them and the
+# side's ports: the cells that drive the ports from the registers, and the cells from the ports'
+# inputs to the registers' data pins. The registers' data from the spine then crosses the tile as a
+# wire with a whole cycle. Other cells that the inputs reach stay in the spine.
+proc fence_edge_registers {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach {side patterns} [env_list EDGE_REGISTERS] {
+    set group [$block findGroup edge_fence_$side]
+    set registers {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+          lappend registers $inst
+          break
+        }
+      }
+    }
+    if {![llength $registers]} {
+      error "fence: no register matches EDGE_REGISTERS $patterns"
+    }
+    set cells [dict create]
+    set data_pins {}
+    foreach inst $registers {
+      dict set cells [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI}} {
+          lappend data_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    # comb cells from the registers to the side's outputs, and from its inputs to the registers
+    set outputs {}
+    set inputs {}
+    lassign [tile_columns] west low high east
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set at [expr {[$box xMax] < $low ? "west" : ([$box xMin] > $high ? "east" : "")}]
+      if {$at ne $side} {
+        continue
+      }
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs [get_ports [$bterm getName]]
+      } else {
+        lappend inputs [get_ports [$bterm getName]]
+      }
+    }
+    set from_registers [dict create]
+    foreach cell [get_fanout -from [get_pins -of_objects [lmap inst $registers {get_cells [$inst getName]}] -filter "direction == output"] -flat -only_cells] {
+      dict set from_registers [get_full_name $cell] 1
+    }
+    foreach cell [get_fanin -to $outputs -flat -only_cells] {
+      set name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst ne "NULL" && [dict exists $from_registers $name] && ![[$inst getMaster] isSequential]} {
+        dict set cells $name $inst
+      }
+    }
+    if {[llength $inputs] && [llength $data_pins]} {
+      set to_registers [dict create]
+      foreach cell [get_fanin -to $data_pins -flat -only_cells] {
+        dict set to_registers [get_full_name $cell] 1
+      }
+      foreach cell [get_fanout -from $inputs -flat -only_cells] {
+        set name [get_full_name $cell]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL" && [dict exists $to_registers $name] && ![[$inst getMaster] isSequential]} {
+          dict set cells $name $inst
+        }
+      }
+    }
+    dict for {name inst} $cells {
+      if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr added
+      }
+    }
+  }
+  return $added
 }
 # The pieces of a fence that no other macro covers, with its halo. With the reference store's SRAMs
 # inside the spine's fence, the global placer put the stream FIFO's cells over them, and the
@@ -276,6 +363,25 @@ proc fence_new_cells {} {
     if {[$inst getPlacementStatus] in {NONE UNPLACED SUGGESTED PLACED} && ![[$inst getMaster] isBlock] &&
         [$inst getGroup] eq "NULL"} {
       set side [edge_port_side $inst $low $high]
+      # a repair buffer between cells of one edge's fence stays at that edge
+      if {$side eq ""} {
+        set groups [dict create]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+          }
+          foreach other [$net getITerms] {
+            set owner [[$other getInst] getGroup]
+            if {[$other getInst] ne $inst && $owner ne "NULL"} {
+              dict set groups [$owner getName] 1
+            }
+          }
+        }
+        if {[dict size $groups] == 1 && [string match edge_fence_* [lindex [dict keys $groups] 0]]} {
+          set side [string range [lindex [dict keys $groups] 0] 11 end]
+        }
+      }
       if {$side eq ""} {
         $group addInst $inst
       } else {
@@ -313,6 +419,64 @@ proc pull_port_buffers {} {
       lassign [$inst getLocation] x y
       $inst setLocation $x [expr {$pin_y - [[$inst getBBox] getDY] / 2}]
       incr moved
+    }
+  }
+  return $moved
+}
+
+# The global placer left the result port's registers in the east fence spread along the whole edge,
+# some 280 um from their pins (a trial of run 017). Every other cell of an edge fence takes the
+# height of the port buffer that it reaches first through the fence's cells, over nets of up to
+# eight pins, and the cells that reach none take the mean height of the fence's port buffers.
+proc pull_edge_cells {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach side {west east} {
+    set group [$block findGroup edge_fence_$side]
+    if {$group eq "NULL"} {
+      continue
+    }
+    set height [dict create]
+    set queue {}
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+          dict set height [$inst getName] [lindex [$inst getLocation] 1]
+          lappend queue $inst
+          break
+        }
+      }
+    }
+    if {![llength $queue]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $height]] / [dict size $height]}]
+    while {[llength $queue]} {
+      set inst [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set y [dict get $height [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 8} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {[$cell getGroup] eq $group && ![dict exists $height [$cell getName]]} {
+            dict set height [$cell getName] $y
+            lappend queue $cell
+          }
+        }
+      }
+    }
+    foreach inst [$group getInsts] {
+      set y [expr {[dict exists $height [$inst getName]] ? [dict get $height [$inst getName]] : $mean}]
+      lassign [$inst getLocation] x old
+      if {$y != $old} {
+        $inst setLocation $x $y
+        incr moved
+      }
     }
   }
   return $moved
@@ -444,10 +608,212 @@ proc legalize {} {
   }
   # In the spine the cells that come across from the tiles can crowd the store's SRAMs: after the
   # top's first clock tree, 10 wire buffers found no site within the legalizer's default reach (run 011)
+  set origins [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      dict set origins [$inst getName] [$inst getLocation]
+    }
+  }
   if {[catch {detailed_placement} message]} {
     puts "legalize: $message; again with a reach of 200 x 60 um"
     detailed_placement -max_displacement {200 60}
   }
+  # the largest move that the legalizer made, for every placement stage's log
+  set largest {0 -}
+  dict for {name origin} $origins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $origin x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance > [lindex $largest 0]} {
+      set largest [list $distance $name]
+    }
+  }
+  puts [format "legalize: largest displacement %.1f um at %s" [um [lindex $largest 0]] [lindex $largest 1]]
+}
+
+# Nets that cross a tile get a strong driver on their own side. The tiles close M1 to M5 and every
+# second M6 track, so a wire across one carries no buffer; repair buffers that fell on a tile were
+# moved to the spine's or an edge's rows, and the weak drivers behind them left 483 pins over the
+# transition limit at the top (run 016). A buffer or inverter driving such a net takes the
+# CROSSING_BUFFER size of its kind; any other driver gets a CROSSING_BUFFER beside it. The net is then
+# kept from repair (dont_touch): buffers that repair put along it ended in chains at the spine's edge,
+# up to 15 BUFx2 in a row on a result bit (-1,198.6 ps at placement in a trial of run 017).
+set ::crossing_index 0
+proc crossing_side {x} {
+  lassign $::crossing_columns west low high east
+  return [expr {$x < $west ? "west" : ($x > $east ? "east" : ($x >= $low && $x <= $high ? "spine" : "tile"))}]
+}
+# A new buffer of the given master at a location, driving the given loads from a net of its own
+proc crossing_repeater {net loads master x y} {
+  set block [ord::get_db_block]
+  while {[$block findInst crossing_buffer_$::crossing_index] ne "NULL"} {
+    incr ::crossing_index
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $master] "crossing_buffer_$::crossing_index"]
+  set out [odb::dbNet_create $block "crossing_buffer_${::crossing_index}_out"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $out
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  return $repeater
+}
+proc drive_tile_crossings {} {
+  set block [ord::get_db_block]
+  set ::crossing_columns [tile_columns]
+  set buffer $::env(CROSSING_BUFFER)
+  regexp {^BUFx([0-9]+f?)_ASAP7_75t_(\w+)$} $buffer -> size vt
+  set sized 0
+  set inserted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set home [crossing_side [lindex [$inst getLocation] 0]]
+    if {$home eq "tile"} {
+      continue
+    }
+    set near {}
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set side [crossing_side [lindex [[$iterm getInst] getLocation] 0]]
+      if {$side in [list $home tile]} {
+        lappend near $iterm
+      } else {
+        lappend far $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set side [crossing_side [[$bterm getBBox] xMin]]
+      if {$side in [list $home tile]} {
+        lappend near $bterm
+      } else {
+        lappend far $bterm
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    if {![llength $near] && [regexp {^BUFx} $master]} {
+      # the driver alone drives across
+      if {$master ne $buffer} {
+        replace_cell [$inst getName] $buffer
+        incr sized
+      }
+      set wire $net
+    } elseif {![llength $near] && [regexp {^INVx} $master]} {
+      set stronger INVx11_ASAP7_75t_$vt
+      if {$master ne $stronger} {
+        replace_cell [$inst getName] $stronger
+        incr sized
+      }
+      set wire $net
+    } else {
+      # a buffer beside the driver takes the far loads
+      set repeater [crossing_repeater $net $far $buffer $x $y]
+      set wire [[$repeater findITerm Y] getNet]
+      incr inserted
+    }
+    # more than eight far loads get a buffer of their own at their centre, whose net repair may
+    # buffer further, since it stays on the far side
+    if {[llength $far] > 8} {
+      set sum_x 0
+      set sum_y 0
+      foreach load $far {
+        if {[$load getObjectType] == $::odb::dbBTermObj} {
+          set box [$load getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+          lassign [[$load getInst] getLocation] load_x load_y
+          incr sum_x $load_x
+          incr sum_y $load_y
+        }
+      }
+      crossing_repeater $wire $far $buffer [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      incr inserted
+    }
+    $wire setDoNotTouch 1
+  }
+  puts "drive_tile_crossings: $sized drivers of nets across a tile sized up, $inserted buffers inserted"
+  return [expr {$sized + $inserted}]
+}
+
+# Buffers that stand more than FAR um outside the box of the other pins on their input
+# and output nets are taken out, so that repair_design buffers those nets again where they run. At the
+# top a repair buffer that the fences and legalization put 370 um from its load left 962 ps of
+# transition at it (run 016).
+proc remove_far_buffers {far} {
+  set block [ord::get_db_block]
+  set limit [dbu $far]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![string match BUFx* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box {}
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        if {!$found} {
+          lassign [[$other getInst] getLocation] x y
+        }
+        set box [expr {$box eq {} ? [list $x $y $x $y] :
+          [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+                [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+      }
+      foreach bterm [$net getBTerms] {
+        set pin [$bterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set box [expr {$box eq {} ? [list $x $y $x $y] :
+          [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+                [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]]}]
+      }
+    }
+    if {$clock || $box eq {} || [$inst isDoNotTouch]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $box x0 y0 x1 y1
+    set outside [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+    if {$outside > $limit} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  puts "remove_far_buffers: [llength $names] buffers more than $far um outside their nets' pins taken out"
+  return [llength $names]
 }
 
 # Taps and end caps that no longer stand on a row, once rows are removed

@@ -13,6 +13,15 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 
 legalize
+# Buffers that legalization left far from their nets are taken out and their nets repaired again
+if {[env_list FAR_BUFFER] ne "" && [remove_far_buffers $::env(FAR_BUFFER)]} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10
+  legalize
+}
+if {[env_list CROSSING_BUFFER] ne "" && [drive_tile_crossings]} {
+  legalize
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -174,8 +174,12 @@ foreach inst [$block getInsts] {
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 set reach [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-foreach inst $added {
+proc add_neighbour_nets {inst} {
+  global rows reach touched
   set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    return
+  }
   foreach entry [dict get $rows [$box yMin]] {
     lassign $entry low high neighbour
     if {$high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
@@ -187,6 +191,9 @@ foreach inst $added {
       }
     }
   }
+}
+foreach inst $added {
+  add_neighbour_nets $inst
 }
 # ECO_REROUTE=all routes every signal net again from its guides; ECO_REROUTE=data does so but keeps
 # the wires of the clock nets whose pins did not change: with every clock net routed again, the second
@@ -243,11 +250,15 @@ if {[env_list ROUTE_DRC] ne ""} {
   }
   puts "eco: $violated nets in the route's violations routed again, $unruled of them without their non-default rule"
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc destroy_wires {} {
+  global touched
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+destroy_wires
 puts "eco: [llength $added] cells added, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental {*}[env_list GLOBAL_ROUTE_ARGS]
 if {[env_list ECO_STOP] eq "route"} {
@@ -257,7 +268,48 @@ if {[env_list ECO_STOP] eq "route"} {
 # The last optimization pass: 64 by default, or DRT_END_ITER where a level's route must end in a known
 # time (the top's)
 set end_iter [expr {[env_list DRT_END_ITER] ne "" ? $::env(DRT_END_ITER) : 64}]
-detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $build_dir/6_final.drc
+# The router can stop in its pin access with DRT-1231 on a pin whose cell and net the repair did not
+# touch, where a new or moved cell took its access points (a scan input in run 008). Such a pin's
+# cell then has its nets and its neighbours' routed again, from a new incremental global route, up
+# to ECO_ACCESS_RETRIES times; every other stop is an error.
+set retries [expr {[env_list ECO_ACCESS_RETRIES] ne "" ? $::env(ECO_ACCESS_RETRIES) : 3}]
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $build_dir/6_final.drc} message]} {
+    break
+  }
+  if {$attempt >= $retries || ![string match "*DRT-1231*" $message]} {
+    error "eco: detailed route stopped: $message"
+  }
+  # the pin's name as inst/pin, with the instance name's escapes as in the database
+  set cells {}
+  foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} $message] {
+    set slash [string last / $word]
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $word 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    error "eco: detailed route stopped on a pin that is not found in the database: $message"
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    add_neighbour_nets $inst
+  }
+  destroy_wires
+  puts "eco: pin access failed on [join [lmap inst $cells {$inst getName}] {, }]; [dict size $touched] nets of it and its neighbours routed again"
+  global_route -end_incremental {*}[env_list GLOBAL_ROUTE_ARGS]
+}
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 
 filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]

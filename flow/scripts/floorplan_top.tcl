@@ -130,11 +130,13 @@ proc crossing_tracks {low high} {
     if {[dict exists $closed [dbu $local]]} {
       continue
     }
-    # half a wire and the spacing to a wide strap
+    # half a wire and the strap's spacing: 0.072 um beside a wide strap, 0.032 um beside one of the
+    # minimum width, which the tile's straps on its closed tracks are
     set free 1
     foreach strap $straps {
       lassign $strap bottom top
-      if {$local + 0.088 > $bottom && $local - 0.088 < $top} {
+      set reach [expr {0.016 + ($top - $bottom > 0.033 ? 0.072 : 0.032) - 0.001}]
+      if {$local + $reach > $bottom && $local - $reach < $top} {
         set free 0
         break
       }
@@ -162,17 +164,41 @@ proc place_edge_pins {names x step} {
 
 # Stream and AXI4-Lite on the west edge, results on the east edge, and clock, core reset and scan on
 # the south edge under the spine
-set west [pins_matching {s_axis_* fab_* s_axil_* axil_*}]
+set west [lsearch -all -inline -not -exact [pins_matching {s_axis_* fab_* s_axil_* axil_*}] fab_clk]
 set east [pins_matching {res_*}]
 set south [pins_matching {core_* scan_*}]
 set signals [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]
-if {[llength $west] + [llength $east] + [llength $south] != [llength $signals]} {
+if {[llength $west] + [llength $east] + [llength $south] + 1 != [llength $signals]} {
   error "floorplan: some pins have no edge group"
 }
 suppress_message PPL 70
 # The west edge's 400 or so pins on every second free track took a band of about 150 um across the
 # west tiles, where the global route overflowed by 8,446 on M6 (run 011); they now spread wider
 place_edge_pins $west 0.0 $::env(WEST_PIN_TRACK_STEP)
+# fab_clk comes in on the west edge in the channel between the west tiles, on the track nearest the
+# die's middle that no other pin takes: its root wire then runs along the channel to the spine with
+# the tree's double spacing. Over tile_0 that rule fitted no free track between the closed ones, and
+# the router left 52 violations on it (run 016).
+set taken [dict create]
+foreach name $west {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  dict set taken [expr {([$box yMin] + [$box yMax]) / 2}] 1
+}
+set channel_low [expr {$south_y + $tile_height}]
+set best {}
+foreach y [crossing_tracks [expr {$channel_low + 1.0}] [expr {$north_y - 1.0}]] {
+  if {[dict exists $taken [dbu $y]] || [dict exists $taken [expr {[dbu $y] - [dbu 0.064]}]] ||
+      [dict exists $taken [expr {[dbu $y] + [dbu 0.064]}]]} {
+    continue
+  }
+  if {$best eq {} || abs($y - $die_height / 2) < abs($best - $die_height / 2)} {
+    set best $y
+  }
+}
+if {$best eq {}} {
+  error "floorplan: no free track for fab_clk in the west channel"
+}
+place_pin -pin_name fab_clk -layer M6 -location [list 0.0 $best] -pin_size {0.24 0.032} -force_to_die_boundary
 place_edge_pins $east $die_width $::env(PIN_TRACK_STEP)
 set x [expr {$spine_x + 2.0}]
 foreach name $south {

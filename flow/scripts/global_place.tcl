@@ -21,8 +21,14 @@ foreach inst [$block getInsts] {
   }
 }
 # At the top a port buffer stands at its edge and drives across a tile to the spine, about 140 um
+# At the tile an output's buffer drives the wire to its pin at the east edge and the 4 fF outside:
+# the smallest buffer left the cfg_rdata outputs up to 180 ps at SS after routing (run 015), so the
+# outputs take OUTPUT_PORT_BUFFER and the routed repair sizes them further on extracted parasitics
 if {[env_list PORT_BUFFER] ne ""} {
   buffer_ports -buffer_cell $::env(PORT_BUFFER)
+} elseif {[env_list OUTPUT_PORT_BUFFER] ne ""} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $::env(OUTPUT_PORT_BUFFER)
 } else {
   buffer_ports
 }
@@ -35,8 +41,14 @@ if {[env_list FENCE_TO_ROWS] eq "1"} {
 global_placement -routability_driven -density $::env(PLACE_DENSITY)
 if {[env_list FENCE_TO_ROWS] eq "1"} {
   puts "global_place: [pull_port_buffers] port buffers level with their pins"
+  puts "global_place: [pull_edge_cells] other cells of the edge fences level with their port buffers"
 }
 estimate_parasitics -placement
+if {[env_list CROSSING_BUFFER] ne ""} {
+  drive_tile_crossings
+  fence_new_cells
+  estimate_parasitics -placement
+}
 repair_design -slew_margin 10 -cap_margin 10
 # repair_design leaves its buffers where it made them, over the tiles too, and the incremental
 # placement skips a design whose cells are all placed (GPL-0156): in run 010 the legalizer then
@@ -77,6 +89,36 @@ proc serpentine {flops} {
     lappend keyed [list $row $along $flop]
   }
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# With SCAN_COLUMNS=1 each chain takes a strip along the spine with an equal share of its flops, from
+# south to north. The top's scan pins are on the south edge under the spine, and with strips across it
+# chain 7 began 370 um north of its pin, behind a repair buffer at the pin (962 ps of transition at its
+# first SI, run 016). Flops at an edge, outside the spine, join the end of the nearest chain.
+proc spine_columns {flops count} {
+  lassign [spine_span] low high
+  set inside {}
+  set edges {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    if {$x >= $low && $x <= $high} {
+      lappend inside [list $x $y $flop]
+    } else {
+      lappend edges [list $x $y $flop]
+    }
+  }
+  set inside [lsort -integer -index 0 $inside]
+  set total [llength $inside]
+  set pieces {}
+  for {set k 0} {$k < $count} {incr k} {
+    set piece [lrange $inside [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    lappend pieces [lmap item [lsort -integer -index 1 $piece] {lindex $item 2}]
+  }
+  foreach item [lsort -integer -decreasing -index 1 $edges] {
+    set k [expr {[lindex $item 0] < $low ? 0 : $count - 1}]
+    lset pieces $k [concat [lindex $pieces $k] [list [lindex $item 2]]]
+  }
+  return $pieces
 }
 
 # A chain runs from whichever of its two ends lies nearer its scan input
@@ -167,18 +209,29 @@ dict for {clock members} $flops {
 
 # Chains 0 to SCAN_CHAINS-1 share the core flops in balanced pieces of the serpentine
 set chains [dict create]
-set ordered [serpentine $core_flops]
 set count $::env(SCAN_CHAINS)
-set total [llength $ordered]
+if {[env_list SCAN_COLUMNS] eq "1"} {
+  set pieces [spine_columns $core_flops $count]
+} else {
+  set ordered [serpentine $core_flops]
+  set total [llength $ordered]
+  set pieces {}
+  for {set k 0} {$k < $count} {incr k} {
+    lappend pieces [lrange $ordered [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  }
+}
 for {set k 0} {$k < $count} {incr k} {
-  set piece [lrange $ordered [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+  set piece [lindex $pieces $k]
   if {[info exists ::env(SCAN_FIRST_BLOCK)]} {
     set end [[$block findInst $::env(SCAN_FIRST_BLOCK)] findITerm "scan_in\[$k\]"]
   } else {
     set end [$block findBTerm "scan_out\[$k\]"]
   }
   set start [$block findBTerm "scan_in\[$k\]"]
-  dict set chains $k [list [move_off_end [orient_chain $piece $start]] $start $end]
+  if {[env_list SCAN_COLUMNS] ne "1"} {
+    set piece [orient_chain $piece $start]
+  }
+  dict set chains $k [list [move_off_end $piece] $start $end]
 }
 
 # A clock of its own gets a chain of its own

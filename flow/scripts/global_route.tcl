@@ -19,6 +19,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
+if {[env_list CROSSING_BUFFER] ne ""} {
+  drive_tile_crossings
+}
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/5_grt.incremental.rpt \
   {*}[env_list GLOBAL_ROUTE_ARGS]
