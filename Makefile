@@ -102,13 +102,17 @@ SCAN_CHAINS := 8
 # The tile's output ports' buffers (global_place.tcl)
 TILE_OUTPUT_PORT_BUFFER := BUFx4f_ASAP7_75t_L
 SCAN_STRIP := 10
-# The result port's registers at the east edge and the register that masks s_axis_tready at the west
-# edge, with the logic between them and their ports (common.tcl)
-TOP_EDGE_REGISTERS := east {merger/res_*} west {resets/tready_block*}
+# The register that masks s_axis_tready at the west edge, with the logic between it and the port
+# (common.tcl). The result port's registers stay in the spine: fenced at the east edge, the merger's
+# next-record logic (about 640 ps) and the crossing missed their register by 108.5 ps at placement
+# (run 017), where the outputs have the crossing and the 461 ps before the port's budget to themselves.
+TOP_EDGE_REGISTERS := west {resets/tready_block*}
 # The driver of each net across a tile, and the distance from its net's pins at which a repair
 # buffer is taken out and the net repaired again (common.tcl)
 TOP_CROSSING_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_FAR_BUFFER := 50
+# The global router's M6 capacity over a tile (common.tcl, block_m6_adjustment)
+TOP_M6_REGION_ADJUSTMENT := 0.30
 
 # A stage runs when the hash of its input files and settings differs from its stamp, or when one of
 # its outputs is missing. The settings are exported to the stage's commands.
@@ -390,7 +394,7 @@ top-grt: top-cts
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
-	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER),\
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT),\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 

@@ -118,7 +118,10 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
        12.0% and 12.6% of the open tracks' length there, and next to none over the east tiles; the
        router's only M6 violations there are one clock net's non-default spacing over tile_0.
        On the tile of runs/015 (``scripts/band_use.py`` over
-       y = 57.1 to 111.0 um, the band of run 002), M5 is 11.4% and M6 6.9% used
+       y = 57.1 to 111.0 um, the band of run 002), M5 is 11.4% and M6 6.9% used. Since runs/017 the
+       tile's M6 straps sit on closed tracks, so all 1,368 free tracks (33.3% of the tile's M6
+       tracks) are open (``scripts/check_floorplan.tcl``); the top's global route over the west
+       tiles then needed its M6 capacity model set to the free tracks (37 overflow instead of 9,448).
    * - R12
      - 5,190 um\ :sup:`2` of macros and 4,000 um\ :sup:`2` of cells give 48.8% in 97 x 194 um before taps.
      - low

@@ -251,10 +251,11 @@ the spine's north and south ends. Channels between tiles, and between tiles and 
 12 um. The spine holds the reference-window store near its middle, the stream FIFO and AXI4-Lite slave at
 its west side, and the result merger at its east side with a pipeline stage toward each tile. The stream
 and AXI4-Lite pins are on the west edge and the result pins on the east edge, and they cross the tiles on
-the free M6 tracks. The result port's registers and the logic between them and the pins sit in the rows
-along the east edge, so only register-to-register wires with a whole cycle cross the east tiles. Every
-other net that crosses a tile is driven by a BUFx12f (or the strongest inverter) on its own side, since
-a wire over a tile can carry no buffer. ``fab_clk`` enters on the west edge in the channel between the two
+the free M6 tracks. A wire over a tile can carry no buffer, so every net that crosses a tile is driven by
+a BUFx12f (or the strongest inverter) on its own side and lands on a BUFx12f at the far side, level
+with its driver. The result port's registers stay in the spine, since the merger's record logic leaves
+too little of the cycle for a crossing in front of them, and the register that masks ``s_axis_tready``
+sits at the west edge with the gates behind it. ``fab_clk`` enters on the west edge in the channel between the two
 west tiles, where its root wire can keep the clock tree's double spacing. The top routes M1 to M7.
 
 Power

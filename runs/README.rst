@@ -241,6 +241,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 2,566 (global route)
      - 4,991.9 (tiles as macros)
      - 151 (router), 100 in sign-off; LVS 3 shorts; DRC 4
+   * - 017
+     - tile
+     - e27c97b and this record's commit
+     - rebuilt from a clean checkout with M6 straps on closed tracks, routed, final; sign-off of the final stage without bench, coverage and mutants
+     - -16.2 (sign-off, final stage)
+     - -167.5 (sign-off)
+     - -4.9 (FF, sign-off)
+     - 0
+     - 11,417
+     - 0 (router); DRC and LVS pass
+   * - 017t
+     - top
+     - e27c97b and this record's commit
+     - placed, clocked and routed globally on the tile's early views of run 017
+     - -49.4 (clock tree stage)
+     -
+     - +2.8 (FF, clock tree stage)
+     - 9,448; 37 with the M6 region adjustment at 0.30 (global route only)
+     - not measured
+     - not routed
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -749,8 +749,11 @@ proc port_register_pins {} {
   set ends [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]]
   set pins [dict create]
   foreach end $ends {
+    # a hardened block's clock pin is no port register: delayed as one, the top's first trial clocked
+    # tile_3 some 250 ps late and missed hold at its inputs by 512 ps (run 017)
     set cell [get_cells -quiet -of_objects $end]
-    if {$cell eq "" || [string match fake* [get_property $cell ref_name]]} {
+    if {$cell eq "" || [string match fake* [get_property $cell ref_name]] ||
+        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {

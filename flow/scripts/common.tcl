@@ -399,6 +399,28 @@ proc fence_new_cells {} {
 proc pull_port_buffers {} {
   set block [ord::get_db_block]
   set moved 0
+  # A buffer of a pin on the south or north edge moves onto its pin's column: the placer put the
+  # scan outputs' buffers by the tiles' pins, 228 um from their own, where repair does not reach the
+  # port's net (443 ps at scan_out[0] at placement, run 017)
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set die [$block getDieArea]
+    if {[$box yMin] > [$die yMin] && [$box yMax] < [$die yMax]} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set y [expr {[$box yMin] <= [$die yMin] ? [$core yMin] : [$core yMax] - [[$inst getBBox] getDY]}]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] $y
+    incr moved
+  }
   foreach side {west east} {
     set group [$block findGroup edge_fence_$side]
     if {$group eq "NULL"} {
@@ -635,13 +657,12 @@ proc legalize {} {
   puts [format "legalize: largest displacement %.1f um at %s" [um [lindex $largest 0]] [lindex $largest 1]]
 }
 
-# Nets that cross a tile get a strong driver on their own side. The tiles close M1 to M5 and every
-# second M6 track, so a wire across one carries no buffer; repair buffers that fell on a tile were
-# moved to the spine's or an edge's rows, and the weak drivers behind them left 483 pins over the
-# transition limit at the top (run 016). A buffer or inverter driving such a net takes the
-# CROSSING_BUFFER size of its kind; any other driver gets a CROSSING_BUFFER beside it. The net is then
-# kept from repair (dont_touch): buffers that repair put along it ended in chains at the spine's edge,
-# up to 15 BUFx2 in a row on a result bit (-1,198.6 ps at placement in a trial of run 017).
+# Nets that cross a tile get a strong driver on their own side and a buffer on the far side. The tiles
+# close M1 to M5 and two of every three M6 tracks, so a wire across one carries no buffer; repair
+# buffers that fell on a tile were moved to the spine's or an edge's rows, and the weak drivers behind
+# them left 483 pins over the transition limit at the top (run 016). The crossing wire is kept from
+# repair (dont_touch): buffers that repair put along it ended in chains at the spine's edge, up to 15
+# BUFx2 in a row on a result bit (-1,198.6 ps at placement in a trial of run 017).
 set ::crossing_index 0
 proc crossing_side {x} {
   lassign $::crossing_columns west low high east
@@ -663,6 +684,10 @@ proc crossing_repeater {net loads master x y} {
   [$repeater findITerm Y] connect $out
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
+  set group [$block findGroup [dict get {west edge_fence_west east edge_fence_east spine rows_fence tile rows_fence} [crossing_side $x]]]
+  if {$group ne "NULL"} {
+    $group addInst $repeater
+  }
   return $repeater
 }
 proc drive_tile_crossings {} {
@@ -709,48 +734,56 @@ proc drive_tile_crossings {} {
     if {![llength $far]} {
       continue
     }
+    set by_side [dict create]
+    foreach load $far {
+      if {[$load getObjectType] == $::odb::dbBTermObj} {
+        set box [$load getBBox]
+        set side [crossing_side [$box xMin]]
+        set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set side [crossing_side [lindex [[$load getInst] getLocation] 0]]
+        set load_y [lindex [[$load getInst] getLocation] 1]
+      }
+      dict lappend by_side $side [list $load $load_y]
+    }
+    lassign $::crossing_columns west low high east
+    set width [[[ord::get_db] findMaster $buffer] getWidth]
     set master [[$inst getMaster] getName]
     lassign [$inst getLocation] x y
-    if {![llength $near] && [regexp {^BUFx} $master]} {
-      # the driver alone drives across
-      if {$master ne $buffer} {
-        replace_cell [$inst getName] $buffer
-        incr sized
-      }
-      set wire $net
-    } elseif {![llength $near] && [regexp {^INVx} $master]} {
-      set stronger INVx11_ASAP7_75t_$vt
-      if {$master ne $stronger} {
-        replace_cell [$inst getName] $stronger
-        incr sized
-      }
-      set wire $net
-    } else {
-      # a buffer beside the driver takes the far loads
-      set repeater [crossing_repeater $net $far $buffer $x $y]
-      set wire [[$repeater findITerm Y] getNet]
-      incr inserted
-    }
-    # more than eight far loads get a buffer of their own at their centre, whose net repair may
-    # buffer further, since it stays on the far side
-    if {[llength $far] > 8} {
-      set sum_x 0
-      set sum_y 0
-      foreach load $far {
-        if {[$load getObjectType] == $::odb::dbBTermObj} {
-          set box [$load getBBox]
-          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-          lassign [[$load getInst] getLocation] load_x load_y
-          incr sum_x $load_x
-          incr sum_y $load_y
+    if {$home ne "spine"} {
+      # From an edge, the wire crosses level with its driver, a port's buffer at its pin, which takes
+      # the crossing size; the far loads hang on a buffer at the spine's edge.
+      if {![llength $near] && [regexp {^BUFx} $master]} {
+        if {$master ne $buffer} {
+          replace_cell [$inst getName] $buffer
+          incr sized
         }
+        set wire $net
+      } else {
+        set wire [[[crossing_repeater $net $far $buffer $x $y] findITerm Y] getNet]
+        incr inserted
       }
-      crossing_repeater $wire $far $buffer [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+      set landing_x [expr {$home eq "west" ? $low : $high - $width}]
+      crossing_repeater $wire $far $buffer $landing_x $y
       incr inserted
+      $wire setDoNotTouch 1
+      continue
     }
-    $wire setDoNotTouch 1
+    # From the spine, the wire crosses level with its far loads: a buffer at the spine's edge at their
+    # height drives across to a buffer at the far edge. Crossing at the driver's height put the wires
+    # of drivers that stand together into the same few M6 tracks over a tile, and the global route
+    # overflowed by 8,293 (run 017).
+    dict for {side items} $by_side {
+      set loads [lmap item $items {lindex $item 0}]
+      set cross_y [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double([llength $items]))}]
+      set launch_x [expr {$side eq "west" ? $low : $high - $width}]
+      set landing_x [expr {$side eq "west" ? $west - $width : $east}]
+      set launch [crossing_repeater $net $loads $buffer $launch_x $cross_y]
+      set wire [[$launch findITerm Y] getNet]
+      crossing_repeater $wire $loads $buffer $landing_x $cross_y
+      incr inserted 2
+      $wire setDoNotTouch 1
+    }
   }
   puts "drive_tile_crossings: $sized drivers of nets across a tile sized up, $inserted buffers inserted"
   return [expr {$sized + $inserted}]
@@ -899,9 +932,13 @@ proc block_m6_obstructions {name} {
 # instead, and the detailed route puts the closed tracks back as obstructions (detail_route.tcl).
 # Where a block's supply strap pin already leaves no capacity, the router reports an underflow
 # (GRT-0113) and counts that edge as free: those edges lie under the straps and lead nowhere.
+# M6_REGION_ADJUSTMENT replaces the closed share. The global router's gcells over a tile are 0.57 um
+# high and hold about 3 free M6 tracks, and with the tile's M6 straps the router already counts about
+# 3 there: the closed share of 0.657 on top left it 1 track a gcell and 9,448 overflow over the west
+# tiles, 0.35 the same, and 0.30 gave it 2 and 37 overflow on the same placement (run 017).
 proc block_m6_adjustment {} {
   foreach block [env_list BLOCKS] {
-    set share [block_m6_share $block]
+    set share [expr {[env_list M6_REGION_ADJUSTMENT] ne "" ? $::env(M6_REGION_ADJUSTMENT) : [block_m6_share $block]}]
     foreach inst [block_insts $block] {
       set box [$inst getBBox]
       set_global_routing_region_adjustment [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] \

@@ -11,14 +11,15 @@ hardened once and placed four times under `malambo_top`.
 
 ![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
 
-The design is **not signed off**. The tile has been taken to GDS with the project's own stages,
-repaired on its routed database and run through sign-off (run 015, the tile rebuilt from a clean
-checkout with the clock tree stage of runs/014): 23 checks pass (the record check is not judged in the
-run that writes `runs/signoff.csv`); setup misses by 16.4 ps on 41 internal endpoints, the VDD drop
-is 2.18% against 2%, 86 pins are over the transition limit and one port register is 49.1 ps from the
-mean, each in `signoff/pending` with its figure; output setup and hold at FF are met. The verdict of
-that run is SIGNOFF FAIL only because two pending rows it made obsolete were still listed; they are
-removed.
+The design is **not signed off**. The tile was rebuilt from a clean checkout in run 017 with its M6
+straps on closed tracks (no free M6 track covered, a third of all M6 tracks free), output port
+buffers and port registers pulled to their clock's mean, and its final stage run through every layout
+and timing check of sign-off (runs/017): 20 checks pass, among them DRC, LVS, routing and now the
+IR drop (VDD 1.67%, VSS 1.44% against 2%) and the port registers' skew; setup misses by 16.2 ps on
+37 endpoints, hold by 4.9 ps at FF on 7 SRAM inputs and 135 pins are over the transition limit, all
+before the repair stage, whose run had not ended when the figures of this commit were taken. The
+repaired tile of run 015 (SIGNOFF FAIL on setup -16.4 ps and VDD 2.18%) is the last one that went
+through the repair stage.
 The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
 trunk of repeaters, hold-repaired at the fast corner alone, routed on the views of the tile of run
 015, taken to GDS and run through every sign-off check in parts with `--only` (run 016): lock,
@@ -33,7 +34,9 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in the last column (runs/README.rst). "Sign-off" means
+Figures come from the commits and runs named in the last column (runs/README.rst). For run 017,
+"sign-off" is `signoff run signoff/malambo_tile.toml -D stage=6_final` with every layout and timing
+check on the tile's final stage (flow of this commit). Otherwise "sign-off" means
 `signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 015
 (`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit a7a0ab2 and
 the configuration of the commit that records it) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 016's routed top (flow of commit d05fd13, configuration of the commit that records run 016; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
@@ -43,43 +46,52 @@ typical-only views, and the top's timing on the tile's Liberty views.
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on dc79074 |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 11 of 11 runs; top 97.9% / 96.6%, tile 98.2% / 98.6%; mutants pass at both levels | CI on dc79074 |
-| tile setup WNS at SS | at least 0 | -16.4 ps on 41 internal endpoints; output setup met (sign-off) | 015 |
-| tile hold at FF | at least 0, 5 ps uncertainty | +2.9 ps, met (sign-off) | 015 |
-| tile data-net transition | at most 120 ps | 86 pins over at SS, worst 306 ps (sign-off) | 015 |
-| tile port registers | within 5% of the period (42.1 ps) of their mean | 1 of 594 over, at 49.1 ps (sign-off) | 015 |
-| tile clock nets at SS | at most 60 ps | 93.8 ps, 14 of 10,452 clock pins over (`scripts/clock_report.tcl`; 141.7 ps and 81 pins in run 011) | 015 |
-| tile IR drop | 2% of the 3% per rail | VDD 2.18%, VSS 1.95% (sign-off) | 015 |
+| tile setup WNS at SS | at least 0 | -16.2 ps on 37 internal endpoints before the repair stage; output setup met (sign-off, final stage); -16.4 ps after run 015's repair stage | 017 |
+| tile hold at FF | at least 0, 5 ps uncertainty | -4.9 ps on 7 SRAM inputs before the repair stage (sign-off, final stage); +2.9 ps after run 015's repair stage | 017 |
+| tile data-net transition | at most 120 ps | 135 pins over at SS before the repair stage, worst 568.6 ps (sign-off, final stage); 86 after run 015's repair stage | 017 |
+| tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 17.8 ps at most at SS, 11.5 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 017 |
+| tile clock nets at SS | at most 60 ps | 86.0 ps, 16 of 10,460 clock pins over (`scripts/clock_report.tcl`; 93.8 ps in run 015) | 017 |
+| tile IR drop | 2% of the 3% per rail | VDD 1.67%, VSS 1.44%, passes (sign-off) | 017 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 015 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
 | SLVT share | at most 25% of cells per level | tile 4.9% (015); top 5.1% after the final stage's recovery (016) | 015, 016 |
 | hold buffers | at most 10% of cell area | tile 1.57% (2,445 cells, 015); top 2.42% (1,658 cells, 016) | 015, 016 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
-| free M6 tracks over the tile | a third kept for the top | routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
+| free M6 tracks over the tile | a third kept for the top | 1,368 of 4,104 M6 tracks free (33.3%), none covered by a strap (`scripts/check_floorplan.tcl`, 017); routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 016 with the tile of run 015 | CI on dc79074, 016, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
 | top setup WNS at SS | at least 0 | -125.3 ps, `scan_in[7]` to `slave/s_axil_rresp[1]/SI` (248 endpoints); output -116.0 ps at `res_data[51]` (sign-off) | 016 |
 | top hold | at least 0 | -3.1 ps at FF on scan hops into `fifo/beat`, 15 endpoints (sign-off; -68.2 ps in 013) | 016 |
 | top IR drop | 1% of the 3% per rail | VDD 0.51% (passes), VSS 1.13% (sign-off) | 016 |
-| IR drop of both levels | 3% per rail | VDD 2.69%, VSS 3.08% (`scripts/ir_sum.tcl`) | 015, 016 |
+| IR drop of both levels | 3% per rail | VDD 2.69%, VSS 3.08% (`scripts/ir_sum.tcl`, tile of 015 and top of 016); the tile of 017 alone drops 1.67% and 1.44%, so the sum with run 016's top would be 2.18% and 2.57% (not run on one build) | 015, 016, 017 |
 | top routing, DRC, LVS | clean | 151 router violations, 100 in sign-off's rule check; LVS 3 shorts; DRC 4 deck violations (M4.S.2) | 016 |
 | top transition | clock 60 ps, data 120 ps | clock 71.8 ps at TT on 9 pins (sign-off), 104.9 ps at SS (`scripts/clock_report.tcl`); 483 pins over 120 ps at SS (sign-off) | 016 |
 | flat timing, both levels | setup and hold met | setup -136.4 ps at `res_data[51]` (SS); hold -22.3 ps at FF from `scan_in[0]` (`scripts/flat_timing.tcl`) | 015, 016 |
 
 ## What is open
 
-- The tile's sign-off misses in `signoff/pending` (run 015): setup -16.4 ps on 41 internal
-  endpoints (the repair stage's reroute left it worse than the final stage's -5.9 ps), 86 pins over
-  the transition limit (worst 306 ps behind a frame-buffer net, most others `cfg_rdata` outputs),
-  one port register 49.1 ps from the mean, and a VDD drop of 2.18% against 2% at one of the SRAM
-  clock pins' buffers. Own figures: clock-net transition 93.8 ps at SS on 14 of 10,452 clock pins,
-  SRAM clock lead at FF 14.0 ps at the least (mean 33.9 ps; 30.9 ps at SS, which passes), port
-  register spread 49.1 / 34.6 ps against 30. The repair stage's `repair_design` reads no extracted
+- The tile's sign-off misses in `signoff/pending` (run 017, final stage before the repair stage):
+  setup -16.2 ps on 37 endpoints in row 0, hold -4.9 ps at FF on 7 SRAM inputs, 135 pins over the
+  transition limit (worst 568.6 ps behind a frame-buffer net). Own figures: clock-net transition
+  86.0 ps at SS on 16 of 10,460 clock pins, and the SRAM clock lead, which the new M6 straps made
+  worse at one frame-buffer bank (least -6.8 ps at SS, -20.1 ps at FF, against 30 ps): the global
+  router's M6 capacity over the frame buffer is smaller with the dense straps (runs/017). The port
+  register spread now passes (17.8 / 11.5 ps against 30). The repair stage now routes only its own
+  nets, with a retry for DRT-1231; its first run was killed when the machine ran out of memory
+  with the top's stages and the tile's sign-off beside it. The repair stage's `repair_design` reads no extracted
   parasitics; a second round that sizes drivers by STA's own transition misses (`make tile-eco2`)
   met the output budget and left 37 transition misses in its trial of run 008, where the sizing came
   after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
 - The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
   nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
+- The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
+  they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
+  tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
+  enters in the west channel. On the tile's early views the top placed at -52.7 ps and clocked at
+  -49.4 ps setup with hold met. Its global route overflowed by 9,448 over the west tiles, where the
+  router counted one M6 track a gcell; with the M6 region adjustment at 0.30 instead of the closed
+  share (0.657) the same placement routes with 37 overflow. It has not been routed in detail.
 - The top's layout (run 016, runs/016_top_routed.rst): the detailed route left 151 violations after
   13 passes (665 in run 013): 52 are the `fab_clk_buffered` wire over tile_0, whose non-default double
   spacing fits no open M6 track between the tile's closed ones (sign-off holds it to the LEF's
