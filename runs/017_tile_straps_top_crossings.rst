@@ -82,7 +82,11 @@ and 14.0 ps in run 015): that bank's clock net still routes longer over the stra
 The setup, hold and slew misses are what the repair stage is for. Its first run (``make tile-eco``,
 with the nets it touches rerouted and the DRT-1231 retry) sized 315 cells, rerouted 1,435 nets and
 was killed by the kernel in its detailed route's second pass (32 GB, with the tile's sign-off and the
-top's stages beside it). Its second run had not ended when this record was written.
+top's stages beside it). Its second run stopped in its detailed route on ``DRT-1231`` at
+``first_row/lane[5].unit/result[9]$_SDFFE_PN0P_/SE``, an unchanged cell, after 302 violations were
+left from its first pass. The retry meant for this did not start: the Tcl error carries only the
+code "DRT-1231", not the router's line with the pin, so the script found no pin to take up. It now
+reads the pin from the stage's log; that retry has not been run. So this run has no repaired tile.
 
 Top: placement trials on views of the placed tile
 -------------------------------------------------
@@ -140,11 +144,17 @@ left one. A global route alone on the clock tree's database, for a few region ad
     0.25                   1,883,564     37
 
 The top's global route stage now takes 0.30 (``TOP_M6_REGION_ADJUSTMENT``), the largest value at which
-the router counts the free tracks, and its own global route overflows by 37 on M6.
+the router counts the free tracks. The stage (1,162 s) overflows by 37 on M6 and ends with setup at
+-50.1 ps at SS (TNS -4,232.3 ps) at the merger's input buffer ``merger/buffer[2].first[59]``, 6% of
+the period against the 5% at which a detailed route is worth starting, and hold at +5.1 ps at FF. The
+result outputs and ``s_axis_tready`` are no longer among the worst paths. Crossing wires are not
+repaired, and the longest of them still reach 323 ps of transition at their landing buffer
+(``crossing_buffer_543/A``): one BUFx12f does not carry the longest crossings, which need the launch
+buffer nearer the tile's edge or a stronger cell.
 
 Not run
 -------
 
-The tile's repair stage and its sign-off, the top's detailed route, finish and sign-off, flat timing,
+The tile's repair stage to its end and its sign-off, the top's detailed route, finish and sign-off, flat timing,
 the IR sum and the scan shift simulation on this run's databases: the top's detailed route takes
 about 2.5 hours and could not end inside this session.

@@ -254,11 +254,11 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
    * - 017t
      - top
      - e27c97b and this record's commit
-     - placed, clocked and routed globally on the tile's early views of run 017
-     - -49.4 (clock tree stage)
-     -
-     - +2.8 (FF, clock tree stage)
-     - 9,448; 37 with the M6 region adjustment at 0.30 (global route only)
+     - placed, clocked and routed globally on the tile's early views of run 017; not routed in detail
+     - -50.1 (global route)
+     - -4,232.3 (global route)
+     - +5.1 (FF, global route)
+     - 37 (M6 region adjustment 0.30; 9,448 at the closed share)
      - not measured
      - not routed
 

@@ -280,6 +280,18 @@ for {set attempt 0} {1} {incr attempt} {
   if {$attempt >= $retries || ![string match "*DRT-1231*" $message]} {
     error "eco: detailed route stopped: $message"
   }
+  # The error carries only its code, so the pin comes from the stage's log, which has the router's
+  # line: "[ERROR DRT-1231] Pin NAME does not have access point" (run 017)
+  set log_file [expr {[env_list ECO_LOG] ne "" ? $::env(ECO_LOG) : "$build_dir/6_final.log"}]
+  if {[file readable $log_file]} {
+    set file [open $log_file]
+    foreach line [split [read $file] \n] {
+      if {[string match "*DRT-1231*" $line]} {
+        set message $line
+      }
+    }
+    close $file
+  }
   # the pin's name as inst/pin, with the instance name's escapes as in the database
   set cells {}
   foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} $message] {

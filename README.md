@@ -17,7 +17,8 @@ buffers and port registers pulled to their clock's mean, and its final stage run
 and timing check of sign-off (runs/017): 20 checks pass, among them DRC, LVS, routing and now the
 IR drop (VDD 1.67%, VSS 1.44% against 2%) and the port registers' skew; setup misses by 16.2 ps on
 37 endpoints, hold by 4.9 ps at FF on 7 SRAM inputs and 135 pins are over the transition limit, all
-before the repair stage, whose run had not ended when the figures of this commit were taken. The
+before the repair stage. That stage stopped on DRT-1231 (runs/017); its retry now reads the pin from
+the log and has not been run again. The
 repaired tile of run 015 (SIGNOFF FAIL on setup -16.4 ps and VDD 2.18%) is the last one that went
 through the repair stage.
 The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
@@ -79,7 +80,9 @@ typical-only views, and the top's timing on the tile's Liberty views.
   router's M6 capacity over the frame buffer is smaller with the dense straps (runs/017). The port
   register spread now passes (17.8 / 11.5 ps against 30). The repair stage now routes only its own
   nets, with a retry for DRT-1231; its first run was killed when the machine ran out of memory
-  with the top's stages and the tile's sign-off beside it. The repair stage's `repair_design` reads no extracted
+  with the top's stages and the tile's sign-off beside it, and its second stopped on DRT-1231 at an
+  unchanged scan flop, since the retry looked for the pin in the Tcl error, which holds only the
+  code. The retry now reads the router's line from the stage's log; not run since. The repair stage's `repair_design` reads no extracted
   parasitics; a second round that sizes drivers by STA's own transition misses (`make tile-eco2`)
   met the output budget and left 37 transition misses in its trial of run 008, where the sizing came
   after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
@@ -91,7 +94,9 @@ typical-only views, and the top's timing on the tile's Liberty views.
   enters in the west channel. On the tile's early views the top placed at -52.7 ps and clocked at
   -49.4 ps setup with hold met. Its global route overflowed by 9,448 over the west tiles, where the
   router counted one M6 track a gcell; with the M6 region adjustment at 0.30 instead of the closed
-  share (0.657) the same placement routes with 37 overflow. It has not been routed in detail.
+  share (0.657) the global route stage overflows by 37 and ends at -50.1 ps setup (6% of the period)
+  and +5.1 ps hold at FF, the worst path inside the merger; the longest crossings still reach
+  323 ps of transition at their landing buffers. It has not been routed in detail.
 - The top's layout (run 016, runs/016_top_routed.rst): the detailed route left 151 violations after
   13 passes (665 in run 013): 52 are the `fab_clk_buffered` wire over tile_0, whose non-default double
   spacing fits no open M6 track between the tile's closed ones (sign-off holds it to the LEF's
