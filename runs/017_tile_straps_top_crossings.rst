@@ -152,6 +152,10 @@ repaired, and the longest of them still reach 323 ps of transition at their land
 (``crossing_buffer_543/A``): one BUFx12f does not carry the longest crossings, which need the launch
 buffer nearer the tile's edge or a stronger cell.
 
+The picture of the global-routed database (``top_017_grt.png``, cells and macros, tiles as outlines)
+has the spine's cells in two bands around the store and thinly along the rest of the spine, the port
+buffers and crossing buffers along the west and east edges.
+
 Not run
 -------
 
