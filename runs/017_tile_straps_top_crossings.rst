@@ -86,7 +86,11 @@ top's stages beside it). Its second run stopped in its detailed route on ``DRT-1
 ``first_row/lane[5].unit/result[9]$_SDFFE_PN0P_/SE``, an unchanged cell, after 302 violations were
 left from its first pass. The retry meant for this did not start: the Tcl error carries only the
 code "DRT-1231", not the router's line with the pin, so the script found no pin to take up. It now
-reads the pin from the stage's log; that retry has not been run. So this run has no repaired tile.
+reads the pin from the stage's log. In a third run, started at the end of the session, the router
+stopped on the same pin, the retry read it from the log ("pin access failed on
+first_row/lane\[5\].unit/result\[9\]$_SDFFE_PN0P_; 7 nets of it and its neighbours routed again"),
+and the detailed route started again in the same session (212 violations at 10% of its first pass).
+That run had not ended when this record was committed, so this run has no repaired tile.
 
 Top: placement trials on views of the placed tile
 -------------------------------------------------

@@ -18,7 +18,7 @@ and timing check of sign-off (runs/017): 20 checks pass, among them DRC, LVS, ro
 IR drop (VDD 1.67%, VSS 1.44% against 2%) and the port registers' skew; setup misses by 16.2 ps on
 37 endpoints, hold by 4.9 ps at FF on 7 SRAM inputs and 135 pins are over the transition limit, all
 before the repair stage. That stage stopped on DRT-1231 (runs/017); its retry now reads the pin from
-the log and has not been run again. The
+the log and restarted the route in a run that had not ended at this commit. The
 repaired tile of run 015 (SIGNOFF FAIL on setup -16.4 ps and VDD 2.18%) is the last one that went
 through the repair stage.
 The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
@@ -82,7 +82,8 @@ typical-only views, and the top's timing on the tile's Liberty views.
   nets, with a retry for DRT-1231; its first run was killed when the machine ran out of memory
   with the top's stages and the tile's sign-off beside it, and its second stopped on DRT-1231 at an
   unchanged scan flop, since the retry looked for the pin in the Tcl error, which holds only the
-  code. The retry now reads the router's line from the stage's log; not run since. The repair stage's `repair_design` reads no extracted
+  code. The retry now reads the router's line from the stage's log; in a third run it took up the
+  pin and the detailed route started again, which had not ended at this commit. The repair stage's `repair_design` reads no extracted
   parasitics; a second round that sizes drivers by STA's own transition misses (`make tile-eco2`)
   met the output budget and left 37 transition misses in its trial of run 008, where the sizing came
   after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
