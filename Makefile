@@ -113,6 +113,7 @@ TOP_CROSSING_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_FAR_BUFFER := 50
 # The global router's M6 capacity over a tile (common.tcl, block_m6_adjustment)
 TOP_M6_REGION_ADJUSTMENT := 0.30
+TOP_GRT_ITERATIONS := 30
 
 # A stage runs when the hash of its input files and settings differs from its stamp, or when one of
 # its outputs is missing. The settings are exported to the stage's commands.
@@ -143,7 +144,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-eco2 tile-early-views tile-abstract top-eco
+.PHONY: tile-eco tile-eco2 tile-early-views tile-routed-views tile-abstract top-eco
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
@@ -292,11 +293,21 @@ TILE_EARLY_VIEWS = $(call views,$(TILE_EARLY))
 # The views of the tile that the top's clock tree, global and detailed route read: the routed tile's
 # (final), or with TOP_TILE_VIEWS=early those of the tile with its clock tree, so that the top can be
 # routed while the tile is; the outline, pins and obstructions are the same, the timing is not
-TOP_TILE_VIEWS ?= final
+# With TOP_TILE_VIEWS=routed (the default) they are the routed tile's before its repair stage, so that
+# the top's clock tree and routing run while the tile's repair does: the repair moves no pin and no
+# clock buffer, and changes the arcs at the ports by a few ps (run 018 compares them); the top's final
+# stage, its views and sign-off read the repaired tile's.
+TOP_TILE_VIEWS ?= routed
+TILE_ROUTED := $(TILE)/routed
+TILE_ROUTED_VIEWS = $(call views,$(TILE_ROUTED))
 ifeq ($(TOP_TILE_VIEWS),early)
 TOP_VIEWS = $(TILE_EARLY_VIEWS)
 TOP_VIEWS_TARGET := tile-early-views
 TOP_ROUTE_SETTINGS = $(TOP_EARLY_SETTINGS)
+else ifeq ($(TOP_TILE_VIEWS),routed)
+TOP_VIEWS = $(TILE_ROUTED_VIEWS)
+TOP_VIEWS_TARGET := tile-routed-views
+TOP_ROUTE_SETTINGS = $(TOP_SETTINGS) BLOCK_DIR=$(TILE_ROUTED)
 else
 TOP_VIEWS = $(TILE_VIEWS)
 TOP_VIEWS_TARGET := tile-abstract
@@ -309,6 +320,13 @@ tile-early-views: tile-cts
 	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_EARLY) INPUT=$(TILE)/4_cts.odb SPEF= CLOCK_TREE_BUILT=1,\
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_EARLY_VIEWS))
+
+tile-routed-views: tile-final
+	$(call stage,$(TILE_ROUTED),6_abstract,\
+	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ROUTED) INPUT=$(TILE)/6_final.odb SPEF=$(TILE)/6_final.spef CLOCK_TREE_BUILT=1,\
+	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
+	  $(TILE_ROUTED_VIEWS))
 
 tile-abstract: tile-eco
 	$(call stage,$(TILE),6_abstract,\
@@ -385,15 +403,17 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TOP)/4_cts.odb)
 
-# Two congestion iterations: with ten, the router kept overflow after them and then took the
-# non-default rule off one clock net at a time, ten iterations each, for more than 15 minutes (run 011);
-# the detailed router takes what is left
+# Thirty congestion iterations: with ten, the router kept overflow after them and then took the
+# non-default rule off one clock net at a time, ten iterations each, for more than 15 minutes (run 011),
+# so runs 011 to 017 stopped after two and left the rest to the detailed router. With the crossings
+# driven from their own side and M6 lowered by 0.30 over the tiles, two left 37 gcells over (two nets
+# for one track at the west tiles' edge) and 12 cleared them in two minutes (run 018)
 top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
 	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
-	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2' \
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT),\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
@@ -405,7 +425,7 @@ top-hold: top-grt
 	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/hold_fast.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_hold.odb CORNERS=fast \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) \
-	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations 2',\
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)',\
 	  $(OPENROAD) $(SCRIPTS)/hold_fast.tcl,\
 	  $(TOP)/5_hold.odb)
 
