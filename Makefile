@@ -77,10 +77,13 @@ ECO_SLEW_ROUNDS := 6
 # Nets that the routed-database repair routes again: those it touches and their neighbours' (nets),
 # or every signal net from its guides (all). With nets, detailed route stopped three times on one
 # scan input pin without access point (DRT-1231) whose cell and net the repair had not changed; with
-# all, the tile lost 10.5 ps of setup to the new wires (-5.9 to -16.4 ps, run 015). So the repair
-# routes its own nets, and a pin that the router then finds without access has its cell's nets and
-# its neighbours' routed again (eco.tcl).
-ECO_REROUTE := nets
+# all, the tile lost 10.5 ps of setup to the new wires (-5.9 to -16.4 ps, run 015). With nets and a
+# retry in the same session (eco.tcl), run 017's repair stopped twice more on DRT-1231 at one scan
+# enable pin in the second pass, on a cell that the repair had neither changed nor moved beside, and
+# the retry then began from 30,950 violations (5,032 at the first attempt's first pass) and had
+# 4,121 left after three passes (run 018). So the tile's repair routes every signal net again and
+# keeps the clock wires (data), as the full route that ended with no violation did.
+ECO_REROUTE := data
 # The second round keeps the clock nets' wires (run 008: rerouted, they cost 25.7 ps of SRAM hold)
 ECO2_REROUTE := data
 

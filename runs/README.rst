@@ -261,6 +261,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 37 (M6 region adjustment 0.30; 9,448 at the closed share)
      - not measured
      - not routed
+   * - 018t
+     - top
+     - 4a8e799
+     - routed in detail (13 passes) on the routed tile's views of run 017; final stage not run
+     - -48.1 (global route)
+     - -4,409.4 (global route)
+     - +4.4 (FF, hold stage)
+     - 0 (30 congestion iterations allowed, 12 used)
+     - not measured
+     - 106 (router, 96 in the merger's area)
+   * - 018
+     - tile
+     - 4a8e799
+     - repair stage of run 017 again: stopped on DRT-1231 in the third pass, its retry not converging
+     - +0.205 (before route)
+     - 
+     - +5.0 (FF, before route)
+     - 
+     - 
+     - 302 (router, second pass)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

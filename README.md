@@ -9,7 +9,9 @@ transforms. The top holds the reference-window store, the configuration loader, 
 slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`malambo_tile`) is
 hardened once and placed four times under `malambo_top`.
 
-![routed tile (run 006): frame buffer at the south end, context SRAMs on the west edge, pins on the east edge](runs/tile_routed.png)
+![routed top (run 018): four tiles as outlines, the spine with the store SRAMs and the merger between them, port and crossing buffers along the west and east edges](runs/top_018_routed.png)
+
+The routed tile of run 006 is in runs/tile_routed.png.
 
 The design is **not signed off**. The tile was rebuilt from a clean checkout in run 017 with its M6
 straps on closed tracks (no free M6 track covered, a third of all M6 tracks free), output port
@@ -17,8 +19,10 @@ buffers and port registers pulled to their clock's mean, and its final stage run
 and timing check of sign-off (runs/017): 20 checks pass, among them DRC, LVS, routing and now the
 IR drop (VDD 1.67%, VSS 1.44% against 2%) and the port registers' skew; setup misses by 16.2 ps on
 37 endpoints, hold by 4.9 ps at FF on 7 SRAM inputs and 135 pins are over the transition limit, all
-before the repair stage. That stage stopped on DRT-1231 (runs/017); its retry now reads the pin from
-the log and restarted the route in a run that had not ended at this commit. The
+before the repair stage. That stage stopped on DRT-1231 again in run 018, in its third routing pass
+on a scan enable pin that no repair had come near, and its retry in the same session did not converge
+(runs/018); it now routes every signal net again and keeps the clock wires, in a run that had not
+ended at this commit. The
 repaired tile of run 015 (SIGNOFF FAIL on setup -16.4 ps and VDD 2.18%) is the last one that went
 through the repair stage.
 The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
@@ -37,7 +41,7 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 Figures come from the commits and runs named in the last column (runs/README.rst). For run 017,
 "sign-off" is `signoff run signoff/malambo_tile.toml -D stage=6_final` with every layout and timing
-check on the tile's final stage (flow of this commit). Otherwise "sign-off" means
+check on the tile's final stage (flow of commit e27c97b). Otherwise "sign-off" means
 `signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 015
 (`build/malambo_tile/eco/6_final`, rebuilt from a clean checkout with the flow of commit a7a0ab2 and
 the configuration of the commit that records it) and, for the top, the parts of `signoff run signoff/malambo_top.toml` on run 016's routed top (flow of commit d05fd13, configuration of the commit that records run 016; SIGNOFF FAIL); flow figures are the flow's own extraction. The SRAM figures rest on
@@ -83,12 +87,16 @@ typical-only views, and the top's timing on the tile's Liberty views.
   with the top's stages and the tile's sign-off beside it, and its second stopped on DRT-1231 at an
   unchanged scan flop, since the retry looked for the pin in the Tcl error, which holds only the
   code. The retry now reads the router's line from the stage's log; in a third run it took up the
-  pin and the detailed route started again, which had not ended at this commit. The repair stage's `repair_design` reads no extracted
+  pin and the detailed route started again, but from far more violations than the first attempt
+  and without converging (run 018). The repair stage's `repair_design` reads no extracted
   parasitics; a second round that sizes drivers by STA's own transition misses (`make tile-eco2`)
   met the output budget and left 37 transition misses in its trial of run 008, where the sizing came
   after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
-- The repair stage routes every signal net again (39 minutes at 8 threads): routing only the touched
-  nets stopped three times with DRT-1231 on one scan input whose cell and net were unchanged.
+- The tile's repair stage: routing only the nets it touched stopped with DRT-1231 three times in
+  runs 008 to 015 and twice more in runs 017 and 018, on pins whose cells and nets were unchanged;
+  it now routes every signal net again from its guides and keeps the clock wires (run 018, not ended
+  at this commit). Before its route, its repairs reach +0.2 ps setup, +5.0 ps hold at FF and no pin
+  over the transition limit by the flow's own figures.
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
   tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
@@ -97,7 +105,12 @@ typical-only views, and the top's timing on the tile's Liberty views.
   router counted one M6 track a gcell; with the M6 region adjustment at 0.30 instead of the closed
   share (0.657) the global route stage overflows by 37 and ends at -50.1 ps setup (6% of the period)
   and +5.1 ps hold at FF, the worst path inside the merger; the longest crossings still reach
-  323 ps of transition at their landing buffers. It has not been routed in detail.
+  323 ps of transition at their landing buffers. In run 018 (runs/018), on the routed tile's views
+  of run 017 and with 30 congestion iterations allowed, the global route has no overflow and ends at
+  -48.1 ps setup and +4.4 ps hold at FF, and the detailed route took 56 minutes for 13 passes (2.8
+  hours in run 013) and left 106 violations, 96 of them merger nets against VDD and VSS on M3
+  between the store's SRAMs (item 7 below). The top's final stage, repair stage and sign-off wait
+  for the repaired tile's views and GDS.
 - The top's layout (run 016, runs/016_top_routed.rst): the detailed route left 151 violations after
   13 passes (665 in run 013): 52 are the `fab_clk_buffered` wire over tile_0, whose non-default double
   spacing fits no open M6 track between the tile's closed ones (sign-off holds it to the LEF's
@@ -176,7 +189,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | `flow/` | ORFS synthesis settings per level and the own Tcl stages after it |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `designs/` | design descriptions read by sign-off |
-| `doc/` | specification, interface, constraints and design review (reStructuredText) |
+| `doc/` | specification, interface, constraints, design review and the integration notes for the SoC (reStructuredText) |
 | `scripts/` | the project's own checks (clock tree, utilization, hold buffers, SLVT share, flat timing, IR sum, SRAM hold, scan shift) and view generators |
 | `tests/` | cases written here (`tests/cases/`) and unit benches (`tests/unit/`) |
 | `runs/` | the table of runs and a record of each run that decided something |
