@@ -102,11 +102,30 @@ was stopped there, so that the top's detailed route had the memory.
 
 The repair stage now routes every signal net again from its guides and keeps the clock wires
 (``ECO_REROUTE=data``), as the tile's own detailed route did without a violation. In run 015 the
-same kind of full reroute (``all``) cost 10.5 ps of setup. That run was started at the end of this
-session and had not ended when this record was written, so its figures are not here.
+same kind of full reroute (``all``) cost 10.5 ps of setup. With it, the stage ran through without a
+stop (61 minutes at 8 threads, 52 of them in the detailed route, peak 32.7 GB):
+
+::
+
+    [INFO DRT-0199]   Number of violations = 30426.      (pass 0)
+    [INFO DRT-0199]   Number of violations = 2282.       (pass 2)
+    [INFO DRT-0199]   Number of violations = 61.         (pass 3)
+    [INFO DRT-0199]   Number of violations = 0.          (pass 7)
+
+The stage's own report on its extraction (not sign-off):
+
+::
+
+    figure                       run 017 final stage   run 018 repair stage
+    setup WNS (SS)               -16.2 ps (sign-off)   -2.8 ps, TNS -3.9 ps (2 endpoints)
+    hold WNS (FF)                -4.9 ps (sign-off)    +3.3 ps
+    pins over 120 ps (SS)        135 (sign-off)        18, worst 240.1 ps at a frame-buffer flop's D
+    router violations            0                     0
+
+Sign-off of this database, its views and the top's final stage on them were not run in this session.
 
 Not run
 -------
 
-The top's final stage, repair stage, sign-off, flat timing, IR sum and scan shift, and the tile's
-views and sign-off after its repair: all wait for the tile's repair stage. B0 was not run.
+The top's final stage, repair stage, sign-off, flat timing, IR sum and scan shift; the tile's views
+and sign-off after its repair stage. B0 was not run.

@@ -281,6 +281,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 
      - 
      - 302 (router, second pass)
+   * - 018r
+     - tile
+     - this record's commit
+     - repair stage with every signal net routed again (``ECO_REROUTE=data``), to GDS
+     - -2.8 (flow)
+     - -3.9 (flow)
+     - +3.3 (FF, flow)
+     - 
+     - 
+     - 0 (router)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

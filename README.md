@@ -21,8 +21,9 @@ IR drop (VDD 1.67%, VSS 1.44% against 2%) and the port registers' skew; setup mi
 37 endpoints, hold by 4.9 ps at FF on 7 SRAM inputs and 135 pins are over the transition limit, all
 before the repair stage. That stage stopped on DRT-1231 again in run 018, in its third routing pass
 on a scan enable pin that no repair had come near, and its retry in the same session did not converge
-(runs/018); it now routes every signal net again and keeps the clock wires, in a run that had not
-ended at this commit. The
+(runs/018); it now routes every signal net again and keeps the clock wires, and so ran through in
+61 minutes with no router violation, -2.8 ps setup on 2 endpoints, +3.3 ps hold at FF and 18 pins
+over the transition limit by its own report (run 018r; not yet signed off). The
 repaired tile of run 015 (SIGNOFF FAIL on setup -16.4 ps and VDD 2.18%) is the last one that went
 through the repair stage.
 The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
@@ -94,9 +95,9 @@ typical-only views, and the top's timing on the tile's Liberty views.
   after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
 - The tile's repair stage: routing only the nets it touched stopped with DRT-1231 three times in
   runs 008 to 015 and twice more in runs 017 and 018, on pins whose cells and nets were unchanged;
-  it now routes every signal net again from its guides and keeps the clock wires (run 018, not ended
-  at this commit). Before its route, its repairs reach +0.2 ps setup, +5.0 ps hold at FF and no pin
-  over the transition limit by the flow's own figures.
+  it now routes every signal net again from its guides and keeps the clock wires, and ends with no
+  router violation, -2.8 ps setup, +3.3 ps hold at FF and 18 pins over 120 ps (worst 240.1 ps) by
+  its own report (run 018r). Its sign-off and the tile's views from it have not been run.
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
   tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
