@@ -244,11 +244,11 @@ tile-final: tile-route
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
 
 # Transition, hold and setup repair on the routed tile, its last misses after extraction (run 006),
-# and the rail vias that the grid left out beside the SRAMs (run 008). Its result is the tile's final
-# database: the views, the top, the hand-off and sign-off take it.
+# and the rail vias that the grid left out beside the SRAMs (run 008). The second round's result
+# (tile-eco2) is the tile's final database: the views, the top, the hand-off and sign-off take it.
 TILE_ECO := $(TILE)/eco
 TILE_ECO2 := $(TILE)/eco2
-TILE_FINAL := $(TILE_ECO)
+TILE_FINAL := $(TILE_ECO2)
 tile-eco: tile-final
 	$(call stage,$(TILE_ECO),6_final,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/rail_vias.py $(SCRIPTS)/eco.tcl \
@@ -268,7 +268,9 @@ tile-eco: tile-final
 # A second round on the repaired tile: the drivers of the pins over the transition limit by the
 # extracted parasitics sized up, then hold repaired with a wider margin. Its trial in run 008 sized
 # the drivers after the hold repair and left 289 hold misses at the SRAM inputs (-18.9 ps at FF),
-# so the tile's final database is still the first round's; the sizing now comes first.
+# so the sizing now comes first. After the first round of run 018r (setup -2.8 ps on 2 endpoints, 18
+# pins over 120 ps at SS by sign-off), this round met both by the flow's report (run 019), so its
+# database is the tile's final one.
 tile-eco2: tile-eco
 	$(call stage,$(TILE_ECO2),6_final,\
 	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
@@ -331,7 +333,7 @@ tile-routed-views: tile-final
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_ROUTED_VIEWS))
 
-tile-abstract: tile-eco
+tile-abstract: tile-eco2
 	$(call stage,$(TILE),6_abstract,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE_FINAL)/6_final.odb SPEF=$(TILE_FINAL)/6_final.spef CLOCK_TREE_BUILT=1,\
@@ -411,13 +413,17 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 # so runs 011 to 017 stopped after two and left the rest to the detailed router. With the crossings
 # driven from their own side and M6 lowered by 0.30 over the tiles, two left 37 gcells over (two nets
 # for one track at the west tiles' edge) and 12 cleared them in two minutes (run 018)
+# The M6 region one gcell wider at the tiles' west and east edges, and M2 to M4 closed in the channels
+# between the tiles, so that the buses that cross to the die's edges keep M6 (grt_regions.tcl, run 019)
+TOP_GRT_REGIONS := GRT_EDGE_MARGIN=0.6 CHANNEL_LAYERS='M2 M3 M4'
 top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
-	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl,\
+	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/grt_regions.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
-	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT),\
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) \
+	  $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1,\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 
@@ -425,19 +431,22 @@ top-grt: top-cts
 # both corners leave (hold_fast.tcl says why)
 top-hold: top-grt
 	$(call stage,$(TOP),5_hold,\
-	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/hold_fast.tcl,\
+	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/hold_fast.tcl $(SCRIPTS)/grt_regions.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_hold.odb CORNERS=fast \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) \
-	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)',\
+	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
+	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS),\
 	  $(OPENROAD) $(SCRIPTS)/hold_fast.tcl,\
 	  $(TOP)/5_hold.odb)
 
 # The top's detailed route took 4.6 hours at 8 threads for 19 passes in run 012 (430 violations after
 # the sixteenth, more after the seventeenth), so it runs at 12 threads and ends with the pass of
 # index 12, its thirteenth (2.8 hours and 665 violations in run 013); what is left goes to the
-# violation report and sign-off's drc check
+# violation report and sign-off's drc check. Without overflow at global route (run 018) the passes
+# after the tenth took 2 to 4 minutes and the count was still falling at the last (121 to 106), so the
+# route now goes on to the pass of index 20
 TOP_ROUTE_THREADS := 12
-TOP_DRT_END_ITER := 12
+TOP_DRT_END_ITER := 20
 top-route: top-hold
 	$(call stage,$(TOP),5_route,\
 	  $(TOP)/5_hold.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
@@ -492,7 +501,7 @@ b0_sdc = mkdir -p $(B0_SDC) && for mode in func shift; do \
 
 .PHONY: tile-b0 tile-b0-abstract top-b0
 
-tile-b0: tile-eco
+tile-b0: tile-eco2
 	$(call stage,$(TILE_B0),6_final,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef constraints/malambo_tile.*.sdc eco/malambo_tile.*.patch \
 	  $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\

@@ -2,11 +2,11 @@
 include = "signoff/malambo_tile.limits.toml"
 design = "designs/malambo_tile.json"
 
-# The tile's final database is the routed database after its repair stage (make tile-eco); CI judges
+# The tile's final database is the routed database after its second repair round (make tile-eco2); CI judges
 # the database after global placement with -D stage=3_gpl, and -D stage=6_final the routed database
 # before the repair
 [vars]
-stage = "eco/6_final"
+stage = "eco2/6_final"
 
 [files]
 synth = "build/malambo_tile/1_synth.v"

@@ -10,10 +10,14 @@ set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # The top routes mostly in channels and over the tiles on M6 and M7, so it takes less derating
 set_global_routing_layer_adjustment M2-$top_layer [expr {[env_list LAYER_ADJUSTMENT] ne "" ? $::env(LAYER_ADJUSTMENT) : 0.25}]
-block_m6_adjustment
-# GLOBAL_ROUTE_ARGS lets a level finish with congestion left, for the detailed router and its report
+source [file dirname [info script]]/grt_regions.tcl
+block_region_adjustments
+# GLOBAL_ROUTE_ARGS lets a level finish with congestion left, for the detailed router and its report.
+# RESISTANCE_AWARE=1 lets the first global route weigh each layer's resistance in its layer
+# assignment: at the top it took setup at global route from -47.3 to -9.3 ps before any repair, and
+# the merger's record nets off M2 and M3 (run 019)
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt.congestion.rpt -verbose \
-  {*}[env_list GLOBAL_ROUTE_ARGS]
+  {*}[env_list GLOBAL_ROUTE_ARGS] {*}[expr {[env_list RESISTANCE_AWARE] eq "1" ? "-resistance_aware" : ""}]
 
 # Repair on global-route parasitics, both corners
 estimate_parasitics -global_routing

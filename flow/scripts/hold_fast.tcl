@@ -21,7 +21,8 @@ unset_case_analysis [get_ports scan_en]
 set top_layer $::env(TOP_ROUTING_LAYER)
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer $::env(LAYER_ADJUSTMENT)
-block_m6_adjustment
+source [file dirname [info script]]/grt_regions.tcl
+block_region_adjustments
 # the global route of the database's guides
 global_route -start_incremental
 estimate_parasitics -global_routing
