@@ -147,7 +147,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-eco2 tile-early-views tile-routed-views tile-abstract top-eco
+.PHONY: tile-eco tile-eco2 tile-eco3 tile-early-views tile-routed-views tile-abstract top-eco
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
@@ -244,11 +244,12 @@ tile-final: tile-route
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
 
 # Transition, hold and setup repair on the routed tile, its last misses after extraction (run 006),
-# and the rail vias that the grid left out beside the SRAMs (run 008). The second round's result
-# (tile-eco2) is the tile's final database: the views, the top, the hand-off and sign-off take it.
+# and the rail vias that the grid left out beside the SRAMs (run 008). The third round's result
+# (tile-eco3) is the tile's final database: the views, the top, the hand-off and sign-off take it.
 TILE_ECO := $(TILE)/eco
 TILE_ECO2 := $(TILE)/eco2
-TILE_FINAL := $(TILE_ECO2)
+TILE_ECO3 := $(TILE)/eco3
+TILE_FINAL := $(TILE_ECO3)
 tile-eco: tile-final
 	$(call stage,$(TILE_ECO),6_final,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/rail_vias.py $(SCRIPTS)/eco.tcl \
@@ -269,8 +270,7 @@ tile-eco: tile-final
 # extracted parasitics sized up, then hold repaired with a wider margin. Its trial in run 008 sized
 # the drivers after the hold repair and left 289 hold misses at the SRAM inputs (-18.9 ps at FF),
 # so the sizing now comes first. After the first round of run 018r (setup -2.8 ps on 2 endpoints, 18
-# pins over 120 ps at SS by sign-off), this round met both by the flow's report (run 019), so its
-# database is the tile's final one.
+# pins over 120 ps at SS by sign-off), this round met setup and hold at sign-off (run 019).
 tile-eco2: tile-eco
 	$(call stage,$(TILE_ECO2),6_final,\
 	  $(TILE_ECO)/6_final.odb $(TILE_ECO)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
@@ -284,6 +284,23 @@ tile-eco2: tile-eco
 	  INPUT=$(TILE_ECO2)/6_final.odb SPEF=$(TILE_ECO2)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
 	  $(SCRIPTS)/gds.sh $(TILE_ECO2) malambo_tile,\
 	  $(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.gds $(TILE_ECO2)/6_final.spef $(TILE_ECO2)/6_final.v)
+
+# A third round for the transition misses that sign-off found after the second round's full reroute
+# (23 pins at SS, run 019): drivers sized up, and a driver with no larger size of its kind gets a
+# buffer beside it (ECO_DRIVER_BUFFER); only the touched nets and their neighbours' are routed again.
+tile-eco3: tile-eco2
+	$(call stage,$(TILE_ECO3),6_final,\
+	  $(TILE_ECO2)/6_final.odb $(TILE_ECO2)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO3) INPUT=$(TILE_ECO2)/6_final.odb SPEF=$(TILE_ECO2)/6_final.spef \
+	  OUTPUT=$(TILE_ECO3)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) ECO_REROUTE=nets \
+	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_DRIVER_BUFFER=BUFx6f_ASAP7_75t_L TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
+	  LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+	  INPUT=$(TILE_ECO3)/6_final.odb SPEF=$(TILE_ECO3)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TILE_ECO3)/6_final.odb SPEF=$(TILE_ECO3)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE_ECO3) malambo_tile,\
+	  $(TILE_ECO3)/6_final.odb $(TILE_ECO3)/6_final.gds $(TILE_ECO3)/6_final.spef $(TILE_ECO3)/6_final.v)
 
 # Each corner's view is written in a session of its own, so that no view takes another corner's
 # delays. The early views of the tile with its clock tree let the top be placed while the tile is
@@ -333,7 +350,7 @@ tile-routed-views: tile-final
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_ROUTED_VIEWS))
 
-tile-abstract: tile-eco2
+tile-abstract: tile-eco3
 	$(call stage,$(TILE),6_abstract,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE_FINAL)/6_final.odb SPEF=$(TILE_FINAL)/6_final.spef CLOCK_TREE_BUILT=1,\
@@ -455,7 +472,7 @@ top-route: top-hold
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/detail_route.tcl,\
 	  $(TOP)/5_route.odb)
 
-top-final: top-route
+top-final: top-route tile-abstract
 	$(call stage,$(TOP),6_final,\
 	  $(TOP)/5_route.odb $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/extract.tcl \
 	  $(SCRIPTS)/finish.tcl $(SCRIPTS)/vt_recovery.tcl $(SCRIPTS)/gds.sh,\
@@ -501,7 +518,7 @@ b0_sdc = mkdir -p $(B0_SDC) && for mode in func shift; do \
 
 .PHONY: tile-b0 tile-b0-abstract top-b0
 
-tile-b0: tile-eco2
+tile-b0: tile-eco3
 	$(call stage,$(TILE_B0),6_final,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef constraints/malambo_tile.*.sdc eco/malambo_tile.*.patch \
 	  $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\

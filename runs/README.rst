@@ -291,6 +291,36 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 
      - 
      - 0 (router)
+   * - 019
+     - tile
+     - this record's commit
+     - second repair round (``make tile-eco2``) on 018r, every signal net routed again
+     - +1.4 (flow), +1.4 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 
+     - 
+     - 0 (router)
+   * - 019
+     - tile
+     - this record's commit
+     - third repair round (``make tile-eco3``): slew drivers sized or buffered, touched nets routed again; the tile's final database
+     - +1.3 (flow), +1.3 (sign-off)
+     - 0
+     - +7.4 (FF, sign-off)
+     - 
+     - 
+     - 0 (router)
+   * - 019
+     - top
+     - this record's commit
+     - global route with the crossings kept on M6 and resistance-aware layers; detailed route to pass 20; final stage
+     - +1.4 (5_grt), -10.7 (final, flow), -4.1 (sign-off)
+     - 0.0 (5_grt), -109.1 (final)
+     - +5.0 (FF, 5_grt), -15.0 (FF, sign-off)
+     - 0
+     - 
+     - 64 (router)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

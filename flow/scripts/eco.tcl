@@ -78,8 +78,10 @@ proc next_size {master} {
   return ""
 }
 set ::slew_sized [dict create]
+set ::driver_buffers 0
 for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(ECO_SLEW_ROUNDS) : 0}]} {incr round} {
   set resized 0
+  set buffered 0
   set pins [slew_violators]
   foreach name $pins {
     set bterm [$block findBTerm $name]
@@ -102,11 +104,28 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
       replace_cell [$inst getName] $bigger
       dict set ::slew_sized [$inst getName] 1
       incr resized
+    } elseif {$bigger eq "" && [env_list ECO_DRIVER_BUFFER] ne "" && ![[$inst getMaster] isBlock] &&
+              ![dict exists $::slew_sized [$inst getName]]} {
+      # A driver with no larger size of its kind (a NOR2x2 or a flop's QN on a long wire, run 019)
+      # gets a buffer beside it that drives the wire; the next round sizes that buffer if need be
+      # (insert_buffer crashed in the database's name uniquifier, so the cell and net are made here)
+      lassign [$inst getLocation] x y
+      set name slew_buffer_[incr ::driver_buffers]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_DRIVER_BUFFER)] $name]
+      set stub [odb::dbNet_create $block slew_net_$::driver_buffers]
+      $driver disconnect
+      $driver connect $stub
+      [$buffer findITerm A] connect $stub
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      dict set ::slew_sized [$inst getName] 1
+      incr buffered
     }
   }
-  puts "eco: slew round $round: [llength $pins] pins over, $resized drivers sized up"
+  puts "eco: slew round $round: [llength $pins] pins over, $resized drivers sized up, $buffered buffered"
   set ::slew_sized [dict create]
-  if {$resized == 0} {
+  if {$resized == 0 && $buffered == 0} {
     break
   }
 }

@@ -9,38 +9,39 @@ transforms. The top holds the reference-window store, the configuration loader, 
 slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`malambo_tile`) is
 hardened once and placed four times under `malambo_top`.
 
-![routed top (run 018): four tiles as outlines, the spine with the store SRAMs and the merger between them, port and crossing buffers along the west and east edges](runs/top_018_routed.png)
+![routed top (run 019): four tiles as outlines, the spine with the store SRAMs and the merger between them, port and crossing buffers along the west and east edges](runs/top_019_routed.png)
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-The design is **not signed off**. The tile was rebuilt from a clean checkout in run 017 with its M6
-straps on closed tracks (no free M6 track covered, a third of all M6 tracks free), output port
-buffers and port registers pulled to their clock's mean, and its final stage run through every layout
-and timing check of sign-off (runs/017): 20 checks pass, among them DRC, LVS, routing and now the
-IR drop (VDD 1.67%, VSS 1.44% against 2%) and the port registers' skew; setup misses by 16.2 ps on
-37 endpoints, hold by 4.9 ps at FF on 7 SRAM inputs and 135 pins are over the transition limit, all
-before the repair stage. That stage stopped on DRT-1231 again in run 018, in its third routing pass
-on a scan enable pin that no repair had come near, and its retry in the same session did not converge
-(runs/018); it now routes every signal net again and keeps the clock wires, and so ran through in
-61 minutes with no router violation, -2.8 ps setup on 2 endpoints, +3.3 ps hold at FF and 18 pins
-over the transition limit by its own report (run 018r; not yet signed off). The
-repaired tile of run 015 (SIGNOFF FAIL on setup -16.4 ps and VDD 2.18%) is the last one that went
-through the repair stage.
-The top has been placed at a density of 0.30 with its cells fenced into the spine, clocked over a
-trunk of repeaters, hold-repaired at the fast corner alone, routed on the views of the tile of run
-015, taken to GDS and run through every sign-off check in parts with `--only` (run 016): lock,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
-grid, parasitics, corners, power, constrained, exceptions, sdc and goals pass; routing (100 rule
-violations, 54 shorts), LVS (3 shorts), IR drop (VSS 1.13% against 1%; VDD passes), slack (setup
--125.3 ps, result outputs -116.0 ps, hold -3.1 ps at FF), clocks, electrical and levels fail, each in
-`signoff/pending` with its figure, as does DRC (4 M4.S.2 violations in one cluster of the merger's
-wiring). The scan shift simulation passes on all nine chains of the routed
-top with the routed tiles. The tile has three ALU rows (`ROWS` = 3), chosen at the first
+The design is **not signed off**. Figures of this section come from run 019 (runs/019_crossing_layers.rst,
+flow and configuration of the commit that records it). The tile's final database is its third repair
+round on the routed tile of run 017 (`make tile-eco3`, `build/malambo_tile/eco3/6_final`):
+`signoff run signoff/malambo_tile.toml --record` passes every layout and timing check but one, among
+them setup (+1.3 ps at SS), hold (+7.4 ps at FF), IR drop, port skew, routing, DRC and LVS; the
+electrical check is open on 2 pins over the 120 ps transition limit at SS (197.3 ps at one
+frame-buffer flop's D behind a NOR2x2 and its new buffer, and 120.02 ps at a hold buffer), so the
+tile is SIGNOFF FAIL (slack failed only on two pending rows under which nothing fails any more; they
+are gone). The top was routed again on a global route that keeps the buses that cross the tiles on
+M6 (the M6 region one gcell wider at the tiles' edges, M2 to M4 closed in the channels between the
+tiles, resistance-aware layer assignment: setup +1.4 ps at global route, from -48.1 ps), routed in
+detail to its 21st pass (64 violations, 106 in run 018), taken to GDS on the tile's final views and
+run through every sign-off check but DRC with `--only` (SIGNOFF FAIL): 21 checks pass, among them IR
+drop (VDD 0.46%, VSS 0.98%, both levels together 1.93% and 2.23%), bench, coverage, mutants, gatesim,
+equiv, crossings and power; open or failed are routing (64 rule violations, 33 shorts, most of them
+merger nets against the supply stacks on M3 beside the store's SRAMs), LVS (4 shorts), slack (setup
+-4.1 ps on 5 endpoints, result outputs -40.4 ps on 8, hold -15.0 ps at FF on 48), clocks (port skew
+49.9 ps at `tready_block`), electrical (268 pins over 120 ps, most of them the landing buffers of
+crossings, worst 264.5 ps) and levels; ir and clocks fail only on pending rows under which nothing
+fails any more (removed). DRC was not run on this top. The scan shift simulation passed on all nine
+chains of run 016's routed top and has not been run on run 019's databases.
+The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in the last column (runs/README.rst). For run 017,
+Figures come from the commits and runs named in the last column (runs/README.rst). For run 019,
+"sign-off" is `signoff run signoff/malambo_tile.toml --record` on the tile's final database and the
+parts of `signoff run signoff/malambo_top.toml` named in runs/019_crossing_layers.rst. For run 017,
 "sign-off" is `signoff run signoff/malambo_tile.toml -D stage=6_final` with every layout and timing
 check on the tile's final stage (flow of commit e27c97b). Otherwise "sign-off" means
 `signoff run signoff/malambo_tile.toml --record` on the repaired tile of run 015
@@ -52,13 +53,13 @@ typical-only views, and the top's timing on the tile's Liberty views.
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on dc79074 |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 11 of 11 runs; top 97.9% / 96.6%, tile 98.2% / 98.6%; mutants pass at both levels | CI on dc79074 |
-| tile setup WNS at SS | at least 0 | -16.2 ps on 37 internal endpoints before the repair stage; output setup met (sign-off, final stage); -16.4 ps after run 015's repair stage | 017 |
-| tile hold at FF | at least 0, 5 ps uncertainty | -4.9 ps on 7 SRAM inputs before the repair stage (sign-off, final stage); +2.9 ps after run 015's repair stage | 017 |
-| tile data-net transition | at most 120 ps | 135 pins over at SS before the repair stage, worst 568.6 ps (sign-off, final stage); 86 after run 015's repair stage | 017 |
+| tile setup WNS at SS | at least 0 | +1.3 ps (sign-off, final database after the third repair round) | 019 |
+| tile hold at FF | at least 0, 5 ps uncertainty | +7.4 ps (sign-off; passes at every corner and mode) | 019 |
+| tile data-net transition | at most 120 ps | 2 pins over at SS, worst 197.3 ps (sign-off; 23 after the second round, 135 before the repair stage in 017) | 019 |
 | tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 17.8 ps at most at SS, 11.5 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 017 |
 | tile clock nets at SS | at most 60 ps | 86.0 ps, 16 of 10,460 clock pins over (`scripts/clock_report.tcl`; 93.8 ps in run 015) | 017 |
-| tile IR drop | 2% of the 3% per rail | VDD 1.67%, VSS 1.44%, passes (sign-off) | 017 |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 015 |
+| tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 019 |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 019 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
 | SLVT share | at most 25% of cells per level | tile 4.9% (015); top 5.1% after the final stage's recovery (016) | 015, 016 |
 | hold buffers | at most 10% of cell area | tile 1.57% (2,445 cells, 015); top 2.42% (1,658 cells, 016) | 015, 016 |
@@ -67,37 +68,35 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 016 with the tile of run 015 | CI on dc79074, 016, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top setup WNS at SS | at least 0 | -125.3 ps, `scan_in[7]` to `slave/s_axil_rresp[1]/SI` (248 endpoints); output -116.0 ps at `res_data[51]` (sign-off) | 016 |
-| top hold | at least 0 | -3.1 ps at FF on scan hops into `fifo/beat`, 15 endpoints (sign-off; -68.2 ps in 013) | 016 |
-| top IR drop | 1% of the 3% per rail | VDD 0.51% (passes), VSS 1.13% (sign-off) | 016 |
-| IR drop of both levels | 3% per rail | VDD 2.69%, VSS 3.08% (`scripts/ir_sum.tcl`, tile of 015 and top of 016); the tile of 017 alone drops 1.67% and 1.44%, so the sum with run 016's top would be 2.18% and 2.57% (not run on one build) | 015, 016, 017 |
-| top routing, DRC, LVS | clean | 151 router violations, 100 in sign-off's rule check; LVS 3 shorts; DRC 4 deck violations (M4.S.2) | 016 |
-| top transition | clock 60 ps, data 120 ps | clock 71.8 ps at TT on 9 pins (sign-off), 104.9 ps at SS (`scripts/clock_report.tcl`); 483 pins over 120 ps at SS (sign-off) | 016 |
+| top setup WNS at SS | at least 0 | -4.1 ps, `fifo/beat[256]` to `fifo/beat[159]` (5 endpoints); output -40.4 ps at `res_data[68]` (8 outputs) (sign-off; -125.3 and -116.0 ps in 016) | 019 |
+| top hold | at least 0 | -15.0 ps at FF on 48 endpoints, `merger/skid[114]` to a scan input; -4.5 ps at SS on one input (sign-off; -3.1 ps in 016) | 019 |
+| top IR drop | 1% of the 3% per rail | VDD 0.46%, VSS 0.98% (sign-off; VSS 1.13% in 016) | 019 |
+| IR drop of both levels | 3% per rail | VDD 1.47% + 0.46% = 1.93%, VSS 1.25% + 0.98% = 2.23%, passes (`scripts/ir_sum.tcl` on the two sign-off runs of run 019; 3.08% on VSS in 015/016) | 019 |
+| top routing, DRC, LVS | clean | 64 router violations after 21 passes, the same 64 in sign-off's rule check (33 shorts); LVS 4 shorts (019); DRC 4 deck violations (M4.S.2) in 016, not run since | 019, 016 |
+| top transition | clock 60 ps, data 120 ps | clock passes (sign-off); 268 pins over 120 ps at SS, worst 264.5 ps at a crossing's landing buffer (sign-off; 483 and 962 ps in 016); 104.9 ps clock at SS by `scripts/clock_report.tcl` in 016, not run since | 019, 016 |
 | flat timing, both levels | setup and hold met | setup -136.4 ps at `res_data[51]` (SS); hold -22.3 ps at FF from `scan_in[0]` (`scripts/flat_timing.tcl`) | 015, 016 |
 
 ## What is open
 
-- The tile's sign-off misses in `signoff/pending` (run 017, final stage before the repair stage):
-  setup -16.2 ps on 37 endpoints in row 0, hold -4.9 ps at FF on 7 SRAM inputs, 135 pins over the
-  transition limit (worst 568.6 ps behind a frame-buffer net). Own figures: clock-net transition
-  86.0 ps at SS on 16 of 10,460 clock pins, and the SRAM clock lead, which the new M6 straps made
-  worse at one frame-buffer bank (least -6.8 ps at SS, -20.1 ps at FF, against 30 ps): the global
-  router's M6 capacity over the frame buffer is smaller with the dense straps (runs/017). The port
-  register spread now passes (17.8 / 11.5 ps against 30). The repair stage now routes only its own
-  nets, with a retry for DRT-1231; its first run was killed when the machine ran out of memory
-  with the top's stages and the tile's sign-off beside it, and its second stopped on DRT-1231 at an
-  unchanged scan flop, since the retry looked for the pin in the Tcl error, which holds only the
-  code. The retry now reads the router's line from the stage's log; in a third run it took up the
-  pin and the detailed route started again, but from far more violations than the first attempt
-  and without converging (run 018). The repair stage's `repair_design` reads no extracted
-  parasitics; a second round that sizes drivers by STA's own transition misses (`make tile-eco2`)
-  met the output budget and left 37 transition misses in its trial of run 008, where the sizing came
-  after the hold repair and 289 SRAM inputs lost their hold; the stage now sizes first, not run since.
-- The tile's repair stage: routing only the nets it touched stopped with DRT-1231 three times in
-  runs 008 to 015 and twice more in runs 017 and 018, on pins whose cells and nets were unchanged;
-  it now routes every signal net again from its guides and keeps the clock wires, and ends with no
-  router violation, -2.8 ps setup, +3.3 ps hold at FF and 18 pins over 120 ps (worst 240.1 ps) by
-  its own report (run 018r). Its sign-off and the tile's views from it have not been run.
+- The tile (run 019): its electrical check is open on 2 pins over 120 ps at SS, worst 197.3 ps at
+  `frames/bank_group[3].banks/bank[0].pair[12]/D`; the third round sized its drivers and put a
+  BUFx6f beside the NOR2x2 that has no larger size, and the wire routed again came out longer than
+  the one it was sized for. The repair rounds route every signal net again (`ECO_REROUTE=data`,
+  the first two) or only the touched nets (the third); the touched-nets route stopped on DRT-1231
+  at unchanged pins in runs 008 to 018 but ran through in run 019. The flow's own stage report
+  listed no transition miss on the second round's database, where the same extraction gives 23: its
+  transition section is not to be trusted. Own figures not measured again on run 019's tile (they
+  stand at run 017's final stage): clock-net transition 86.0 ps at SS on 16 of 10,460 clock pins,
+  and the SRAM clock lead at one frame-buffer bank (least -6.8 ps at SS, -20.1 ps at FF, against 30
+  ps); both need a tile rebuild from the clock tree. The top's views come from this database.
+- The top (run 019, runs/019_crossing_layers.rst): the routing, LVS, slack, clocks, electrical and
+  levels misses above, each in `signoff/pending`. The crossings' landing buffers are still most of
+  the transition misses after extraction (154 of 268), at about twice the global route's estimate;
+  the merger's M3 cluster against the supply stacks beside the store (item 7 of run 016) was not
+  worked on; hold at FF misses on 48 endpoints that the fast-corner hold stage met on global-route
+  parasitics; `tready_block` at the west edge is clocked 49.9 ps after the port registers' mean. The
+  top's repair stage, DRC, flat timing, the project's own figures and the scan shift simulation were
+  not run on it, nor B0 at either level.
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
   tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
@@ -112,7 +111,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
   hours in run 013) and left 106 violations, 96 of them merger nets against VDD and VSS on M3
   between the store's SRAMs (item 7 below). The top's final stage, repair stage and sign-off wait
   for the repaired tile's views and GDS.
-- The top's layout (run 016, runs/016_top_routed.rst): the detailed route left 151 violations after
+- The top's layout of run 016 (runs/016_top_routed.rst; run 019 above supersedes its figures): the detailed route left 151 violations after
   13 passes (665 in run 013): 52 are the `fab_clk_buffered` wire over tile_0, whose non-default double
   spacing fits no open M6 track between the tile's closed ones (sign-off holds it to the LEF's
   spacing and does not count them), and most of the rest are M3 shorts against the supply stacks
@@ -206,9 +205,10 @@ fixed thread count (`THREADS`, 8 by default).
 |---|---|
 | `bash .ci/run` (or `make ci`) | the landing checks: benches, mutants and coverage through sign-off, the four-state reset simulation, the tile flow to global placement with its scan shift simulation, macro and supply checks, the early sign-off of both levels and the floorplan check with its bad-input cases |
 | `make tile-final`, `make top-final` | synthesis and the own stages through routing, fill and GDS |
-| `make tile-eco` | the tile's repair on its routed database (rail vias, transition, hold and setup, every net routed again from its guides, extraction and GDS): the tile's final database, `build/malambo_tile/eco/6_final` |
+| `make tile-eco` | the tile's repair on its routed database (rail vias, transition, hold and setup, every signal net routed again from its guides, extraction and GDS), `build/malambo_tile/eco/6_final` |
 | `make top-route TOP_TILE_VIEWS=early` | the top's clock tree, global and detailed route on the tile's early views (its clock-tree database), so that the top is routed while the tile is; same outline, pins and obstructions, other timing |
-| `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first (not part of the final flow yet, runs/008) |
+| `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first, then hold with a 10 ps margin, every signal net routed again |
+| `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again: the tile's final database, `build/malambo_tile/eco3/6_final` (run 019) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
