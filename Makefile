@@ -47,7 +47,11 @@ TILE_CHANNEL := 10.0
 SPINE_WIDTH := 50.0
 STORE_CHANNEL := 8.0
 STORE_CLEARANCE := 2.0
-PIN_TRACK_STEP := 2
+# the east edge's result pins on every fifth free M6 track across the east tiles too: at every second
+# track they took a 52 um band centred on the channel between the east tiles, where the result bus
+# ran on neighbouring tracks and 92 of its 133 crossings landed over 120 ps at SS, while the west
+# crossings on every fifth track all stayed under it (run 020)
+PIN_TRACK_STEP := 5
 # the west edge's pins on every fifth free M6 track across the west tiles (run 011)
 WEST_PIN_TRACK_STEP := 5
 TOP_ROW_MIN_WIDTH := 6.0
@@ -147,7 +151,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-eco2 tile-eco3 tile-early-views tile-routed-views tile-abstract top-eco
+.PHONY: tile-eco tile-eco2 tile-eco3 tile-eco4 tile-early-views tile-routed-views tile-abstract top-eco
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
@@ -245,11 +249,12 @@ tile-final: tile-route
 
 # Transition, hold and setup repair on the routed tile, its last misses after extraction (run 006),
 # and the rail vias that the grid left out beside the SRAMs (run 008). The third round's result
-# (tile-eco3) is the tile's final database: the views, the top, the hand-off and sign-off take it.
+# (tile-eco4) is the tile's final database: the views, the top, the hand-off and sign-off take it.
 TILE_ECO := $(TILE)/eco
 TILE_ECO2 := $(TILE)/eco2
 TILE_ECO3 := $(TILE)/eco3
-TILE_FINAL := $(TILE_ECO3)
+TILE_ECO4 := $(TILE)/eco4
+TILE_FINAL := $(TILE_ECO4)
 tile-eco: tile-final
 	$(call stage,$(TILE_ECO),6_final,\
 	  $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/rail_vias.py $(SCRIPTS)/eco.tcl \
@@ -302,6 +307,24 @@ tile-eco3: tile-eco2
 	  $(SCRIPTS)/gds.sh $(TILE_ECO3) malambo_tile,\
 	  $(TILE_ECO3)/6_final.odb $(TILE_ECO3)/6_final.gds $(TILE_ECO3)/6_final.spef $(TILE_ECO3)/6_final.v)
 
+# A fourth round for the two pins that sign-off found over the limit after the third (run 019): a
+# pin whose transition comes from its wire (ECO_WIRE_SLEW ps over its driver's) has the wire cut at
+# its midpoint, by moving the lone buffer that drives it or by a new buffer; the rest are sized.
+ECO_WIRE_SLEW := 60
+tile-eco4: tile-eco3
+	$(call stage,$(TILE_ECO4),6_final,\
+	  $(TILE_ECO3)/6_final.odb $(TILE_ECO3)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO4) INPUT=$(TILE_ECO3)/6_final.odb SPEF=$(TILE_ECO3)/6_final.spef \
+	  OUTPUT=$(TILE_ECO4)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) ECO_REROUTE=nets ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) \
+	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_DRIVER_BUFFER=BUFx6f_ASAP7_75t_L TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
+	  LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+	  INPUT=$(TILE_ECO4)/6_final.odb SPEF=$(TILE_ECO4)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TILE_ECO4)/6_final.odb SPEF=$(TILE_ECO4)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE_ECO4) malambo_tile,\
+	  $(TILE_ECO4)/6_final.odb $(TILE_ECO4)/6_final.gds $(TILE_ECO4)/6_final.spef $(TILE_ECO4)/6_final.v)
+
 # Each corner's view is written in a session of its own, so that no view takes another corner's
 # delays. The early views of the tile with its clock tree let the top be placed while the tile is
 # routed; the top's clock tree and routing take the routed tile's views. Both abstracts have the same
@@ -350,7 +373,7 @@ tile-routed-views: tile-final
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_ROUTED_VIEWS))
 
-tile-abstract: tile-eco3
+tile-abstract: tile-eco4
 	$(call stage,$(TILE),6_abstract,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/abstract.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE_FINAL)/6_final.odb SPEF=$(TILE_FINAL)/6_final.spef CLOCK_TREE_BUILT=1,\
@@ -482,11 +505,16 @@ top-final: top-route tile-abstract
 	  $(SCRIPTS)/gds.sh $(TOP) malambo_top $(TILE_FINAL)/6_final.gds,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/6_final.spef $(TOP)/6_final.v)
 
-# Transition and setup repair on the routed top against its extracted parasitics, with the drivers
-# of pins over the transition limit sized up first: the wires that cross a tile can carry no buffer,
-# so a stronger driver is their only repair. Only the touched nets, their neighbours' and those in the
-# detailed route's violations are routed again, and the route ends at the same pass as the top's own. Hold to and from axil_clk is
-# left, as in the stages that load both corners (hold_fast.tcl).
+# Repair of the routed top against its extracted parasitics, by sizing and hold buffers only
+# (ECO_SIZE_ONLY): the hold stage repairs on global-route parasitics, and sign-off of run 019 found 48
+# endpoints short at FF (-15.0 ps) after extraction; the drivers of pins over the transition limit in
+# the spine are sized up, and setup repair sizes cells and swaps pins (an INVx1 behind the result
+# register took 70 ps of the -40.4 ps output path). repair_design and setup buffering are left out: in
+# run 016 they moved buffers off the tiles and lengthened the result wires (-400.5 ps). The launch
+# buffers of the wires across the tiles keep their size (ECO_SLEW_SKIP), since a larger driver does not
+# shorten the wire. Only the touched nets, their neighbours' and those in the detailed route's
+# violations are routed again, and the route ends at the same pass as the top's own. Hold to and from
+# axil_clk is left, as in the stages that load both corners (hold_fast.tcl).
 TOP_ECO := $(TOP)/eco
 top-eco: top-final
 	$(call stage,$(TOP_ECO),6_final,\
@@ -494,7 +522,7 @@ top-eco: top-final
 	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
-	  ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_SLEW_SKIP='crossing_buffer_*' TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \
@@ -518,7 +546,7 @@ b0_sdc = mkdir -p $(B0_SDC) && for mode in func shift; do \
 
 .PHONY: tile-b0 tile-b0-abstract top-b0
 
-tile-b0: tile-eco3
+tile-b0: tile-eco4
 	$(call stage,$(TILE_B0),6_final,\
 	  $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.spef constraints/malambo_tile.*.sdc eco/malambo_tile.*.patch \
 	  $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\

@@ -321,6 +321,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 0
      - 
      - 64 (router)
+   * - 020
+     - tile
+     - this record's commit
+     - fourth repair round (``make tile-eco4``): the wire-dominated pin's wire cut at its midpoint; the tile's final database, SIGNOFF PASS
+     - +1.5 (flow), +1.5 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 
+     - 
+     - 0 (router), drc passes (sign-off)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -1,14 +1,14 @@
 name,figure,value
 malambo_tile,bench_cycles_per_candidate,16
-malambo_tile,cell_area_um2,11479.7
+malambo_tile,cell_area_um2,11479.9
 malambo_tile,core_area_um2,33922
 malambo_tile,die_area_um2,34770.7
 malambo_tile,excepted_endpoints,0
 malambo_tile,exceptions,2
-malambo_tile,hold_slack_ns,0.007383
+malambo_tile,hold_slack_ns,0.007559
 malambo_tile,period_ns,0.8417
-malambo_tile,power_mw,59.5907
-malambo_tile,setup_slack_ns,0.001257
+malambo_tile,power_mw,59.5888
+malambo_tile,setup_slack_ns,0.001488
 malambo_tile,synth_cells,78203
 malambo_tile,timed_endpoints,38394
-malambo_tile,wire_length_um,564069
+malambo_tile,wire_length_um,563919

@@ -1,5 +1,5 @@
 # What an ECO changed in a level's routed database, against the specification's limits for an ECO.
-# Run as: LEVEL=malambo_tile START=build/malambo_tile/eco3/6_final.odb FINAL=build/malambo_tile/b0/6_final.odb
+# Run as: LEVEL=malambo_tile START=build/malambo_tile/eco4/6_final.odb FINAL=build/malambo_tile/b0/6_final.odb
 #   openroad -no_init -exit -threads 3 scripts/eco_changes.tcl
 
 set level $::env(LEVEL)

@@ -2,11 +2,11 @@
 include = "signoff/malambo_tile.limits.toml"
 design = "designs/malambo_tile.json"
 
-# The tile's final database is the routed database after its third repair round (make tile-eco3); CI judges
+# The tile's final database is the routed database after its fourth repair round (make tile-eco4); CI judges
 # the database after global placement with -D stage=3_gpl, and -D stage=6_final the routed database
 # before the repair
 [vars]
-stage = "eco3/6_final"
+stage = "eco4/6_final"
 
 [files]
 synth = "build/malambo_tile/1_synth.v"

@@ -13,7 +13,7 @@ gds = "build/malambo_tile/b0/6_final.gds"
 
 # A0 is the tile after its repair stage (make tile-eco)
 [frozen]
-start = "build/malambo_tile/eco3/6_final.odb"
+start = "build/malambo_tile/eco4/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # A0's constraints with the patches in eco/, copied by make into one folder for both levels, which

@@ -72,7 +72,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 [[macro]]
 name = "malambo_tile"
 lef = "build/malambo_tile/malambo_tile.lef"
-gds = "build/malambo_tile/eco3/6_final.gds"
+gds = "build/malambo_tile/eco4/6_final.gds"
 lib = { slow = "build/malambo_tile/malambo_tile_slow.lib", typical = "build/malambo_tile/malambo_tile_typical.lib", fast = "build/malambo_tile/malambo_tile_fast.lib" }
 
 [[inserted]]

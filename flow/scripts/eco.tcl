@@ -78,7 +78,63 @@ proc next_size {master} {
   return ""
 }
 set ::slew_sized [dict create]
+# numbered on from the buffers of an earlier round
 set ::driver_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^slew_buffer_([0-9]+)$} [$inst getName] -> number] && $number > $::driver_buffers} {
+    set ::driver_buffers $number
+  }
+}
+set ::wire_cut [dict create]
+proc wire_split {net bterm load_name inst driver} {
+  global block
+  if {[env_list ECO_WIRE_SLEW] eq "" || $bterm ne "NULL" || [llength [$net getITerms]] != 2 || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set driver_pin [get_pins -quiet "[$inst getName]/[[$driver getMTerm] getName]"]
+  set load_pin [get_pins -quiet $load_name]
+  if {$driver_pin eq "" || $load_pin eq ""} {
+    return 0
+  }
+  set drop [expr {[get_property $load_pin slew_max] - [get_property $driver_pin slew_max]}]
+  if {$drop <= $::env(ECO_WIRE_SLEW)} {
+    return 0
+  }
+  set load [[sta::sta_to_db_pin $load_pin] getInst]
+  lassign [$load getLocation] load_x load_y
+  dict set ::wire_cut [$net getName] 1
+  # a lone buffer on the wire moves halfway between its own driver and the load
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master] && [$inst getPlacementStatus] ne "FIRM"} {
+    set input [[$inst findITerm A] getNet]
+    set source [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+    if {$source ne "NULL" && [llength [$input getITerms]] == 2} {
+      lassign [[$source getInst] getLocation] x y
+      $inst setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+      $inst setPlacementStatus PLACED
+      dict set ::wire_cut [$input getName] 1
+      puts "eco: $load_name: [format %.1f $drop] ps over its wire, [$inst getName] moved to the midpoint"
+      return 1
+    }
+  }
+  if {[env_list ECO_DRIVER_BUFFER] eq ""} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  set name slew_buffer_[incr ::driver_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_DRIVER_BUFFER)] $name]
+  set stub [odb::dbNet_create $block slew_net_$::driver_buffers]
+  set load_iterm [sta::sta_to_db_pin $load_pin]
+  $load_iterm disconnect
+  $load_iterm connect $stub
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $stub
+  $buffer setLocation [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set ::wire_cut slew_net_$::driver_buffers 1
+  puts "eco: $load_name: [format %.1f $drop] ps over its wire, $name at the midpoint"
+  return 1
+}
 for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(ECO_SLEW_ROUNDS) : 0}]} {incr round} {
   set resized 0
   set buffered 0
@@ -99,7 +155,32 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
       continue
     }
     set inst [$driver getInst]
+    # drivers that keep their cell (ECO_SLEW_SKIP, patterns of instance names): at the top, the
+    # launch buffers of the wires across the tiles, whose transition is the wire's (run 020)
+    set skip 0
+    foreach pattern [env_list ECO_SLEW_SKIP] {
+      if {[string match $pattern [$inst getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
     set bigger [next_size [[$inst getMaster] getName]]
+    # A pin whose transition comes from its wire rather than its driver (ECO_WIRE_SLEW: the pin's
+    # transition exceeds the driver's by more than that many ps) gains nothing from a larger driver:
+    # a BUFx6f beside a NOR2x2 still gave 197 ps at a flop 39 um away over 152 um of detoured wire
+    # (run 019). The wire is cut in two instead, by a buffer at the midpoint between the driver and
+    # the load; where the driver is itself a lone buffer, that buffer moves to the midpoint between
+    # its own driver and the load. A net is cut once per stage, since the extracted parasitics stay
+    # those of the old wire.
+    if {[dict exists $::wire_cut [$net getName]]} {
+      continue
+    }
+    if {[wire_split $net $bterm $name $inst $driver]} {
+      incr buffered
+      continue
+    }
     if {$bigger ne "" && ![dict exists $::slew_sized [$inst getName]]} {
       replace_cell [$inst getName] $bigger
       dict set ::slew_sized [$inst getName] 1
@@ -130,14 +211,18 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
   }
 }
 
-# Transition misses that global-route repair left, and those that extraction shows
-repair_design -slew_margin 5 -cap_margin 5
+# Transition misses that global-route repair left, and those that extraction shows. ECO_SIZE_ONLY
+# leaves repair_design out and lets setup repair only size cells and swap pins: at the top,
+# repair_design and buffering moved buffers off the tiles and lengthened the result wires (run 016)
+if {[env_list ECO_SIZE_ONLY] ne "1"} {
+  repair_design -slew_margin 5 -cap_margin 5
+}
 foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
   set_false_path -hold -from [get_clocks $clock]
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
-repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 50
+repair_timing -setup -sequence [expr {[env_list ECO_SIZE_ONLY] eq "1" ? "sizeup,swap" : "sizeup,swap,buffer"}] -max_passes 50
 
 # Only the new and resized cells move
 set added {}

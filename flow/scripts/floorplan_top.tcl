@@ -124,7 +124,12 @@ proc crossing_tracks {low high} {
     } elseif {$y >= $south_y && $y <= $south_y + $tile_height} {
       set local [expr {$south_y + $tile_height - $y}]
     } else {
-      lappend tracks $y
+      # Between the tiles and beyond them, one track in three as over a tile: at every second track
+      # of the channel, the result bus ran there on neighbouring tracks with 16 fF of coupling to
+      # each side, and its landing buffers saw up to 264.5 ps at SS (run 019)
+      if {round(($y - 0.020) / 0.064) % 3 == 0} {
+        lappend tracks $y
+      }
       continue
     }
     if {[dict exists $closed [dbu $local]]} {

@@ -13,18 +13,17 @@ hardened once and placed four times under `malambo_top`.
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-The design is **not signed off**. Figures of this section come from run 019 (runs/019_crossing_layers.rst,
-flow and configuration of the commit that records it). The tile's final database is its third repair
-round on the routed tile of run 017 (`make tile-eco3`, `build/malambo_tile/eco3/6_final`):
-`signoff run signoff/malambo_tile.toml --record` passes every layout and timing check but one, among
-them setup (+1.3 ps at SS), hold (+7.4 ps at FF), IR drop, port skew, routing, DRC and LVS; the
-electrical check is open on 2 pins over the 120 ps transition limit at SS (197.3 ps at one
-frame-buffer flop's D behind a NOR2x2 and its new buffer, and 120.02 ps at a hold buffer), so the
-tile is SIGNOFF FAIL (slack failed only on two pending rows under which nothing fails any more; they
-are gone). The top was routed again on a global route that keeps the buses that cross the tiles on
-M6 (the M6 region one gcell wider at the tiles' edges, M2 to M4 closed in the channels between the
+The tile is **signed off**; the top is **not**. The tile's figures come from run 020
+(runs/020_wire_cuts_result_pins.rst), the top's from run 019 (runs/019_crossing_layers.rst), each
+with the flow and configuration of the commit that records it. The tile's final database is its
+fourth repair round on the routed tile of run 017 (`make tile-eco4`, `build/malambo_tile/eco4/6_final`):
+`signoff run signoff/malambo_tile.toml --record` gives **SIGNOFF PASS** (28 checks pass, among them
+setup +1.5 ps at SS, hold +7.6 ps at FF, transition 119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%,
+port skew, routing, DRC and LVS). The tile's own project figures for clock-net transition (86.0 ps
+at SS) and SRAM clock lead are still open (run 017's tree). The top was routed again on a global route that keeps the buses that cross the tiles on
+M6 in run 019 (the M6 region one gcell wider at the tiles' edges, M2 to M4 closed in the channels between the
 tiles, resistance-aware layer assignment: setup +1.4 ps at global route, from -48.1 ps), routed in
-detail to its 21st pass (64 violations, 106 in run 018), taken to GDS on the tile's final views and
+detail to its 21st pass (64 violations, 106 in run 018), taken to GDS on the third round's tile views and
 run through every sign-off check but DRC with `--only` (SIGNOFF FAIL): 21 checks pass, among them IR
 drop (VDD 0.46%, VSS 0.98%, both levels together 1.93% and 2.23%), bench, coverage, mutants, gatesim,
 equiv, crossings and power; open or failed are routing (64 rule violations, 33 shorts, most of them
@@ -39,8 +38,9 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in the last column (runs/README.rst). For run 019,
-"sign-off" is `signoff run signoff/malambo_tile.toml --record` on the tile's final database and the
+Figures come from the commits and runs named in the last column (runs/README.rst). For run 020,
+"sign-off" is `signoff run signoff/malambo_tile.toml --record` on the tile's final database
+(`eco4/6_final`, SIGNOFF PASS). For run 019, it is the same command on the third round's database and the
 parts of `signoff run signoff/malambo_top.toml` named in runs/019_crossing_layers.rst. For run 017,
 "sign-off" is `signoff run signoff/malambo_tile.toml -D stage=6_final` with every layout and timing
 check on the tile's final stage (flow of commit e27c97b). Otherwise "sign-off" means
@@ -53,13 +53,13 @@ typical-only views, and the top's timing on the tile's Liberty views.
 |---|---|---|---|
 | candidate rate per tile | at most 16.0 cycles per candidate | 16.00 | bench `workload`, CI on dc79074 |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 11 of 11 runs; top 97.9% / 96.6%, tile 98.2% / 98.6%; mutants pass at both levels | CI on dc79074 |
-| tile setup WNS at SS | at least 0 | +1.3 ps (sign-off, final database after the third repair round) | 019 |
-| tile hold at FF | at least 0, 5 ps uncertainty | +7.4 ps (sign-off; passes at every corner and mode) | 019 |
-| tile data-net transition | at most 120 ps | 2 pins over at SS, worst 197.3 ps (sign-off; 23 after the second round, 135 before the repair stage in 017) | 019 |
+| tile setup WNS at SS | at least 0 | +1.5 ps (sign-off, final database after the fourth repair round; SIGNOFF PASS) | 020 |
+| tile hold at FF | at least 0, 5 ps uncertainty | +7.6 ps (sign-off; passes at every corner and mode) | 020 |
+| tile data-net transition | at most 120 ps | no pin over at any corner, worst 119.5 ps at `cfg_rdata[21]` at SS (sign-off; 2 pins in 019, 135 before the repair stage in 017) | 020 |
 | tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 17.8 ps at most at SS, 11.5 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 017 |
 | tile clock nets at SS | at most 60 ps | 86.0 ps, 16 of 10,460 clock pins over (`scripts/clock_report.tcl`; 93.8 ps in run 015) | 017 |
-| tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 019 |
-| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 019 |
+| tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 020 |
+| tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 020 |
 | tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
 | SLVT share | at most 25% of cells per level | tile 4.9% (015); top 5.1% after the final stage's recovery (016) | 015, 016 |
 | hold buffers | at most 10% of cell area | tile 1.57% (2,445 cells, 015); top 2.42% (1,658 cells, 016) | 015, 016 |
@@ -78,17 +78,14 @@ typical-only views, and the top's timing on the tile's Liberty views.
 
 ## What is open
 
-- The tile (run 019): its electrical check is open on 2 pins over 120 ps at SS, worst 197.3 ps at
-  `frames/bank_group[3].banks/bank[0].pair[12]/D`; the third round sized its drivers and put a
-  BUFx6f beside the NOR2x2 that has no larger size, and the wire routed again came out longer than
-  the one it was sized for. The repair rounds route every signal net again (`ECO_REROUTE=data`,
-  the first two) or only the touched nets (the third); the touched-nets route stopped on DRT-1231
-  at unchanged pins in runs 008 to 018 but ran through in run 019. The flow's own stage report
-  listed no transition miss on the second round's database, where the same extraction gives 23: its
-  transition section is not to be trusted. Own figures not measured again on run 019's tile (they
-  stand at run 017's final stage): clock-net transition 86.0 ps at SS on 16 of 10,460 clock pins,
-  and the SRAM clock lead at one frame-buffer bank (least -6.8 ps at SS, -20.1 ps at FF, against 30
-  ps); both need a tile rebuild from the clock tree. The top's views come from this database.
+- The tile (run 020): signed off. Its own figures not measured again since run 017's final stage:
+  clock-net transition 86.0 ps at SS on 16 of 10,460 clock pins, and the SRAM clock lead at one
+  frame-buffer bank (least -6.8 ps at SS, -20.1 ps at FF, against 30 ps); both need a tile rebuild
+  from the clock tree. The worst data transition is 119.5 ps, 0.5 ps inside A0's limit, and B0 must
+  bring every data net under 80 ps. The flow's own stage report listed no transition miss on the
+  second round's database, where the same extraction gives 23: its transition section is not to be
+  trusted; the repair rounds read the extraction with `report_check_types` instead. The top's views
+  come from this database.
 - The top (run 019, runs/019_crossing_layers.rst): the routing, LVS, slack, clocks, electrical and
   levels misses above, each in `signoff/pending`. The crossings' landing buffers are still most of
   the transition misses after extraction (154 of 268), at about twice the global route's estimate;
@@ -208,7 +205,8 @@ fixed thread count (`THREADS`, 8 by default).
 | `make tile-eco` | the tile's repair on its routed database (rail vias, transition, hold and setup, every signal net routed again from its guides, extraction and GDS), `build/malambo_tile/eco/6_final` |
 | `make top-route TOP_TILE_VIEWS=early` | the top's clock tree, global and detailed route on the tile's early views (its clock-tree database), so that the top is routed while the tile is; same outline, pins and obstructions, other timing |
 | `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first, then hold with a 10 ps margin, every signal net routed again |
-| `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again: the tile's final database, `build/malambo_tile/eco3/6_final` (run 019) |
+| `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again (run 019) |
+| `make tile-eco4` | a fourth round: a pin whose transition is its wire's has the wire cut at its midpoint, the rest sized: the tile's final database, `build/malambo_tile/eco4/6_final` (run 020, SIGNOFF PASS) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
