@@ -151,7 +151,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-eco2 tile-eco3 tile-eco4 tile-early-views tile-routed-views tile-abstract top-eco
+.PHONY: tile-eco tile-eco2 tile-eco3 tile-eco4 tile-early-views tile-routed-views tile-abstract top-eco top-eco2
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
@@ -510,12 +510,15 @@ top-final: top-route tile-abstract
 # endpoints short at FF (-15.0 ps) after extraction; the drivers of pins over the transition limit in
 # the spine are sized up, and setup repair sizes cells and swaps pins (an INVx1 behind the result
 # register took 70 ps of the -40.4 ps output path). repair_design and setup buffering are left out: in
-# run 016 they moved buffers off the tiles and lengthened the result wires (-400.5 ps). The launch
-# buffers of the wires across the tiles keep their size (ECO_SLEW_SKIP), since a larger driver does not
-# shorten the wire. Only the touched nets, their neighbours' and those in the detailed route's
+# run 016 they moved buffers off the tiles and lengthened the result wires (-400.5 ps). The crossing
+# buffers keep their size (ECO_SLEW_SKIP, by name), since a larger driver does not shorten the wire
+# across a tile; the pattern takes the landing buffers too, which left 37 spine pins behind them over
+# the limit in run 020. Only the touched nets, their neighbours' and those in the detailed route's
 # violations are routed again, and the route ends at the same pass as the top's own. Hold to and from
 # axil_clk is left, as in the stages that load both corners (hold_fast.tcl).
 TOP_ECO := $(TOP)/eco
+# the top's final database: the repair stage (run 020); the hand-off, B0 and sign-off take it
+TOP_FINAL := $(TOP_ECO)
 top-eco: top-final
 	$(call stage,$(TOP_ECO),6_final,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/5_route.drc $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) \
@@ -530,6 +533,25 @@ top-eco: top-final
 	  INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
 	  $(SCRIPTS)/gds.sh $(TOP_ECO) malambo_top $(TILE_FINAL)/6_final.gds,\
 	  $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.v)
+
+# The wires along the channels between stacked tiles moved onto one M6 track in three, as over a
+# tile (eco_channels.tcl): with every channel track open, the result bus ran there on neighbouring
+# tracks and 28 of its landing buffers stayed over 120 ps at SS after the result pins were spread
+# (run 020).
+TOP_ECO2 := $(TOP)/eco2
+top-eco2: top-eco
+	$(call stage,$(TOP_ECO2),6_final,\
+	  $(TOP_ECO)/6_final.odb $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) $(COMMON_TCL) \
+	  $(SCRIPTS)/eco_channels.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO2) INPUT=$(TOP_ECO)/6_final.odb OUTPUT=$(TOP_ECO2)/6_final.odb \
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LAYER_ADJUSTMENT=0.10 \
+	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS) GLOBAL_ROUTE_ARGS='-allow_congestion' \
+	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_channels.tcl && \
+	  INPUT=$(TOP_ECO2)/6_final.odb SPEF=$(TOP_ECO2)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TOP_ECO2)/6_final.odb SPEF=$(TOP_ECO2)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TOP_ECO2) malambo_top $(TILE_FINAL)/6_final.gds,\
+	  $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.gds $(TOP_ECO2)/6_final.spef $(TOP_ECO2)/6_final.v)
 
 # B0 stepping: 10 ps of hold uncertainty and 80 ps of data-net transition, by ECO on the routed A0
 # databases. The patches in eco/ go on copies of the SDC, one folder for both levels.
@@ -570,12 +592,12 @@ tile-b0-abstract: tile-b0
 	  $(TILE_B0_VIEWS))
 
 # The top's ECO reads the B0 tile's views, and its GDS takes the B0 tile's
-top-b0: top-final tile-b0-abstract
+top-b0: top-eco tile-b0-abstract
 	$(call stage,$(TOP_B0),6_final,\
-	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TILE_B0_VIEWS) $(TILE_B0)/6_final.gds constraints/malambo_top.*.sdc \
+	  $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(TILE_B0_VIEWS) $(TILE_B0)/6_final.gds constraints/malambo_top.*.sdc \
 	  eco/malambo_top.*.patch $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BLOCK_DIR=$(TILE_B0) BUILD_DIR=$(TOP_B0) SDC_FILE=$(B0_SDC)/malambo_top.func.sdc \
-	  INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef OUTPUT=$(TOP_B0)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) \
+	  INPUT=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef OUTPUT=$(TOP_B0)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) \
 	  SETUP_CRITICAL=$(SETUP_CRITICAL) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LAYER_ADJUSTMENT=0.10 \
 	  GLOBAL_ROUTE_ARGS='-allow_congestion' LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE_B0)/malambo_tile.lef)',\
@@ -588,9 +610,9 @@ top-b0: top-final tile-b0-abstract
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
-handoff: tile-abstract top-final
+handoff: tile-abstract top-eco
 	mkdir -p $(HANDOFF)
-	for pair in malambo_tile:$(TILE_FINAL) malambo_top:$(TOP); do \
+	for pair in malambo_tile:$(TILE_FINAL) malambo_top:$(TOP_FINAL); do \
 	  name=$${pair%%:*}; level=$${pair#*:}; \
 	  cp $$level/6_final.gds $(HANDOFF)/$$name.gds; \
 	  cp $$level/6_final.v $(HANDOFF)/$$name.v; \
@@ -608,10 +630,10 @@ signoff: handoff tile-b0-abstract top-b0
 	signoff run signoff/malambo_tile_b0.toml -j $(THREADS) --out build/signoff/malambo_tile_b0 || status=1; \
 	signoff run signoff/malambo_top_b0.toml -j $(THREADS) --out build/signoff/malambo_top_b0 || status=1; \
 	LEVEL=malambo_tile START=$(TILE_FINAL)/6_final.odb FINAL=$(TILE_B0)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl || status=1; \
-	LEVEL=malambo_top START=$(TOP)/6_final.odb FINAL=$(TOP_B0)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl || status=1; \
+	LEVEL=malambo_top START=$(TOP_FINAL)/6_final.odb FINAL=$(TOP_B0)/6_final.odb $(OPENROAD) scripts/eco_changes.tcl || status=1; \
 	scripts/project_checks.sh || status=1; \
 	scripts/scan_shift/scan_shift.sh malambo_tile $(TILE_FINAL)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
-	scripts/scan_shift/scan_shift.sh malambo_top $(TOP)/6_final.odb $(TOP)/3_gpl.chains.txt \
+	scripts/scan_shift/scan_shift.sh malambo_top $(TOP_FINAL)/6_final.odb $(TOP)/3_gpl.chains.txt \
 	  $(TILE_FINAL)/6_final.odb $(TILE)/3_gpl.chains.txt || status=1; \
 	exit $$status
 

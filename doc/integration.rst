@@ -333,9 +333,11 @@ Results
 -------
 
 A0 is the stepping built so far. Timing through the SRAMs rests on typical-only views, and the top's
-sign-off timing on the tile's Liberty views, so those figures are estimates. The top was last routed in
-detail in run 016 (flow of commit d05fd13) on the repaired tile of run 015. The tile was rebuilt in run
-017; its repair stage stopped on DRT-1231 in runs 017 and 018 and has no result yet.
+sign-off timing on the tile's Liberty views, so those figures are estimates. The tile's final database
+is its fourth repair round (run 020, ``build/malambo_tile/eco4/6_final``), signed off with
+``signoff run signoff/malambo_tile.toml --record``: SIGNOFF PASS.
+The top of run 020 (``build/malambo_top/eco/6_final``, its repair stage) meets every setup and hold
+item in sign-off but is open on routing, LVS, port skew, transition and IR drop (below).
 
 .. list-table::
    :header-rows: 1
@@ -347,46 +349,51 @@ detail in run 016 (flow of commit d05fd13) on the repaired tile of run 015. The 
      - run
    * - tile setup WNS at SS
      - at least 0
-     - -16.2 ps on 37 endpoints before repair (estimate), -16.4 ps after repair in run 015
-     - 017
+     - +1.5 ps (sign-off)
+     - 020
    * - tile hold at FF
      - at least 0
-     - -4.9 ps at 7 SRAM inputs before repair (estimate), +2.9 ps after repair in run 015
-     - 017
+     - +7.6 ps (sign-off)
+     - 020
    * - tile transition at SS
      - data 120 ps, clock 60 ps
-     - data 135 pins over, worst 568.6 ps (86 pins after repair in run 015), clock 86.0 ps
-     - 017
-   * - tile DRC and LVS
-     - clean
-     - pass
-     - 017
+     - data: no pin over, worst 119.5 ps at ``cfg_rdata[21]`` (sign-off); clock 87.0 ps on 16 of
+       10,460 clock pins (``scripts/clock_report.tcl``)
+     - 020
+   * - tile IR drop, DRC and LVS
+     - 2% per rail; clean
+     - VDD 1.47%, VSS 1.25%; DRC and LVS pass (sign-off)
+     - 020
    * - top setup WNS at SS
      - at least 0
-     - -125.3 ps at ``scan_in[7]``, outputs -116.0 ps at ``res_data[51]`` (estimate)
-     - 016
+     - +1.7 ps; outputs +14.1 ps (sign-off)
+     - 020
    * - top hold at FF
      - at least 0
-     - -3.1 ps on 15 scan hops into the FIFO (estimate)
-     - 016
+     - +1.3 ps (sign-off)
+     - 020
    * - top routing, LVS, DRC
      - clean
-     - 100 rule violations and 54 shorts, 3 LVS shorts, 4 M4.S.2
-     - 016
+     - 11 rule violations and 7 shorts, 1 LVS short (020); 4 M4.S.2 in the kit's deck (016, not run
+       since)
+     - 020, 016
+   * - top transition at SS
+     - data 120 ps
+     - 93 pins over, worst 221.4 ps at a crossing's landing buffer
+     - 020
+   * - top port registers
+     - within 42.1 ps of the mean
+     - 66.1 ps at ``merger/res_data[65]``
+     - 020
    * - static IR drop per rail (estimates)
      - tile 2%, top 1%, both 3%
-     - tile VDD 1.67%, VSS 1.44% (017), top VDD 0.51%, VSS 1.13% (016), both VDD 2.69%, VSS 3.08%
-       (tile of 015 and top of 016)
-     - 015 to 017
+     - tile VDD 1.47%, VSS 1.25%; top VDD 2.745%, VSS 3.490%; both VDD 4.22%, VSS 4.74%
+     - 020
    * - flat timing
      - at least 0
-     - setup -136.4 ps at ``res_data[51]``, hold -22.3 ps at FF from ``scan_in[0]`` (estimate)
+     - setup -136.4 ps at ``res_data[51]``, hold -22.3 ps at FF from ``scan_in[0]`` (estimate; not run
+       on the databases of run 020)
      - 015, 016
-
-With the current flow the top was routed in detail in run 018, on the views of run 017's routed tile
-before its repair stage. Its global route has no overflow and ends at -48.1 ps setup at SS and +4.4 ps
-hold at FF (estimates), and the detailed route left 106 violations, most of them merger nets against
-the supply on M3 between the store's SRAMs. Its final stage and sign-off are pending.
 
 No B0 figure has been measured, because ``make tile-b0`` and ``make top-b0`` have not been run. The B0
 sign-off of both levels, the cells touched and the hold-buffer area of each ECO are pending. Two checks on the A0 databases with B0's 10 ps hold uncertainty
@@ -399,12 +406,10 @@ Open items
 
 ``signoff/pending`` lists each check that does not pass yet, with its figure:
 
-- Tile (run 017, before repair): setup, hold and data-net transition in sign-off, the clock-net
-  transition (86.0 ps at SS, 87.1 ps at FF) and the SRAM clock lead at one frame-buffer bank (least
-  -6.8 ps at SS and -20.1 ps at FF against 30 ps).
-- Top (run 016): routing rules and shorts, LVS, DRC, VSS drop, setup, output setup, hold, clock
-  transition, port register skew, data-net transition and the level check in sign-off, and the
-  project's clock transition (104.9 ps at SS), port register spread (48.4 ps at SS against 30 ps) and
-  SRAM clock lead at FF (27.1 ps against 30 ps).
-- Both levels: flat timing in both modes at SS and FF, and the IR sum on VSS.
+- Tile (run 020, signed off): the project's clock-net transition (87.0 ps at SS, 88.0 ps at FF) and the
+  SRAM clock lead at one frame-buffer bank (least -4.0 ps at SS and -18.0 ps at FF against 30 ps).
+- Top (run 020): routing rules and shorts, LVS, DRC (not run since 016), IR drop on both rails, port
+  register skew and data-net transition in sign-off, and the project's clock transition, port
+  register spread and SRAM clock lead (measured in 016, not since).
+- Both levels: flat timing in both modes at SS and FF (not run since 016), and the IR sum on both rails.
 - B0: neither level has been built or signed off, so nothing is listed yet.

@@ -99,5 +99,132 @@ as a crossing track, as over a tile. The top was built again from its floorplan.
 
 Rebuilt from the floorplan on the routed tile's views (the clock tree stage 253 s, the global route
 251 s): the global route has no overflow, setup +4.2 ps at SS (+1.4 ps in run 019), hold +5.2 ps at
-FF, and 8 pins over 120 ps by its estimate (17 in run 019). Its detailed route was running when this
-part of the record was written; its figures and the top's sign-off are not in this commit.
+FF, and 8 pins over 120 ps by its estimate (17 in run 019). The detailed route ran to the pass of
+index 20 in 5,249 s at 12 threads (peak 23.7 GB):
+
+::
+
+    pass        0       3      6     9    10   12   14   16   18   20
+    violations  17,561  1,719  406   241  75   64   35   27   26   24
+
+All 24 left lie in one cluster at x = 165 to 172 um, y = 324 to 328 um: configuration nets against the
+VDD and VSS stacks on M3 and M2 beside the store (16 shorts, 8 spacing), item 7 of run 016, which was
+not worked on. The final stage on the fourth round's tile views (142 s) reports setup +1.3 ps at SS
+(-10.7 ps in run 019).
+
+Sign-off of that final stage, in part (``--only parasitics,slack,electrical,clocks,routing``, its own
+``--out``):
+
+::
+
+    setup/func/SS         +1.3 ps, tile_1/cfg_rvalid to configuration/rdata_q[36]/D (-4.1 ps in 019)
+    output_setup/func/SS  +5.7 ps, tile_3/scan_out[0] to scan_out[0]; res_valid +7.9 ps (-40.4 ps in 019)
+    hold/func/FF          -3.9 ps, s_axis_tdata[36] to fifo/input_beat[36]/D, 19 endpoints (-15.0 ps, 48)
+    slew/func/SS          125 pins over, worst crossing_buffer_901/A 221.4 ps (268 pins, 264.5 ps)
+    port_skew/func/SS     66.2 ps at merger/res_data[65] from the mean, 14 of 147 (49.9 ps at tready_block)
+    routing               24 violations, 13 shorts (64 and 33)
+
+Read with the same probe as before (the flow's extraction, which gives the same resistance and
+capacitance as sign-off's on the nets compared), the crossings from the spine to the east edge now
+land over 120 ps at 28 of 133 (92 before), worst 221.4 ps. Those 28 still run along the channel
+between the east tiles on neighbouring tracks: crossing_buffer_900_out, 134 um on M6 with 10 vias,
+41.3 fF of which 36.3 fF is coupling, at y = 273.172 um beside crossing_buffer_888_out at 273.108 um.
+Spreading the pins took most of the bus over the tiles, but the channel's M6 is still open on every
+track and the detailed route packed what it put there. The west edge's crossings start at the input
+port buffers and were not in that count; sign-off's worst west landing is crossing_buffer_528/A at
+209.8 ps.
+
+The port registers of the result port are now clocked late: sign-off measures 0.704 ns at
+``merger/res_data[65]`` against a mean of 0.638 ns over the core clock's registers. 83 of the 133
+``merger/res_*`` registers take their clock through three BUFx2 delay buffers and 22 through two,
+which the clock tree stage put there to bring them to the port registers' mean on placement
+estimates; on the routed wires they overshoot. They pass setup on both sides (outputs +5.7 ps), so
+taking delay out for the skew would move the miss to their D inputs unless the merger's logic gains
+the same margin.
+
+Top: repair stage
+-----------------
+
+``make top-eco`` on that final stage now sizes and repairs hold only (``ECO_SIZE_ONLY``: no
+``repair_design``, setup repair by sizing and pin swaps) and leaves the crossings' launch buffers
+at their size (``ECO_SLEW_SKIP``). 3,768 s; detailed route 57 minutes at 12 threads, peak 25.9 GB:
+
+::
+
+    eco: slew round 1: 125 pins over, 43 drivers sized up, 0 buffered
+    eco: slew round 3: 95 pins over, 0 drivers sized up, 0 buffered
+    [INFO RSZ-0032] Inserted 42 hold buffers.
+    [INFO RSZ-0051] Resized 4 instances: 3 up, 0 up match, 0 down, 1 VT     (setup)
+    legalize: largest displacement 8.8 um at wire5644
+    eco: 22 nets in the route's violations routed again, 0 of them without their non-default rule
+    eco: 88 cells added, resized or moved, 270 nets routed again
+    pass        0      3    6    9   12   14   16   18   20
+    violations  1,390  179  139  93  63   20   15   13   11
+
+Its own report: setup +1.7 ps at SS. The 95 pins left after the sizing rounds are the crossings'
+landing buffers, whose drivers it keeps.
+
+Top: sign-off of the repair stage
+---------------------------------
+
+``signoff run signoff/malambo_top.toml -D stage=eco/6_final --only`` every check but drc (``-j 3``,
+38 minutes): SIGNOFF FAIL, 22 checks pass, among them levels (the tile's own run passes on the same
+GDS), bench, coverage (98.6% lines, 97.0% branches), mutants (93.3%), gatesim, equiv, crossings and
+power (261.3 mW at TT). Every timing item passes; slack fails only on its pending hold row, under
+which nothing fails any more (removed):
+
+::
+
+    setup/func/SS         +1.7 ps, tile_1/cfg_rvalid to configuration/rdata_q[36]/D    (-4.1 ps in 019)
+    output_setup/func/SS  +14.1 ps, tile_3/scan_out[1] to scan_out[1]                (-40.4 ps)
+    hold/func/FF          +1.3 ps, s_axis_tdata[40] to fifo/input_beat[40]/D           (-15.0 ps)
+    hold/func/SS          +2.7 ps                                                       (-4.5 ps)
+    slew/func/SS          93 pins over, worst crossing_buffer_901/A 221.4 ps            (268, 264.5 ps)
+    port_skew/func/SS     66.1 ps at merger/res_data[65], 14 of 147 over 42.1 ps        (49.9 ps, 10)
+    routing               11 rule violations, 7 shorts                                  (64, 33)
+    lvs                   1 short: VDD to VSS to configuration/_0097_ to configuration/_0163_  (4)
+    ir                    VDD 2.745%, VSS 3.490% at tile_1's node (at most 1)           (0.46%, 0.98%)
+
+Of the 93 pins, 56 are crossings' landing buffers and 37 are spine pins behind landing buffers: the
+repair stage's sizing skips every driver named ``crossing_buffer_*``, landing buffers included,
+where only the launch buffers of the wires across the tiles were meant; the next round should skip
+by the crossing wire's dont_touch instead. The routing violations and the short all lie in the
+cluster beside the store (item 7). The IR figure is new: ``--only ir`` on the final stage before the
+repair gives the same 2.745% and 3.490%, so the repair stage is not its cause. The drop is worst at
+the west tiles' nodes (19.2 mV) and small at the east tiles' (1.7 mV); in run 019 the top's sign-off
+ran before the tile's own run had ended, as its levels check said, and its 0.46% may not have
+counted the tiles' power, which each tile now brings with the 59.59 mW of its own run. The west and
+east tiles have the same number of M6-to-M7 vias on VDD (1,400 each) and on VSS 1,344 against
+1,400. Not traced further here. With the tile's 1.47% and 1.25%, the sum across levels is 4.22% on
+VDD and 4.74% on VSS against 3% (``scripts/ir_sum.tcl``).
+
+Top: channel tracks (started, not finished)
+-------------------------------------------
+
+``make top-eco2`` (``flow/scripts/eco_channels.tcl``) closes two M6 tracks in three in each channel
+between stacked tiles for one route, routes again every net with an M6 wire along a channel, and
+takes the closures out before writing. Its part before routing was run on the final stage: 2
+channels, 54 nets along them, 208 tracks closed. The stage itself was started beside the top's
+sign-off and stopped at its first detailed-route pass (1,369 violations) by a memory guard when the
+machine had 1.2 GB left; it has no result, and the top's final database stays ``eco/6_final``.
+
+Summary
+-------
+
+=====================  =========================  ==========================
+figure                 run 019                    run 020
+=====================  =========================  ==========================
+tile sign-off          FAIL (2 slew pins)         PASS (28 checks)
+top setup at SS        -4.1 ps                    +1.7 ps
+top outputs at SS      -40.4 ps                   +14.1 ps
+top hold at FF         -15.0 ps (48)              +1.3 ps
+top slew pins at SS    268                        93
+top routing            64 (33 shorts)             11 (7 shorts)
+top LVS shorts         4                          1
+top port skew          49.9 ps                    66.1 ps
+top IR VDD / VSS       0.46% / 0.98%              2.745% / 3.490%
+=====================  =========================  ==========================
+
+``top_020_routed.png`` is the repaired top with M6 shown (tiles as outlines): the result bus crosses
+the east tiles in a band of about 110 um around the channel, the stream and AXI4-Lite buses cross the
+west tiles.

@@ -331,6 +331,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 
      - 
      - 0 (router), drc passes (sign-off)
+   * - 020
+     - top
+     - this record's commit
+     - rebuilt from the floorplan with the result pins on every fifth crossing track; detailed route to pass 20; final stage; repair stage by sizing and hold buffers (``make top-eco``)
+     - +4.2 (5_grt), +1.3 (final, sign-off), +1.7 (repair, sign-off)
+     - 0.0 (5_grt)
+     - +5.2 (FF, 5_grt), -3.9 (FF, final, sign-off), +1.3 (FF, repair, sign-off)
+     - 0
+     - 
+     - 24 (route), 11 (repair; sign-off 11)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's own checks of both levels, for the targets that signoff does not measure, and flat timing.
 # Usage: scripts/project_checks.sh, from the project's root, with any of these set to override the defaults:
-#   TILE_ODB, TOP_ODB                 routed databases (build/malambo_tile/eco4/6_final.odb, build/malambo_top/6_final.odb)
+#   TILE_ODB, TOP_ODB                 routed databases (build/malambo_tile/eco4/6_final.odb, build/malambo_top/eco/6_final.odb)
 #   TILE_SIGNOFF, TOP_SIGNOFF         signoff run folders (build/signoff/LEVEL), for parasitics, netlists and IR
 #   TILE_SPEF_slow, TOP_SPEF_fast...  SPEF per level and corner (SIGNOFF/parasitics/SS.spef and FF.spef,
 #                                     else build/LEVEL/6_final.spef)
@@ -18,7 +18,7 @@ mkdir -p "$out"
 threads=3
 
 TILE_ODB=${TILE_ODB:-build/malambo_tile/eco4/6_final.odb}
-TOP_ODB=${TOP_ODB:-build/malambo_top/6_final.odb}
+TOP_ODB=${TOP_ODB:-build/malambo_top/eco/6_final.odb}
 TILE_SIGNOFF=${TILE_SIGNOFF:-build/signoff/malambo_tile}
 TOP_SIGNOFF=${TOP_SIGNOFF:-build/signoff/malambo_top}
 TILE_VIEWS=${TILE_VIEWS:-build/malambo_tile}

@@ -4,12 +4,12 @@ design = "designs/malambo_top.json"
 
 # The early CI run reads the synthesized netlist; -D stage=3_place judges the placed database
 [vars]
-stage = "6_final"
+stage = "eco/6_final"
 
 [files]
 synth = "build/malambo_top/1_synth.v"
 odb = "build/malambo_top/$stage.odb"
-gds = "build/malambo_top/6_final.gds"
+gds = "build/malambo_top/$stage.gds"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ odb = "build/malambo_top/b0/6_final.odb"
 gds = "build/malambo_top/b0/6_final.gds"
 
 [frozen]
-start = "build/malambo_top/6_final.odb"
+start = "build/malambo_top/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # A0's constraints with the patches in eco/, copied by make into one folder for both levels, which

@@ -67,6 +67,18 @@ proc load_design {input} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The routed database's last steps: fill of each threshold flavour's implant, the supply connections,
+# and the database with its DEF and netlist (final, repair and B0 stages)
+proc write_filled_database {} {
+  global build_dir
+  filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]
+  global_connect
+  check_placement -verbose
+  write_db $::env(OUTPUT)
+  write_def $build_dir/6_final.def
+  write_verilog $build_dir/6_final.v
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

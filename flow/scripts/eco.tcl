@@ -428,11 +428,4 @@ for {set attempt 0} {1} {incr attempt} {
 }
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 
-filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT)
-
-# Views
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_filled_database

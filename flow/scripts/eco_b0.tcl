@@ -351,12 +351,7 @@ while {[catch {detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc 
 }
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 
-filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT)
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_filled_database
 
 # B0's parasitics, in this session only after the database is written: the extractor reorders its
 # wires (extract.tcl)

@@ -13,15 +13,7 @@ foreach corner $corners {
 
 source [file dirname [info script]]/vt_recovery.tcl
 
-# Each threshold flavour needs fill of its own implant
-filler_placement [concat {*}[lmap name {FILLER FILLERxp5} {lmap vt {L R SL} {format %s_ASAP7_75t_%s $name $vt}}]]
-global_connect
-check_placement -verbose
-write_db $::env(OUTPUT)
-
-# Views
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
+write_filled_database
 
 report_stage 6_final [list "hold WNS (fast)" \
   [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]] \

@@ -9,30 +9,30 @@ transforms. The top holds the reference-window store, the configuration loader, 
 slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`malambo_tile`) is
 hardened once and placed four times under `malambo_top`.
 
-![routed top (run 019): four tiles as outlines, the spine with the store SRAMs and the merger between them, port and crossing buffers along the west and east edges](runs/top_019_routed.png)
+![routed top (run 020) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles and the result bus crossing the east tiles](runs/top_020_routed.png)
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-The tile is **signed off**; the top is **not**. The tile's figures come from run 020
-(runs/020_wire_cuts_result_pins.rst), the top's from run 019 (runs/019_crossing_layers.rst), each
-with the flow and configuration of the commit that records it. The tile's final database is its
-fourth repair round on the routed tile of run 017 (`make tile-eco4`, `build/malambo_tile/eco4/6_final`):
-`signoff run signoff/malambo_tile.toml --record` gives **SIGNOFF PASS** (28 checks pass, among them
-setup +1.5 ps at SS, hold +7.6 ps at FF, transition 119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%,
-port skew, routing, DRC and LVS). The tile's own project figures for clock-net transition (86.0 ps
-at SS) and SRAM clock lead are still open (run 017's tree). The top was routed again on a global route that keeps the buses that cross the tiles on
-M6 in run 019 (the M6 region one gcell wider at the tiles' edges, M2 to M4 closed in the channels between the
-tiles, resistance-aware layer assignment: setup +1.4 ps at global route, from -48.1 ps), routed in
-detail to its 21st pass (64 violations, 106 in run 018), taken to GDS on the third round's tile views and
-run through every sign-off check but DRC with `--only` (SIGNOFF FAIL): 21 checks pass, among them IR
-drop (VDD 0.46%, VSS 0.98%, both levels together 1.93% and 2.23%), bench, coverage, mutants, gatesim,
-equiv, crossings and power; open or failed are routing (64 rule violations, 33 shorts, most of them
-merger nets against the supply stacks on M3 beside the store's SRAMs), LVS (4 shorts), slack (setup
--4.1 ps on 5 endpoints, result outputs -40.4 ps on 8, hold -15.0 ps at FF on 48), clocks (port skew
-49.9 ps at `tready_block`), electrical (268 pins over 120 ps, most of them the landing buffers of
-crossings, worst 264.5 ps) and levels; ir and clocks fail only on pending rows under which nothing
-fails any more (removed). DRC was not run on this top. The scan shift simulation passed on all nine
-chains of run 016's routed top and has not been run on run 019's databases.
+The tile is **signed off**; the top is **not**. Figures of this section come from run 020
+(runs/020_wire_cuts_result_pins.rst), with the flow and configuration of the commit that records it.
+The tile's final database is its fourth repair round on the routed tile of run 017 (`make tile-eco4`,
+`build/malambo_tile/eco4/6_final`): `signoff run signoff/malambo_tile.toml --record` gives
+**SIGNOFF PASS** (28 checks pass, among them setup +1.5 ps at SS, hold +7.6 ps at FF, transition
+119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS). The tile's own
+project figures for clock-net transition (87.0 ps at SS) and SRAM clock lead (-4.0 ps at SS, -18.0
+ps at FF, against 30 ps) are open. The top was rebuilt from its floorplan with the result pins on
+every fifth crossing track (the east crossings had run on neighbouring channel tracks), routed in
+detail to its 21st pass (24 violations), taken to GDS on the tile's final views and repaired by sizing
+and hold buffers (`make top-eco`, `build/malambo_top/eco/6_final`, 11 router violations). Every sign-off
+check but DRC (`--only`) gives SIGNOFF FAIL with 22 checks passing, among them levels, bench,
+coverage, mutants, gatesim, equiv and crossings, and **every setup and hold item** (setup +1.7 ps
+at SS, outputs +14.1 ps, hold +1.3 ps at FF); open or failed are routing (11 rule violations, 7
+shorts, configuration nets against the supply stacks beside the store's SRAMs), LVS (1 short, VDD to
+VSS through two configuration nets), clocks (port skew 66.1 ps at `merger/res_data[65]`, whose clock
+delay buffers overshoot), electrical (93 pins over 120 ps, 56 of them crossings' landing buffers,
+worst 221.4 ps) and IR drop (VDD 2.745%, VSS 3.490% at the west tiles against 1%; 0.46% and 0.98% in
+run 019, which may not have counted the tiles' power; not traced). DRC was not run on this top. The
+scan shift simulation passed on all nine chains of run 016's routed top and has not been run since.
 The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
@@ -40,7 +40,8 @@ synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 Figures come from the commits and runs named in the last column (runs/README.rst). For run 020,
 "sign-off" is `signoff run signoff/malambo_tile.toml --record` on the tile's final database
-(`eco4/6_final`, SIGNOFF PASS). For run 019, it is the same command on the third round's database and the
+(`eco4/6_final`, SIGNOFF PASS) and, for the top, `signoff run signoff/malambo_top.toml -D stage=eco/6_final`
+with every check but drc (`--only`). For run 019, it is the same command on the third round's database and the
 parts of `signoff run signoff/malambo_top.toml` named in runs/019_crossing_layers.rst. For run 017,
 "sign-off" is `signoff run signoff/malambo_tile.toml -D stage=6_final` with every layout and timing
 check on the tile's final stage (flow of commit e27c97b). Otherwise "sign-off" means
@@ -56,44 +57,50 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile setup WNS at SS | at least 0 | +1.5 ps (sign-off, final database after the fourth repair round; SIGNOFF PASS) | 020 |
 | tile hold at FF | at least 0, 5 ps uncertainty | +7.6 ps (sign-off; passes at every corner and mode) | 020 |
 | tile data-net transition | at most 120 ps | no pin over at any corner, worst 119.5 ps at `cfg_rdata[21]` at SS (sign-off; 2 pins in 019, 135 before the repair stage in 017) | 020 |
-| tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 17.8 ps at most at SS, 11.5 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 017 |
-| tile clock nets at SS | at most 60 ps | 86.0 ps, 16 of 10,460 clock pins over (`scripts/clock_report.tcl`; 93.8 ps in run 015) | 017 |
+| tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 16.1 ps at most at SS, 11.9 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 020 |
+| tile clock nets at SS | at most 60 ps | 87.0 ps, 16 of 10,460 clock pins over: one BUFx16f drives ten leaf buffers over 29 to 36 fF (`scripts/clock_report.tcl`; 86.0 ps in 017) | 020 |
+| top port registers | within 5% of the period (42.1 ps) of the mean | 66.1 ps at `merger/res_data[65]`, 14 of 147 over (sign-off; 49.9 ps at `tready_block` in 019) | 020 |
 | tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 020 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 020 |
-| tile utilization | 48% within a point | 48.69% (`scripts/utilization.tcl`) | 011 |
-| SLVT share | at most 25% of cells per level | tile 4.9% (015); top 5.1% after the final stage's recovery (016) | 015, 016 |
-| hold buffers | at most 10% of cell area | tile 1.57% (2,445 cells, 015); top 2.42% (1,658 cells, 016) | 015, 016 |
+| tile utilization | 48% within a point | 48.52% of the core in cells, taps and macros on the final database (`scripts/utilization.tcl`) | 020 |
+| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells; top 1.5% of 28,472 cells (`scripts/vt_share.tcl` on the final databases) | 020 |
+| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells); top 2.38% (1,503 cells) (`scripts/hold_buffers.tcl` on the final databases) | 020 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | 1,368 of 4,104 M6 tracks free (33.3%), none covered by a strap (`scripts/check_floorplan.tcl`, 017); routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
 | scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 016 with the tile of run 015 | CI on dc79074, 016, `scripts/scan_shift` |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top setup WNS at SS | at least 0 | -4.1 ps, `fifo/beat[256]` to `fifo/beat[159]` (5 endpoints); output -40.4 ps at `res_data[68]` (8 outputs) (sign-off; -125.3 and -116.0 ps in 016) | 019 |
-| top hold | at least 0 | -15.0 ps at FF on 48 endpoints, `merger/skid[114]` to a scan input; -4.5 ps at SS on one input (sign-off; -3.1 ps in 016) | 019 |
-| top IR drop | 1% of the 3% per rail | VDD 0.46%, VSS 0.98% (sign-off; VSS 1.13% in 016) | 019 |
-| IR drop of both levels | 3% per rail | VDD 1.47% + 0.46% = 1.93%, VSS 1.25% + 0.98% = 2.23%, passes (`scripts/ir_sum.tcl` on the two sign-off runs of run 019; 3.08% on VSS in 015/016) | 019 |
-| top routing, DRC, LVS | clean | 64 router violations after 21 passes, the same 64 in sign-off's rule check (33 shorts); LVS 4 shorts (019); DRC 4 deck violations (M4.S.2) in 016, not run since | 019, 016 |
-| top transition | clock 60 ps, data 120 ps | clock passes (sign-off); 268 pins over 120 ps at SS, worst 264.5 ps at a crossing's landing buffer (sign-off; 483 and 962 ps in 016); 104.9 ps clock at SS by `scripts/clock_report.tcl` in 016, not run since | 019, 016 |
+| top setup WNS at SS | at least 0 | +1.7 ps, `tile_1/cfg_rvalid` to `configuration/rdata_q[36]`; outputs +14.1 ps (sign-off of the repair stage; -4.1 and -40.4 ps in 019) | 020 |
+| top hold | at least 0 | +1.3 ps at FF, +2.7 ps at SS, on stream inputs into the FIFO (sign-off; -15.0 ps in 019) | 020 |
+| top IR drop | 1% of the 3% per rail | VDD 2.745%, VSS 3.490% at the west tiles (sign-off; 0.46% and 0.98% in 019, a run that may not have counted the tiles' power) | 020 |
+| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails (`scripts/ir_sum.tcl` on the two sign-off runs of run 020) | 020 |
+| top routing, DRC, LVS | clean | 11 router violations after the repair stage, the same 11 in sign-off's rule check (7 shorts); LVS 1 short (020); DRC 4 deck violations (M4.S.2) in 016, not run since | 020, 016 |
+| top transition | clock 60 ps, data 120 ps | clock passes (sign-off); 93 pins over 120 ps at SS, worst 221.4 ps at a crossing's landing buffer (sign-off; 268 in 019); 104.9 ps clock at SS by `scripts/clock_report.tcl` in 016, not run since | 020, 016 |
 | flat timing, both levels | setup and hold met | setup -136.4 ps at `res_data[51]` (SS); hold -22.3 ps at FF from `scan_in[0]` (`scripts/flat_timing.tcl`) | 015, 016 |
 
 ## What is open
 
-- The tile (run 020): signed off. Its own figures not measured again since run 017's final stage:
-  clock-net transition 86.0 ps at SS on 16 of 10,460 clock pins, and the SRAM clock lead at one
-  frame-buffer bank (least -6.8 ps at SS, -20.1 ps at FF, against 30 ps); both need a tile rebuild
-  from the clock tree. The worst data transition is 119.5 ps, 0.5 ps inside A0's limit, and B0 must
-  bring every data net under 80 ps. The flow's own stage report listed no transition miss on the
-  second round's database, where the same extraction gives 23: its transition section is not to be
-  trusted; the repair rounds read the extraction with `report_check_types` instead. The top's views
-  come from this database.
-- The top (run 019, runs/019_crossing_layers.rst): the routing, LVS, slack, clocks, electrical and
-  levels misses above, each in `signoff/pending`. The crossings' landing buffers are still most of
-  the transition misses after extraction (154 of 268), at about twice the global route's estimate;
-  the merger's M3 cluster against the supply stacks beside the store (item 7 of run 016) was not
-  worked on; hold at FF misses on 48 endpoints that the fast-corner hold stage met on global-route
-  parasitics; `tready_block` at the west edge is clocked 49.9 ps after the port registers' mean. The
-  top's repair stage, DRC, flat timing, the project's own figures and the scan shift simulation were
-  not run on it, nor B0 at either level.
+- The tile (run 020): signed off. Its own figures on the final database (`scripts/clock_report.tcl`
+  on sign-off's parasitics): clock-net transition 87.0 ps at SS on 16 of 10,460 clock pins, where one
+  BUFx16f drives ten leaf buffers, and the SRAM clock lead at one frame-buffer bank (least -4.0 ps
+  at SS, -18.0 ps at FF, against 30 ps); both need the clock tree changed, by a rebuild or a clock
+  repair on the routed tile. Utilization 48.52%, hold buffers 2.21%, SLVT 4.7%. The worst data
+  transition is 119.5 ps, 0.5 ps inside A0's limit, and B0 must bring every data net under 80 ps
+  (12,138 input pins on 1,885 nets are over 80 ps at SS now). The flow's own stage report listed no
+  transition miss on the second round's database, where the same extraction gives 23: its
+  transition section is not to be trusted; the repair rounds read the extraction with
+  `report_check_types` instead. The top's views come from this database.
+- The top (run 020, runs/020_wire_cuts_result_pins.rst): the routing, LVS, clocks, electrical and IR
+  misses above, each in `signoff/pending`. The 24 violations of the route and the 11 after the repair
+  stage, and the LVS short, sit in one cluster of configuration nets against the supply stacks beside
+  the store (item 7 of run 016, not worked on). 28 result crossings still land over 120 ps: they run
+  along the channel between the east tiles on neighbouring M6 tracks; a stage that closes two
+  channel tracks in three for one route (`make top-eco2`, `flow/scripts/eco_channels.tcl`) was
+  started and stopped for memory, and has no result. 37 spine pins behind landing buffers were left
+  by the repair stage, whose sizing skips every crossing buffer by name. The result registers'
+  clock delay buffers overshoot the mean by up to 66 ps. The top's IR drop (2.745%/3.490%) was not
+  traced. DRC, flat timing, the project's clock figures at the top and the scan shift simulation
+  were not run on this top, nor B0 at either level.
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
   tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
@@ -128,7 +135,8 @@ typical-only views, and the top's timing on the tile's Liberty views.
   route's violations routed again, the clock net over tile_0 without its non-default rule. Its first
   run (runs/016, 2.5 hours) left 164 router violations and setup at -400.5 ps in the flow's own
   report (-323.3 ps before): the buffers that legalization moved off the tiles lengthened the result
-  outputs' wires. It is not taken; the result registers belong at the east edge instead.
+  outputs' wires. That run was not taken. Since run 020 the stage sizes and repairs hold only, and
+  its result is the top's final database.
 - Run 010 (runs/010_top_capacity.rst) found why the top overflowed: the global router widens the
   tile's M6 obstructions over the open tracks, the fab_clk port kept the stream FIFO's flops at the
   west edge, and the port buffers were not at the edges. The top's stages now read an abstract
@@ -207,6 +215,8 @@ fixed thread count (`THREADS`, 8 by default).
 | `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first, then hold with a 10 ps margin, every signal net routed again |
 | `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again (run 019) |
 | `make tile-eco4` | a fourth round: a pin whose transition is its wire's has the wire cut at its midpoint, the rest sized: the tile's final database, `build/malambo_tile/eco4/6_final` (run 020, SIGNOFF PASS) |
+| `make top-eco` | the top's repair on its routed database by sizing and hold buffers only: the top's final database, `build/malambo_top/eco/6_final` (run 020) |
+| `make top-eco2` | the wires along the channels between stacked tiles routed again on one M6 track in three (started in run 020, no result yet) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
