@@ -1,5 +1,5 @@
 020: the tile's last transition pin cut at its wire; the result pins spread over the east tiles
-==============================================================================================
+===============================================================================================
 
 Flow of this record's commit. The tile's stages ran at 8 threads, the top's stages at 8 and its
 detailed route at 12.
@@ -195,8 +195,33 @@ the west tiles' nodes (19.2 mV) and small at the east tiles' (1.7 mV); in run 01
 ran before the tile's own run had ended, as its levels check said, and its 0.46% may not have
 counted the tiles' power, which each tile now brings with the 59.59 mW of its own run. The west and
 east tiles have the same number of M6-to-M7 vias on VDD (1,400 each) and on VSS 1,344 against
-1,400. Not traced further here. With the tile's 1.47% and 1.25%, the sum across levels is 4.22% on
+1,400. Each tile draws 59.59 mW (85 mA at 0.7 V), so its node sees about 0.22 ohm on the west and
+0.02 ohm on the east; sign-off's model takes every top M7 strap as a source along its whole length,
+so that resistance lies between the M7 straps and the tile's node: the M6-to-M7 vias onto the tile's
+M6 pins, or the pins themselves as the solver joins them. Not traced further here. With the tile's 1.47% and 1.25%, the sum across levels is 4.22% on
 VDD and 4.74% on VSS against 3% (``scripts/ir_sum.tcl``).
+
+Project figures
+---------------
+
+``scripts/project_checks.sh`` on the final databases of both levels and the sign-off runs above: 17
+rows pass, 12 fail, every failure listed in ``signoff/pending``. Tile: utilization 48.52%, hold
+buffers 2.21%, SLVT 4.7%, port-register spread 16.1 ps (SS); clock transition 87.0 ps at SS on 16
+pins and SRAM clock lead -4.0 ps (SS) and -18.0 ps (FF) at one frame-buffer bank fail. Top: hold
+buffers 2.38%, SLVT 1.5%, SRAM clock lead 48.4 ps (SS) and 30.8 ps (FF), now passing (27.1 ps at FF
+in run 016); clock transition 76.6 ps at SS on 2 pins (``port_split_0_repeater/A``) and
+port-register spread 66.1 ps fail. Flat timing over both levels:
+
+::
+
+    func SS    setup -13.5 ps at scan_out[1] from tile_3/frames/bank_group[1].banks/layer/rotated[0]; hold +2.7 ps
+    func FF    hold -4.1 ps from scan_in[2] to fifo/beat[144]/SI, -1.8 ps from res_ready
+    shift SS   setup +51.0 ps, hold +2.7 ps (passes)
+    shift FF   hold -4.1 ps on the same scan_in[2] path
+
+Sign-off with the tile's Liberty view has ``scan_out[1]`` at +14.1 ps and the inputs' hold at
++1.3 ps, so the abstract is about 28 ps optimistic on that scan output and about 5 ps on input hold;
+flat timing needs that margin on those paths, in the tile or at the top. IR sum: 4.22% (VDD) and 4.74% (VSS) against 3%, from the top's drop.
 
 Top: channel tracks (started, not finished)
 -------------------------------------------
@@ -223,6 +248,8 @@ top routing            64 (33 shorts)             11 (7 shorts)
 top LVS shorts         4                          1
 top port skew          49.9 ps                    66.1 ps
 top IR VDD / VSS       0.46% / 0.98%              2.745% / 3.490%
+flat timing setup SS   -136.4 ps (016)            -13.5 ps
+flat timing hold FF    -22.3 ps (016)             -4.1 ps
 =====================  =========================  ==========================
 
 ``top_020_routed.png`` is the repaired top with M6 shown (tiles as outlines): the result bus crosses

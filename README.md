@@ -75,8 +75,8 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | top IR drop | 1% of the 3% per rail | VDD 2.745%, VSS 3.490% at the west tiles (sign-off; 0.46% and 0.98% in 019, a run that may not have counted the tiles' power) | 020 |
 | IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails (`scripts/ir_sum.tcl` on the two sign-off runs of run 020) | 020 |
 | top routing, DRC, LVS | clean | 11 router violations after the repair stage, the same 11 in sign-off's rule check (7 shorts); LVS 1 short (020); DRC 4 deck violations (M4.S.2) in 016, not run since | 020, 016 |
-| top transition | clock 60 ps, data 120 ps | clock passes (sign-off); 93 pins over 120 ps at SS, worst 221.4 ps at a crossing's landing buffer (sign-off; 268 in 019); 104.9 ps clock at SS by `scripts/clock_report.tcl` in 016, not run since | 020, 016 |
-| flat timing, both levels | setup and hold met | setup -136.4 ps at `res_data[51]` (SS); hold -22.3 ps at FF from `scan_in[0]` (`scripts/flat_timing.tcl`) | 015, 016 |
+| top transition | clock 60 ps, data 120 ps | clock passes (sign-off); 93 pins over 120 ps at SS, worst 221.4 ps at a crossing's landing buffer (sign-off; 268 in 019); clock 76.6 ps at SS on 2 of 6,538 clock pins by `scripts/clock_report.tcl` | 020 |
+| flat timing, both levels | setup and hold met | setup -13.5 ps at `scan_out[1]` from inside tile_3 (SS); hold -4.1 ps at FF from `scan_in[2]`; shift mode at SS passes (`scripts/flat_timing.tcl` on the sign-off runs of run 020) | 020 |
 
 ## What is open
 
@@ -99,8 +99,12 @@ typical-only views, and the top's timing on the tile's Liberty views.
   started and stopped for memory, and has no result. 37 spine pins behind landing buffers were left
   by the repair stage, whose sizing skips every crossing buffer by name. The result registers'
   clock delay buffers overshoot the mean by up to 66 ps. The top's IR drop (2.745%/3.490%) was not
-  traced. DRC, flat timing, the project's clock figures at the top and the scan shift simulation
-  were not run on this top, nor B0 at either level.
+  traced. The project's figures (`scripts/project_checks.sh`, 17 pass, 12 fail, all listed): the top's
+  clock transition 76.6 ps at SS on 2 pins, its port-register spread 66.1 ps, flat timing setup
+  -13.5 ps at `scan_out[1]` from inside tile_3 and hold -4.1 ps at FF from `scan_in[2]` (sign-off
+  with the tile's Liberty view meets both), and the IR sum; the top's SRAM clock lead now passes
+  (48.4 ps SS, 30.8 ps FF). DRC and the scan shift simulation were not run on this top, nor B0 at
+  either level.
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
   tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
