@@ -223,6 +223,11 @@ Sign-off with the tile's Liberty view has ``scan_out[1]`` at +14.1 ps and the in
 +1.3 ps, so the abstract is about 28 ps optimistic on that scan output and about 5 ps on input hold;
 flat timing needs that margin on those paths, in the tile or at the top. IR sum: 4.22% (VDD) and 4.74% (VSS) against 3%, from the top's drop.
 
+Scan shift of the routed top with the routed tiles (``scripts/scan_shift/scan_shift.sh malambo_top``
+on ``eco/6_final`` and the tile's ``eco4/6_final``): all nine chains traced and shifted, SCAN SHIFT
+PASS (eight core chains of 4,821 flops through the top and the four tiles, the fab_clk chain of
+1,322).
+
 Top: channel tracks (started, not finished)
 -------------------------------------------
 

@@ -32,7 +32,7 @@ VSS through two configuration nets), clocks (port skew 66.1 ps at `merger/res_da
 delay buffers overshoot), electrical (93 pins over 120 ps, 56 of them crossings' landing buffers,
 worst 221.4 ps) and IR drop (VDD 2.745%, VSS 3.490% at the west tiles against 1%; 0.46% and 0.98% in
 run 019, which may not have counted the tiles' power; not traced). DRC was not run on this top. The
-scan shift simulation passed on all nine chains of run 016's routed top and has not been run since.
+scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
 The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
@@ -68,7 +68,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | 1,368 of 4,104 M6 tracks free (33.3%), none covered by a strap (`scripts/check_floorplan.tcl`, 017); routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
-| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the routed top of run 016 with the tile of run 015 | CI on dc79074, 016, `scripts/scan_shift` |
+| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 020 with the tiles of run 020 (`scripts/scan_shift`) | CI on dc79074, 020 |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
 | top setup WNS at SS | at least 0 | +1.7 ps, `tile_1/cfg_rvalid` to `configuration/rdata_q[36]`; outputs +14.1 ps (sign-off of the repair stage; -4.1 and -40.4 ps in 019) | 020 |
 | top hold | at least 0 | +1.3 ps at FF, +2.7 ps at SS, on stream inputs into the FIFO (sign-off; -15.0 ps in 019) | 020 |
@@ -103,7 +103,7 @@ typical-only views, and the top's timing on the tile's Liberty views.
   clock transition 76.6 ps at SS on 2 pins, its port-register spread 66.1 ps, flat timing setup
   -13.5 ps at `scan_out[1]` from inside tile_3 and hold -4.1 ps at FF from `scan_in[2]` (sign-off
   with the tile's Liberty view meets both), and the IR sum; the top's SRAM clock lead now passes
-  (48.4 ps SS, 30.8 ps FF). DRC and the scan shift simulation were not run on this top, nor B0 at
+  (48.4 ps SS, 30.8 ps FF). The scan shift simulation passes on all nine chains. DRC was not run on this top, nor B0 at
   either level.
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
