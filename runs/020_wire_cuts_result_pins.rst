@@ -225,7 +225,7 @@ flat timing needs that margin on those paths, in the tile or at the top. IR sum:
 
 Scan shift of the routed top with the routed tiles (``scripts/scan_shift/scan_shift.sh malambo_top``
 on ``eco/6_final`` and the tile's ``eco4/6_final``): all nine chains traced and shifted, SCAN SHIFT
-PASS (eight core chains of 4,821 flops through the top and the four tiles, the fab_clk chain of
+PASS (eight core chains of 4,817 to 4,821 flops through the top and the four tiles, the fab_clk chain of
 1,322).
 
 Top: channel tracks (started, not finished)
