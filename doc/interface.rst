@@ -115,7 +115,8 @@ Top ports
      - scan chains 0 to 7 (core clock) and 8 (``fab_clk``)
 
 ``axil_clk`` is not a port. It is ``core_clk`` divided by two inside the block, with its rising edge on
-the core edge that follows a cycle in which ``axil_phase`` was sampled high. The SoC must drive
+the core edge that follows a cycle in which ``axil_phase_q``, the register that samples
+``axil_phase`` in every core cycle, was high. The SoC must drive
 ``axil_phase`` from ``core_clk`` so that it is high in every second cycle. The AXI4-Lite inputs are
 then sampled on the rising edges of the SoC's AXI clock, and the outputs change only on those edges.
 
@@ -158,7 +159,7 @@ Every tile input and output is registered inside the tile. ``ROWS`` (3 to 5) is 
      - the word
    * - ``cfg_valid``
      - in
-     - configuration request for this tile
+     - one-cycle configuration request for this tile
    * - ``cfg_write``
      - in
      - 1 write, 0 read
@@ -223,7 +224,8 @@ Every tile input and output is registered inside the tile. ``ROWS`` (3 to 5) is 
 The tile holds two credits after reset and sends a word only while it holds one. ``ctl_busy`` rises
 within three cycles of ``ctl_start``. The top issues ``ctl_start`` only to a tile whose ``ctl_busy`` has
 been low for three cycles, sends ``cfg_valid`` only to a tile that is not busy, and sends a request only
-after the previous one has answered with ``cfg_done`` or ``cfg_rvalid``.
+after the previous one has answered with ``cfg_done`` or ``cfg_rvalid``. A read returns the context word
+of the lowest selected row, and 0 with no row selected or for a target other than 0.
 
 Frame buffer
 ------------
@@ -243,7 +245,8 @@ Fill
 
 A reference word ``w`` of the store (see Stream input) holds row ``y = w[5:0]`` of tile ``w[7:6]``,
 pixels x = 0 to 31. A tile writes the words whose ``bc_addr[7:6]`` equals its ``tile_id`` into half
-``bc_half`` and ignores the others. A tile must accept one word every cycle.
+``bc_half`` and ignores the others. A tile must accept one word every cycle. A pass whose ``ctl_start``
+comes in the cycle after a word's ``bc_valid`` already reads that word.
 
 Window bus
 ~~~~~~~~~~
@@ -301,7 +304,8 @@ row.
 
 Row 0 sees only lanes ``i``, ``i+1``, ``i+8`` and ``i+9``, which the search and filter kernels need. Each
 row 0 ALU holds sixteen 16-bit local registers, which keep the current block during a search. Each ALU
-of the last row holds eight 8-bit coefficients for its multiplier.
+of the last row holds eight 8-bit coefficients for its multiplier. Coefficient word ``k`` (target 2,
+index 0 to 7) holds coefficient ``k`` of every ALU of the last row, with ALU ``i`` in bits ``[8i+7:8i]``.
 
 Operations
 ~~~~~~~~~~
@@ -425,11 +429,13 @@ Sequencing
 ~~~~~~~~~~
 
 Each row has a row control word (target 1, index 0) with ``loop_start`` in ``[6:0]``, ``loop_end`` in
-``[14:8]`` and ``end`` in ``[22:16]``, all 0 after reset. At the start of a pass every row sets
-``pc = 0`` and ``n`` to the pass's count (``nx * ny`` candidates for a search pass, ``nx`` windows for
-a lane pass). In each step the row executes word ``pc`` and then moves on: if ``pc = loop_end`` and
-``n > 1``, it sets ``n = n - 1`` and ``pc = loop_start``; otherwise, if ``pc = end``, the row stops;
-otherwise ``pc = pc + 1``. A row whose ``end`` lies before ``loop_end`` stops at ``end``.
+``[14:8]`` and ``end`` in ``[22:16]``, all 0 after reset. A write to target 1 at an index other than 0,
+or to target 2 at an index above 7 or without the last row selected, changes nothing. At the start of a
+pass every row sets ``pc = 0`` and ``n`` to the pass's count (``nx * ny`` candidates for a search pass,
+``nx`` windows for a lane pass). In each step the row executes word ``pc`` and then moves on: if
+``pc = loop_end`` and ``n > 1``, it sets ``n = n - 1`` and ``pc = loop_start``; otherwise, if
+``pc = end``, the row stops; otherwise ``pc = pc + 1``. A row whose ``end`` lies before ``loop_end``
+stops at ``end``.
 
 A stopped row holds its result registers and accumulators, which keep their values into the next
 pass. Reset clears the result registers and accumulators to 0. The local registers, the coefficients
@@ -467,7 +473,7 @@ Lane records
 In a lane pass, each word of the last row with ``mark`` set emits a lane record: the eight result
 registers of the last row as written by that word. A tile keeps at most eight records of a pass, and
 drops the rest with status bit ``result_overflow``. At the end of the pass the tile sends its records in
-order, the last with ``out_last``.
+order, the last with ``out_last``. A lane pass with no marked word sends nothing.
 
 Kernels
 ~~~~~~~
@@ -507,12 +513,13 @@ beat of a load has the same kind.
      - 8
      - beat ``b`` is broadcast at once into every tile's row 0 local registers
 
-A beat whose kind differs from the first beat's, a load that ends before its count, or a load that goes
-past it without ``tlast`` is an error: the loader sets ``load_error``, drops the load and then drops
-beats until the next start of load. A start of load in the middle of a load drops the load under way,
-sets ``load_aborted`` and starts the new one. After any reset or flush the loader drops beats until it
-sees a start of load, and sets ``load_aborted`` if the reset or flush cut a load. Beats of reserved kinds
-are dropped with ``load_error``.
+A beat of a reserved kind, a beat whose kind differs from the first beat's, a ``tlast`` before the
+load's count and a last counted beat without ``tlast`` are errors at that beat, and so is a beat without
+start of load after a completed load. On an error the loader sets ``load_error``, drops the load and then
+drops beats until the next start of load. While it drops beats it checks only starts of load, so the
+beats in between are dropped without ``load_error``. A start of load in the middle of a load drops the
+load under way, sets ``load_aborted`` and starts the new one. After a fab or core reset the loader drops
+beats until it sees a start of load, and sets ``load_aborted`` if a fab reset cut a load.
 
 Current block
 ~~~~~~~~~~~~~
@@ -575,7 +582,7 @@ result: the lowest score, on a tie the lowest tile, and within a tile the first 
 gives each tile's records in order, with ``res_last`` on the last of each tile's. Records of one tile's
 pass leave together. Where several tiles have records waiting, a search record goes first and then the
 lowest tile's. Results wait inside the block while ``res_ready`` is low, and a tile does not start a pass
-while results of its previous pass are waiting, so the rows never stop for ``res_ready``.
+while results of its previous pass are still in the tile, so the rows never stop for ``res_ready``.
 
 AXI4-Lite
 ---------
@@ -585,10 +592,12 @@ It takes one access at a time, so a read waits for a write under way and the oth
 and a write are valid in the same ``axil_clk`` cycle, the write goes first. ``wstrb`` is taken as all
 ones. An address outside the map answers SLVERR, with no effect, and reads 0.
 
-Addresses ``0x000`` to ``0x0FF`` are the slave's own registers, in the ``axil_clk`` domain, and always
-answer OKAY. Addresses ``0x100`` to ``0x1FF`` are core-side registers: while the core is in reset they
-answer SLVERR with no effect and read 0, and otherwise OKAY. A core-side write acts exactly once, in the
-first core cycle after the ``axil_clk`` edge at which it is taken.
+Addresses ``0x000`` to ``0x0FF`` hold the slave's own registers, in the ``axil_clk`` domain, and ``ID``,
+``SCRATCH`` and ``LINK`` always answer OKAY. Addresses ``0x100`` to ``0x1FF`` hold the core-side
+registers: while the core is in reset they answer SLVERR with no effect and read 0, and otherwise OKAY.
+Any other address in either range, and any address whose bits ``[1:0]`` are not 0, is outside the map.
+A core-side write acts exactly once, in the first core cycle after the ``axil_clk`` edge at which it is
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +624,8 @@ first core cycle after the ``axil_clk`` edge at which it is taken.
      - R, W1C
      - ``[3:0]`` tile busy, ``[4]`` window pending (loaded or broadcasting), ``[5]`` ``window_half``,
        ``[6]`` search pending, ``[8]`` ``load_aborted``, ``[9]`` ``load_error``, ``[10]`` ``run_error``,
-       ``[11]`` ``result_overflow``; writing 1 clears a bit of ``[11:8]``
+       ``[11]`` ``result_overflow``. Writing 1 clears a bit of ``[11:8]``, and a bit that is set in the
+       cycle of that write stays set.
    * - ``0x104``
      - ``CFG_SELECT``
      - RW
@@ -655,17 +665,27 @@ first core cycle after the ``axil_clk`` edge at which it is taken.
      - R
      - ``[15:0]`` reference loads completed, ``[31:16]`` current-block loads completed (both wrap)
 
-``CFG_SELECT``, ``CFG_DATA_LO``, ``RUN_POSITION`` and ``RUN_COUNT`` read 0 after a core reset.
+A write to a register marked R, or a read of one marked W, answers OKAY with no effect, and such a read
+returns 0. Bits outside the listed fields are not stored and read 0. ``STATUS``, ``CFG_SELECT``,
+``CFG_DATA_LO``, ``RUN_POSITION``, ``RUN_COUNT`` and ``LOADS`` read 0 after a core reset, except that the
+tile busy bits of ``STATUS`` stay set for the first three core cycles after the core leaves reset, so the
+first read of ``STATUS`` can still show them.
+
+A tile is busy in ``STATUS`` from the start of its pass until the pass has ended and its results have
+left the tile. RUN and configuration use this busy. Records that wait inside the block for
+``res_ready``, and a search record that waits for other tiles, do not keep a tile busy.
 
 The write response of ``CFG_DATA_HI`` comes once the word is written in every selected tile, and the read
 data of ``CFG_READ_LO`` once it has been read, so configuration accesses never overtake each other.
-Configuration of a tile that is busy waits until its pass has ended and its results have left the
-tile. Reads of targets 1 and 2 return 0. The write response of ``RUN`` comes once the pass has started,
-or once ``run_error`` is set.
+Configuration of a tile waits while the tile is busy. Reads of targets 1 and 2 return 0. With no tile or
+no row selected in ``CFG_SELECT`` (rows at ``ROWS`` and above count as unselected), ``CFG_DATA_HI``
+writes nothing and ``CFG_READ_LO`` reads a word of 0. Both answer OKAY, and the index advances as usual.
 
-A RUN to a tile that is busy, a search RUN while a search is pending, and a RUN with an empty mask set
-``run_error``; the busy tiles are left alone and the others start. All tiles of one RUN start in the
-same cycle.
+The write response of ``RUN`` comes once the pass has started, or once ``run_error`` is set. A RUN taken
+while a current-block load is under way is answered when the load ends, and until then the slave takes
+no other access, its own registers included. A RUN to a tile that is busy, a search RUN while a search
+is pending, and a RUN with an empty mask set ``run_error``. A search RUN while a search is pending
+starts no tile. Otherwise the busy tiles are left alone and the others start, all in the same cycle.
 
 Resets
 ------
@@ -683,15 +703,17 @@ Transfers at earlier edges may still complete, since the logic behind the port i
      - what it resets
      - ready outputs
    * - ``axil_rst_n``
-     - the AXI4-Lite slave and ``SCRATCH``; the core side goes on, and an access under way is lost
+     - the AXI4-Lite slave and ``SCRATCH``; the core side goes on, and an access under way is lost. A
+       core-side access after the reset waits until the core has finished an access that it took
+       before the reset.
      - no address or data taken from the 3rd ``axil_clk`` edge on
    * - ``fab_rst_n``
      - the write side of the FIFO; the read side is flushed and the loader drops the load under way
      - no beat taken from the 3rd ``fab_clk`` edge on
    * - ``core_rst_n``
      - tiles, store, broadcast, loader, merger, core-side registers; the FIFO is flushed
-     - no beat taken from the 4th ``fab_clk`` edge after the 3rd ``core_clk`` edge on; ``res_valid``
-       low from the 3rd ``core_clk`` edge on
+     - no beat taken from the 4th ``fab_clk`` edge after the 3rd ``core_clk`` edge on; no record
+       transferred from the 3rd ``core_clk`` edge on
 
 A core reset is first passed to the ``fab_clk`` side, which drops ``s_axis_tready`` and answers. The
 core logic enters reset on that answer, or after 16 core cycles if ``fab_clk`` has stopped. In the

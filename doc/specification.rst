@@ -96,7 +96,7 @@ Clocks
 ``axil_clk`` comes from one clock-gate cell on the ``core_clk`` tree. Its enable is the register
 ``axil_phase_q``, which samples ``axil_phase`` in every core cycle and has no reset, so ``axil_clk``
 keeps running through any reset. The gated pulse therefore comes on the core edge that follows a cycle
-in which ``axil_phase`` was high, which is the next edge of the SoC's AXI clock. The AXI4-Lite port gets
+in which ``axil_phase_q`` was high, which is the next edge of the SoC's AXI clock. The AXI4-Lite port gets
 its phase at the boundary this way, and the design keeps one clock root. The SDC creates ``axil_clk`` as
 a generated clock on the gate output with edges 1, 2 and 5 of ``core_clk``, and paths between the two
 are ordinary synchronous paths. This gate is the divider rather than a power-saving gate, so its enable
@@ -194,8 +194,9 @@ rate with three rows.
 
 The absolute difference and the multiply-add follow the VORC cell (Design of a Coarse-grain
 Reconfigurable Cell for Video Processing, section 2.2). The last row's accumulator is 32 bits wide:
-eight products of a 16-bit row result and an 8-bit coefficient need 27 bits (8 x 64 x 32,640 =
-16,711,680 for a flat residual of 255 with a DC coefficient of 64), which a 24-bit accumulator would wrap.
+eight products of a 16-bit row result and an 8-bit coefficient need 27 bits at full scale
+(8 x 32,768 x 128). A flat residual of 255 with a DC coefficient of 64 already gives 16,711,680
+(8 x 64 x 32,640), which a 24-bit accumulator would wrap.
 
 Each row has a sequencer that reads one context word per cycle from its context SRAM. The loop bounds
 are held in the row control word rather than in the context words, so the sequencer's next address never

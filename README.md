@@ -13,14 +13,15 @@ hardened once and placed four times under `malambo_top`.
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-The tile is **signed off**; the top is **not**. Figures of this section come from run 020
+Neither level is **signed off**. Figures of this section come from run 020
 (runs/020_wire_cuts_result_pins.rst), with the flow and configuration of the commit that records it.
 The tile's final database is its fourth repair round on the routed tile of run 017 (`make tile-eco4`,
 `build/malambo_tile/eco4/6_final`): `signoff run signoff/malambo_tile.toml --record` gives
 **SIGNOFF PASS** (28 checks pass, among them setup +1.5 ps at SS, hold +7.6 ps at FF, transition
-119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS). The tile's own
-project figures for clock-net transition (87.0 ps at SS) and SRAM clock lead (-4.0 ps at SS, -18.0
-ps at FF, against 30 ps) are open. The top was rebuilt from its floorplan with the result pins on
+119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS). Although the
+sign-off command passes, the tile is not signed off while two of the project's own checks fail on it:
+clock-net transition (87.0 ps at SS against 60 ps) and SRAM clock lead (-4.0 ps at SS, -18.0 ps at FF,
+against 30 ps). The top was rebuilt from its floorplan with the result pins on
 every fifth crossing track (the east crossings had run on neighbouring channel tracks), routed in
 detail to its 21st pass (24 violations), taken to GDS on the tile's final views and repaired by sizing
 and hold buffers (`make top-eco`, `build/malambo_top/eco/6_final`, 11 router violations). Every sign-off
@@ -80,10 +81,11 @@ typical-only views, and the top's timing on the tile's Liberty views.
 
 ## What is open
 
-- The tile (run 020): signed off. Its own figures on the final database (`scripts/clock_report.tcl`
-  on sign-off's parasitics): clock-net transition 87.0 ps at SS on 16 of 10,460 clock pins, where one
-  BUFx16f drives ten leaf buffers, and the SRAM clock lead at one frame-buffer bank (least -4.0 ps
-  at SS, -18.0 ps at FF, against 30 ps); both need the clock tree changed, by a rebuild or a clock
+- The tile (run 020): the sign-off command passes, but the tile is not signed off while two of its
+  own figures on the final database fail (`scripts/clock_report.tcl` on sign-off's parasitics):
+  clock-net transition 87.0 ps at SS on 16 of 10,460 clock pins, where one BUFx16f drives ten leaf
+  buffers, and the SRAM clock lead at one frame-buffer bank (least -4.0 ps at SS, -18.0 ps at FF,
+  against 30 ps); both need the clock tree changed, by a rebuild or a clock
   repair on the routed tile. Utilization 48.52%, hold buffers 2.21%, SLVT 4.7%. The worst data
   transition is 119.5 ps, 0.5 ps inside A0's limit, and B0 must bring every data net under 80 ps
   (12,138 input pins on 1,885 nets are over 80 ps at SS now). The flow's own stage report listed no
