@@ -120,7 +120,8 @@ the core edge that follows a cycle in which ``axil_phase_q``, the register that 
 ``axil_phase`` from ``core_clk`` so that it is high in every second cycle. The AXI4-Lite inputs are
 then sampled on the rising edges of the SoC's AXI clock, and the outputs change only on those edges.
 
-The ``res_`` outputs, ``s_axis_tready`` and every AXI4-Lite output come from a register. ``res_valid``
+The ``res_`` outputs, ``s_axis_tready`` and every AXI4-Lite output come from a register. The AXI4-Lite
+readies and valids are those registers gated with the slave's synchronized reset. ``res_valid``
 follows the usual valid/ready rules: once high it stays high, with the record unchanged, until
 ``res_ready`` is seen high.
 
@@ -691,9 +692,10 @@ Resets
 ------
 
 Each reset input passes a two-flop synchronizer in its own clock domain. While a domain's synchronized
-reset is asserted, its ready outputs are low. The delays below count rising edges of the named clock
-after the reset pin falls, with the reset pin meeting the synchronizer's setup at the first of them.
-Transfers at earlier edges may still complete, since the logic behind the port is not yet in reset.
+reset is asserted, its ready outputs are low, and so are the AXI4-Lite response valids. The delays
+below count rising edges of the named clock after the reset pin falls, with the reset pin meeting the
+synchronizer's setup at the first of them. Transfers at earlier edges may still complete, since the
+logic behind the port is not yet in reset.
 
 .. list-table::
    :header-rows: 1
@@ -706,7 +708,7 @@ Transfers at earlier edges may still complete, since the logic behind the port i
      - the AXI4-Lite slave and ``SCRATCH``; the core side goes on, and an access under way is lost. A
        core-side access after the reset waits until the core has finished an access that it took
        before the reset.
-     - no address or data taken from the 3rd ``axil_clk`` edge on
+     - no address or data taken, and no response offered, from the 3rd ``axil_clk`` edge on
    * - ``fab_rst_n``
      - the write side of the FIFO; the read side is flushed and the loader drops the load under way
      - no beat taken from the 3rd ``fab_clk`` edge on

@@ -15,14 +15,14 @@ module axil_slave (
     input  wire        s_axil_wvalid,
     output wire        s_axil_wready,
     output reg  [1:0]  s_axil_bresp,
-    output reg         s_axil_bvalid,
+    output wire        s_axil_bvalid,
     input  wire        s_axil_bready,
     input  wire [11:0] s_axil_araddr,
     input  wire        s_axil_arvalid,
     output wire        s_axil_arready,
     output reg  [31:0] s_axil_rdata,
     output reg  [1:0]  s_axil_rresp,
-    output reg         s_axil_rvalid,
+    output wire        s_axil_rvalid,
     input  wire        s_axil_rready,
 
     input  wire        core_in_reset,
@@ -96,6 +96,8 @@ module axil_slave (
     reg        awready_q;
     reg        wready_q;
     reg        arready_q;
+    reg        bvalid_q;
+    reg        rvalid_q;
     reg [31:0] scratch;
 
     wire [1:0] write_region = region(awaddr_q);
@@ -110,6 +112,8 @@ module axil_slave (
     assign s_axil_awready = awready_q & rst_n;
     assign s_axil_wready = wready_q & rst_n;
     assign s_axil_arready = arready_q & rst_n;
+    assign s_axil_bvalid = bvalid_q & rst_n;
+    assign s_axil_rvalid = rvalid_q & rst_n;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -117,9 +121,9 @@ module axil_slave (
             awready_q <= 1'b0;
             wready_q <= 1'b0;
             arready_q <= 1'b0;
-            s_axil_bvalid <= 1'b0;
+            bvalid_q <= 1'b0;
             s_axil_bresp <= OKAY;
-            s_axil_rvalid <= 1'b0;
+            rvalid_q <= 1'b0;
             s_axil_rresp <= OKAY;
             s_axil_rdata <= 32'd0;
             scratch <= 32'd0;
@@ -157,19 +161,19 @@ module axil_slave (
                         if (awaddr_q == 12'h004)
                             scratch <= wdata_q;
                         s_axil_bresp <= (write_region == 2'd1) ? OKAY : SLVERR;
-                        s_axil_bvalid <= 1'b1;
+                        bvalid_q <= 1'b1;
                         state <= WRITE_RESPONSE;
                     end
                 end
                 WRITE_CORE:
                     if (core_reply | core_in_reset) begin
                         s_axil_bresp <= core_reply ? OKAY : SLVERR;
-                        s_axil_bvalid <= 1'b1;
+                        bvalid_q <= 1'b1;
                         state <= WRITE_RESPONSE;
                     end
                 WRITE_RESPONSE:
                     if (s_axil_bready) begin
-                        s_axil_bvalid <= 1'b0;
+                        bvalid_q <= 1'b0;
                         state <= IDLE;
                     end
 
@@ -190,7 +194,7 @@ module axil_slave (
                             default: s_axil_rdata <= 32'd0;
                         endcase
                         s_axil_rresp <= (read_region == 2'd1) ? OKAY : SLVERR;
-                        s_axil_rvalid <= 1'b1;
+                        rvalid_q <= 1'b1;
                         state <= READ_RESPONSE;
                     end
                 end
@@ -198,12 +202,12 @@ module axil_slave (
                     if (core_reply | core_in_reset) begin
                         s_axil_rdata <= core_reply ? core_reply_data : 32'd0;
                         s_axil_rresp <= core_reply ? OKAY : SLVERR;
-                        s_axil_rvalid <= 1'b1;
+                        rvalid_q <= 1'b1;
                         state <= READ_RESPONSE;
                     end
                 READ_RESPONSE:
                     if (s_axil_rready) begin
-                        s_axil_rvalid <= 1'b0;
+                        rvalid_q <= 1'b0;
                         state <= IDLE;
                     end
                 default:

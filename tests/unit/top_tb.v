@@ -271,27 +271,37 @@ module top_tb;
         end
     endtask
 
-    // AXI4-Lite checks: responses hold until taken, no ready while the slave is in reset
+    // AXI4-Lite checks: responses hold until taken, no ready or response while the slave is in reset
     reg        b_waiting = 1'b0;
+    reg        b_reset_seen = 1'b0;
     reg [1:0]  b_held;
     reg        r_waiting = 1'b0;
+    reg        r_reset_seen = 1'b0;
     reg [33:0] r_held;
     integer    axil_reset_edges = 0;
 
+    // A reset may drop a waiting response, so a response must hold only while the pin has been high
+    // at every edge since it was first seen waiting, that edge included.
     always @(posedge axil_clk) begin
         if (!axil_rst_n)
             axil_reset_edges = axil_reset_edges + 1;
         else
             axil_reset_edges = 0;
-        if (axil_reset_edges >= 3)
+        if (axil_reset_edges >= 3) begin
             check(!s_axil_awready & !s_axil_wready & !s_axil_arready, "no AXI4-Lite ready from the 3rd edge of its reset");
-        if (b_waiting & axil_rst_n)
+            check(!s_axil_bvalid & !s_axil_rvalid, "no AXI4-Lite response from the 3rd edge of its reset");
+        end
+        b_reset_seen = b_reset_seen | !axil_rst_n;
+        r_reset_seen = r_reset_seen | !axil_rst_n;
+        if (b_waiting & !b_reset_seen)
             check(s_axil_bvalid & (s_axil_bresp == b_held), "write response held until taken");
-        if (r_waiting & axil_rst_n)
+        if (r_waiting & !r_reset_seen)
             check(s_axil_rvalid & ({s_axil_rresp, s_axil_rdata} == r_held), "read data held until taken");
         b_waiting = s_axil_bvalid & !s_axil_bready;
+        b_reset_seen = b_reset_seen & b_waiting;
         b_held = s_axil_bresp;
         r_waiting = s_axil_rvalid & !s_axil_rready;
+        r_reset_seen = r_reset_seen & r_waiting;
         r_held = {s_axil_rresp, s_axil_rdata};
     end
 
@@ -1024,6 +1034,83 @@ module top_tb;
         end
     endtask
 
+    // The pin is low for exactly two axil_clk edges, the shortest reset. A master reset by the same
+    // pin leaves reset with it and is ready for a response at once, so none may be offered from the
+    // 3rd edge after the pin fell.
+    task axil_short_reset(input read);
+        integer edge_count;
+        begin
+            axil_rst_n = 1'b0;
+            axil_edge;
+            axil_edge;
+            axil_rst_n = 1'b1;
+            if (read)
+                s_axil_rready = 1'b1;
+            else
+                s_axil_bready = 1'b1;
+            for (edge_count = 0; edge_count < 40; edge_count = edge_count + 1) begin
+                axil_edge;
+                if (read)
+                    check(!seen_rvalid, "no s_axil_rvalid from the 3rd edge of a two-edge reset");
+                else
+                    check(!seen_bvalid, "no s_axil_bvalid from the 3rd edge of a two-edge reset");
+            end
+            s_axil_bready = 1'b0;
+            s_axil_rready = 1'b0;
+        end
+    endtask
+
+    // a write response and read data waiting across a two-edge AXI4-Lite reset
+    task test_axil_short_reset;
+        integer guard;
+        begin
+            axil_edge;
+            s_axil_awaddr = SCRATCH;
+            s_axil_awvalid = 1'b1;
+            s_axil_wdata = 32'h2468ACE0;
+            s_axil_wvalid = 1'b1;
+            guard = 0;
+            axil_edge;
+            while (!(seen_awready & seen_wready) & (guard < 100)) begin
+                axil_edge;
+                guard = guard + 1;
+            end
+            s_axil_awvalid = 1'b0;
+            s_axil_wvalid = 1'b0;
+            while (!seen_bvalid & (guard < 100)) begin
+                axil_edge;
+                guard = guard + 1;
+            end
+            axil_edge;
+            check(seen_bvalid & (guard < 100), "write response waiting with s_axil_bready low");
+            axil_short_reset(1'b0);
+
+            axil_edge;
+            s_axil_araddr = ID;
+            s_axil_arvalid = 1'b1;
+            guard = 0;
+            axil_edge;
+            while (!seen_arready & (guard < 100)) begin
+                axil_edge;
+                guard = guard + 1;
+            end
+            s_axil_arvalid = 1'b0;
+            while (!seen_rvalid & (guard < 100)) begin
+                axil_edge;
+                guard = guard + 1;
+            end
+            axil_edge;
+            check(seen_rvalid & (guard < 100), "read data waiting with s_axil_rready low");
+            axil_short_reset(1'b1);
+
+            read_ok(SCRATCH, value);
+            check(value == 32'd0, "SCRATCH cleared by a two-edge AXI4-Lite reset");
+            write_ok(SCRATCH, 32'h13579BDF);
+            read_ok(SCRATCH, value);
+            check(value == 32'h13579BDF, "SCRATCH written and read after a two-edge AXI4-Lite reset");
+        end
+    endtask
+
     task test_malformed_loads;
         begin
             read_ok(LOADS, expected);
@@ -1386,6 +1473,7 @@ module top_tb;
         test_fab_stopped_through;
         test_axil_reset;
         test_axil_reset_sweep;
+        test_axil_short_reset;
         test_record_during_core_reset;
         test_reset_storm;
 
