@@ -151,7 +151,7 @@ TOP_SETTINGS := DESIGN_NAME=malambo_top BUILD_DIR=$(TOP) SDC_FILE=$(TOP_SDC) ASA
 TOP_EARLY_SETTINGS := $(TOP_SETTINGS) BLOCK_DIR=$(TILE_EARLY)
 
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gpl tile-place tile-cts tile-grt tile-route tile-final
-.PHONY: tile-eco tile-eco2 tile-eco3 tile-eco4 tile-early-views tile-routed-views tile-abstract top-eco top-eco2
+.PHONY: tile-eco tile-eco2 tile-eco3 tile-eco4 tile-early-views tile-routed-views tile-abstract top-eco
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gpl top-place top-cts top-grt top-hold top-route top-final clean
 
 # Tile
@@ -455,7 +455,10 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 # for one track at the west tiles' edge) and 12 cleared them in two minutes (run 018)
 # The M6 region one gcell wider at the tiles' west and east edges, and M2 to M4 closed in the channels
 # between the tiles, so that the buses that cross to the die's edges keep M6 (grt_regions.tcl, run 019)
-TOP_GRT_REGIONS := GRT_EDGE_MARGIN=0.6 CHANNEL_LAYERS='M2 M3 M4'
+# Two M6 tracks in three closed along those channels for the detailed route, as over a tile, so that
+# the result bus does not run there on neighbouring tracks (grt_regions.tcl, run 020)
+TOP_CHANNEL_M6 := CHANNEL_M6_CLOSED=1
+TOP_GRT_REGIONS := GRT_EDGE_MARGIN=0.6 CHANNEL_LAYERS='M2 M3 M4' $(TOP_CHANNEL_M6)
 top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
 	  $(TOP)/4_cts.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/global_route.tcl $(SCRIPTS)/grt_regions.tcl,\
@@ -489,9 +492,9 @@ TOP_ROUTE_THREADS := 12
 TOP_DRT_END_ITER := 20
 top-route: top-hold
 	$(call stage,$(TOP),5_route,\
-	  $(TOP)/5_hold.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl,\
+	  $(TOP)/5_hold.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/detail_route.tcl $(SCRIPTS)/grt_regions.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_hold.odb OUTPUT=$(TOP)/5_route.odb \
-	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER),\
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) $(TOP_CHANNEL_M6),\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/detail_route.tcl,\
 	  $(TOP)/5_route.odb)
 
@@ -510,22 +513,27 @@ top-final: top-route tile-abstract
 # endpoints short at FF (-15.0 ps) after extraction; the drivers of pins over the transition limit in
 # the spine are sized up, and setup repair sizes cells and swaps pins (an INVx1 behind the result
 # register took 70 ps of the -40.4 ps output path). repair_design and setup buffering are left out: in
-# run 016 they moved buffers off the tiles and lengthened the result wires (-400.5 ps). The crossing
-# buffers keep their size (ECO_SLEW_SKIP, by name), since a larger driver does not shorten the wire
-# across a tile; the pattern takes the landing buffers too, which left 37 spine pins behind them over
-# the limit in run 020. Only the touched nets, their neighbours' and those in the detailed route's
-# violations are routed again, and the route ends at the same pass as the top's own. Hold to and from
-# axil_clk is left, as in the stages that load both corners (hold_fast.tcl).
+# run 016 they moved buffers off the tiles and lengthened the result wires (-400.5 ps). The drivers of
+# the wires across the tiles keep their size (ECO_KEEP_CROSSINGS), since a larger driver does not
+# shorten the wire; the landing buffers are sized like any other driver (a pattern of names that took
+# them too left 37 spine pins behind them over the limit in run 020). Only the touched nets, their
+# neighbours' and those in the detailed route's violations are routed again, and the route ends at the
+# same pass as the top's own. Hold to and from axil_clk is left, as in the stages that load both
+# corners (hold_fast.tcl).
 TOP_ECO := $(TOP)/eco
+# Port registers further than this (ps) behind their clock's mean lose delay buffers from their clock
+# pin's chain where their setup allows, within the specification's 30 ps (port_registers.tcl)
+PORT_REGISTER_LATE := 25
 # the top's final database: the repair stage (run 020); the hand-off, B0 and sign-off take it
 TOP_FINAL := $(TOP_ECO)
 top-eco: top-final
 	$(call stage,$(TOP_ECO),6_final,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/5_route.drc $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) \
-	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
-	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
+	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/extract.tcl \
+	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
-	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_SLEW_SKIP='crossing_buffer_*' TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \
@@ -533,25 +541,6 @@ top-eco: top-final
 	  INPUT=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
 	  $(SCRIPTS)/gds.sh $(TOP_ECO) malambo_top $(TILE_FINAL)/6_final.gds,\
 	  $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final.spef $(TOP_ECO)/6_final.v)
-
-# The wires along the channels between stacked tiles moved onto one M6 track in three, as over a
-# tile (eco_channels.tcl): with every channel track open, the result bus ran there on neighbouring
-# tracks and 28 of its landing buffers stayed over 120 ps at SS after the result pins were spread
-# (run 020).
-TOP_ECO2 := $(TOP)/eco2
-top-eco2: top-eco
-	$(call stage,$(TOP_ECO2),6_final,\
-	  $(TOP_ECO)/6_final.odb $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) $(COMMON_TCL) \
-	  $(SCRIPTS)/eco_channels.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
-	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO2) INPUT=$(TOP_ECO)/6_final.odb OUTPUT=$(TOP_ECO2)/6_final.odb \
-	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LAYER_ADJUSTMENT=0.10 \
-	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS) GLOBAL_ROUTE_ARGS='-allow_congestion' \
-	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
-	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_channels.tcl && \
-	  INPUT=$(TOP_ECO2)/6_final.odb SPEF=$(TOP_ECO2)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
-	  INPUT=$(TOP_ECO2)/6_final.odb SPEF=$(TOP_ECO2)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
-	  $(SCRIPTS)/gds.sh $(TOP_ECO2) malambo_top $(TILE_FINAL)/6_final.gds,\
-	  $(TOP_ECO2)/6_final.odb $(TOP_ECO2)/6_final.gds $(TOP_ECO2)/6_final.spef $(TOP_ECO2)/6_final.v)
 
 # B0 stepping: 10 ps of hold uncertainty and 80 ps of data-net transition, by ECO on the routed A0
 # databases. The patches in eco/ go on copies of the SDC, one folder for both levels.
@@ -591,7 +580,11 @@ tile-b0-abstract: tile-b0
 	  for corner in $(VIEW_CORNERS); do CORNER=$$corner $(OPENROAD) $(SCRIPTS)/abstract.tcl || exit 1; done,\
 	  $(TILE_B0_VIEWS))
 
-# The top's ECO reads the B0 tile's views, and its GDS takes the B0 tile's
+# The top's ECO reads the B0 tile's views, and its GDS takes the B0 tile's. Its first pass loads both
+# corners and leaves hold to and from axil_clk (hold_fast.tcl says why); the second repairs those
+# paths at the fast corner alone on the first pass's routed database and parasitics, as top-hold
+# does for A0, and routes the nets it touched again.
+TOP_B0_SIZED := $(TOP_B0)/sized
 top-b0: top-eco tile-b0-abstract
 	$(call stage,$(TOP_B0),6_final,\
 	  $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(TILE_B0_VIEWS) $(TILE_B0)/6_final.gds constraints/malambo_top.*.sdc \
@@ -601,12 +594,15 @@ top-b0: top-eco tile-b0-abstract
 	  SETUP_CRITICAL=$(SETUP_CRITICAL) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LAYER_ADJUSTMENT=0.10 \
 	  GLOBAL_ROUTE_ARGS='-allow_congestion' LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE_B0)/malambo_tile.lef)',\
-	  $(call b0_sdc,malambo_top) && \
-	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_b0.tcl && \
+	  $(call b0_sdc,malambo_top) && mkdir -p $(TOP_B0_SIZED) && \
+	  BUILD_DIR=$(TOP_B0_SIZED) OUTPUT=$(TOP_B0_SIZED)/6_final.odb \
+	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_b0.tcl && \
+	  INPUT=$(TOP_B0_SIZED)/6_final.odb SPEF=$(TOP_B0_SIZED)/6_final.spef CORNERS=fast B0_HOLD_CLOCKS=axil_clk \
+	    openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_b0.tcl && \
 	  INPUT=$(TOP_B0)/6_final.odb SPEF=$(TOP_B0)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
 	  $(SCRIPTS)/gds.sh $(TOP_B0) malambo_top $(TILE_B0)/6_final.gds,\
 	  $(TOP_B0)/6_final.odb $(TOP_B0)/6_final.gds $(TOP_B0)/6_final.spef $(TOP_B0)/6_final.v \
-	  $(TOP_B0)/6_final.endpoints.rpt)
+	  $(TOP_B0_SIZED)/6_final.endpoints.rpt $(TOP_B0)/6_final.hold_clocks.rpt)
 
 # Hand-off views of both levels
 HANDOFF := build/handoff

@@ -300,7 +300,11 @@ macros, pins, clock tree and grid frozen. The patches
 ``eco/malambo_tile.*.sdc.patch`` and ``eco/malambo_top.*.sdc.patch`` change only those two lines of each
 SDC, and make applies them to copies in ``build/b0/constraints``. ``flow/scripts/eco_b0.tcl`` sizes for
 transition on the extracted parasitics, puts hold delay on short branches rather than on setup-critical
-endpoints, and reroutes the nets it touches. ``scripts/eco_changes.tcl`` holds the cells added,
+endpoints, and reroutes the nets it touches. At the top it then repairs hold to and from ``axil_clk``
+in a second pass that loads the fast corner alone, on the first pass's routed database and extracted
+parasitics, with 10 ps of uncertainty. This is the top's A0 hold stage again, needed because with both
+corners loaded the divided clock takes the slow corner's latency up to its gate. The nets that pass
+touches are routed again, and its cells count in the ECO's totals below. ``scripts/eco_changes.tcl`` holds the cells added,
 removed, resized or moved to 6% of the level's standard cells and the hold buffers to 10% of the cell
 area, with the macros and the grid as in A0. ``signoff/malambo_tile_b0.toml`` and
 ``signoff/malambo_top_b0.toml`` sign B0 off with its own limits ahead of the locked ones, and their

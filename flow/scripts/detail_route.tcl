@@ -18,7 +18,15 @@ set end_iter 64
 if {[info exists ::env(DRT_END_ITER)] && $::env(DRT_END_ITER) ne ""} {
   set end_iter $::env(DRT_END_ITER)
 }
+set closures {}
+if {[env_list CHANNEL_M6_CLOSED] ne ""} {
+  source [file dirname [info script]]/grt_regions.tcl
+  set closures [close_channel_m6]
+}
 detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $build_dir/5_route.drc
+foreach closure $closures {
+  odb::dbObstruction_destroy $closure
+}
 
 # The kit's technology LEF states no antenna rules and its libraries have no diode, so there is
 # nothing to repair; the check is kept so that its report shows that

@@ -155,15 +155,9 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
       continue
     }
     set inst [$driver getInst]
-    # drivers that keep their cell (ECO_SLEW_SKIP, patterns of instance names): at the top, the
-    # launch buffers of the wires across the tiles, whose transition is the wire's (run 020)
-    set skip 0
-    foreach pattern [env_list ECO_SLEW_SKIP] {
-      if {[string match $pattern [$inst getName]]} {
-        set skip 1
-      }
-    }
-    if {$skip} {
+    # At the top, the launch buffers of the wires across the tiles keep their cell
+    # (ECO_KEEP_CROSSINGS): those nets are dont_touch, and their transition is the wire's (run 020)
+    if {[env_list ECO_KEEP_CROSSINGS] ne "" && [$net isDoNotTouch]} {
       continue
     }
     set bigger [next_size [[$inst getMaster] getName]]
@@ -216,6 +210,12 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
 # repair_design and buffering moved buffers off the tiles and lengthened the result wires (run 016)
 if {[env_list ECO_SIZE_ONLY] ne "1"} {
   repair_design -slew_margin 5 -cap_margin 5
+}
+# Port registers behind their clock's mean by the extracted parasitics (PORT_REGISTER_LATE, ps),
+# ahead of the hold repair, which then sees their earlier launch
+if {[env_list PORT_REGISTER_LATE] ne ""} {
+  source [file dirname [info script]]/port_registers.tcl
+  trim_port_register_chains $::env(PORT_REGISTER_LATE) $::env(PORT_REGISTER_SETUP)
 }
 foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
@@ -377,6 +377,11 @@ set end_iter [expr {[env_list DRT_END_ITER] ne "" ? $::env(DRT_END_ITER) : 64}]
 # cell then has its nets and its neighbours' routed again, from a new incremental global route, up
 # to ECO_ACCESS_RETRIES times; every other stop is an error.
 set retries [expr {[env_list ECO_ACCESS_RETRIES] ne "" ? $::env(ECO_ACCESS_RETRIES) : 3}]
+set closures {}
+if {[env_list CHANNEL_M6_CLOSED] ne ""} {
+  source [file dirname [info script]]/grt_regions.tcl
+  set closures [close_channel_m6]
+}
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {detailed_route -droute_end_iter $end_iter -verbose 1 -output_drc $build_dir/6_final.drc} message]} {
     break
@@ -425,6 +430,9 @@ for {set attempt 0} {1} {incr attempt} {
   destroy_wires
   puts "eco: pin access failed on [join [lmap inst $cells {$inst getName}] {, }]; [dict size $touched] nets of it and its neighbours routed again"
   global_route -end_incremental {*}[env_list GLOBAL_ROUTE_ARGS]
+}
+foreach closure $closures {
+  odb::dbObstruction_destroy $closure
 }
 check_antennas -report_file $build_dir/6_final.antenna.rpt
 

@@ -2,8 +2,14 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-if {$corners ne "slow fast"} {
-  error "eco_b0.tcl needs the slow and the fast corner, not '$corners'"
+
+# The second pass of a level with divided clocks (B0_HOLD_CLOCKS) repairs hold to and from them at
+# the fast corner alone, on the first pass's routed database and parasitics, as the A0 hold stage
+# does (hold_fast.tcl)
+set hold_clocks [env_list B0_HOLD_CLOCKS]
+set needed [expr {[llength $hold_clocks] ? "fast" : "slow fast"}]
+if {$corners ne $needed} {
+  error "eco_b0.tcl needs the corners '$needed', not '$corners'"
 }
 # SDC_FILE is the copy that make patched from eco/: B0's 10 ps of hold uncertainty and 80 ps of
 # data-net transition come from it
@@ -15,10 +21,21 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 # With both corners loaded, a divided clock takes the slow corner's latency up to its gate at the
-# fast one too (hold_fast.tcl), so hold to and from such clocks is left to sign-off
-foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
-  set_false_path -hold -to [get_clocks $clock]
-  set_false_path -hold -from [get_clocks $clock]
+# fast one too (hold_fast.tcl), so the first pass leaves hold to and from such clocks to the second,
+# which sees only those paths
+if {[llength $hold_clocks]} {
+  set other_clocks {}
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $hold_clocks} {
+      lappend other_clocks $clock
+    }
+  }
+  set_false_path -hold -from $other_clocks -to $other_clocks
+} else {
+  foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
+    set_false_path -hold -to [get_clocks $clock]
+    set_false_path -hold -from [get_clocks $clock]
+  }
 }
 set critical $::env(SETUP_CRITICAL)
 set margin $::env(HOLD_MARGIN)
@@ -96,8 +113,11 @@ proc figures {} {
       incr clock_misses
     }
   }
-  return [list \
-    setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]] \
+  set setup n/a
+  if {"slow" in $::corners} {
+    set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+  }
+  return [list setup $setup \
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]] \
     data_transition [expr {[llength $misses] - $clock_misses}] clock_transition $clock_misses]
 }
@@ -110,129 +130,136 @@ set_global_routing_layer_adjustment M2-$top_layer [expr {[env_list LAYER_ADJUSTM
 remove_fillers
 global_route -start_incremental
 
-# Transition first: the driver of each data net over the limit takes the next stronger cell of its
-# family and threshold flavour, for a few rounds. Sized after the hold repair, faster drivers left new
-# hold misses (run 008).
-set ladders [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {![regexp {^(\w+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_(\w+)$} $name -> family whole fraction fast vt]} {
-      continue
-    }
-    set barred 0
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
-        set barred 1
+if {[llength $hold_clocks]} {
+  # No transition, setup or short-branch pass here: the first pass has done them with both corners
+  set cells_before [llength [$block getInsts]]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 2
+  puts "eco_b0: [expr {[llength [$block getInsts]] - $cells_before}] hold buffers on paths to and from $hold_clocks"
+} else {
+  # Transition first: the driver of each data net over the limit takes the next stronger cell of its
+  # family and threshold flavour, for a few rounds. Sized after the hold repair, faster drivers left new
+  # hold misses (run 008).
+  set ladders [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {^(\w+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_(\w+)$} $name -> family whole fraction fast vt]} {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        set drive [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction")) + ($fast eq "f" ? 0.01 : 0.0)}]
+        dict lappend ladders $family/$vt [list $drive $name]
       }
     }
-    if {!$barred} {
-      set drive [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction")) + ($fast eq "f" ? 0.01 : 0.0)}]
-      dict lappend ladders $family/$vt [list $drive $name]
+  }
+  proc stronger_cells {master} {
+    if {![regexp {^(\w+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_(\w+)$} $master -> family whole fraction fast vt] ||
+        ![dict exists $::ladders $family/$vt]} {
+      return {}
+    }
+    set drive [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction")) + ($fast eq "f" ? 0.01 : 0.0)}]
+    set names {}
+    foreach entry [lsort -real -index 0 [dict get $::ladders $family/$vt]] {
+      if {[lindex $entry 0] > $drive} {
+        lappend names [lindex $entry 1]
+      }
+    }
+    return $names
+  }
+  for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
+    set sized [dict create]
+    set misses [transition_misses]
+    foreach name $misses {
+      set inst [data_driver $name]
+      if {$inst eq "" || [dict exists $sized [$inst getName]]} {
+        continue
+      }
+      # replace_cell refuses a cell whose ports differ, so the next one of the family is tried
+      foreach stronger [stronger_cells [[$inst getMaster] getName]] {
+        if {[replace_cell [$inst getName] $stronger]} {
+          dict set sized [$inst getName] $stronger
+          break
+        }
+      }
+    }
+    puts "eco_b0: transition round $round: [llength $misses] pins over the limit, [dict size $sized] drivers sized up"
+    if {![dict size $sized]} {
+      break
     }
   }
-}
-proc stronger_cells {master} {
-  if {![regexp {^(\w+?)x(\d+)(?:p(\d+))?(f?)_ASAP7_75t_(\w+)$} $master -> family whole fraction fast vt] ||
-      ![dict exists $::ladders $family/$vt]} {
-    return {}
-  }
-  set drive [expr {$whole + ($fraction eq "" ? 0.0 : double("0.$fraction")) + ($fast eq "f" ? 0.01 : 0.0)}]
-  set names {}
-  foreach entry [lsort -real -index 0 [dict get $::ladders $family/$vt]] {
-    if {[lindex $entry 0] > $drive} {
-      lappend names [lindex $entry 1]
-    }
-  }
-  return $names
-}
-for {set round 1} {$round <= $::env(ECO_SLEW_ROUNDS)} {incr round} {
-  set sized [dict create]
-  set misses [transition_misses]
-  foreach name $misses {
-    set inst [data_driver $name]
-    if {$inst eq "" || [dict exists $sized [$inst getName]]} {
-      continue
-    }
-    # replace_cell refuses a cell whose ports differ, so the next one of the family is tried
-    foreach stronger [stronger_cells [[$inst getMaster] getName]] {
-      if {[replace_cell [$inst getName] $stronger]} {
-        dict set sized [$inst getName] $stronger
+  repair_design -slew_margin 5 -cap_margin 5
+
+  # Setup lost to the larger input pins, before hold is judged on the final drivers
+  repair_timing -setup -sequence "sizeup,swap" -max_passes 50
+
+  # Hold. Repair buffers a miss's loads only where setup keeps SETUP_CRITICAL, so no endpoint that is
+  # setup-critical gets delay from it.
+  repair_timing -hold -hold_margin $margin -setup_margin $critical -max_buffer_percent 2
+
+  # What repair left are endpoints whose setup is critical, such as SRAM inputs behind the switch. The
+  # delay goes on the nearest pin of the hold path back from the endpoint whose own setup slack keeps
+  # SETUP_CRITICAL with it: a branch that the endpoint's long paths do not pass, so only the short path
+  # slows down. A buffer that takes the branch below SETUP_CRITICAL is taken out again, by its object,
+  # since remove_buffers with a name that matches nothing removes every buffer.
+  set branch_cell [expr {[env_list HOLD_BRANCH_CELL] ne "" ? $::env(HOLD_BRANCH_CELL) : "BUFx2_ASAP7_75t_R"}]
+  proc delay_short_branch {endpoint} {
+    global critical margin branch_cell
+    set added 0
+    for {set step 0} {$step < 4} {incr step} {
+      set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+      if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $margin} {
+        break
+      }
+      set pins [[$path_end path] pins]
+      if {[lindex $pins 0] ne $endpoint} {
+        set pins [lreverse $pins]
+      }
+      set placed 0
+      foreach pin $pins {
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_port] || [sta::is_clock $pin] ||
+            [slack $pin slack_max] < $critical} {
+          continue
+        }
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $pin] -buffer_name hold_branch \
+          -net_name hold_branch_net -location [list [um $x] [um $y]]]
+        if {[slack $pin slack_max] < $critical} {
+          rsz::remove_buffers_cmd [list $buffer]
+          continue
+        }
+        incr added
+        set placed 1
+        break
+      }
+      if {!$placed} {
         break
       }
     }
+    return $added
   }
-  puts "eco_b0: transition round $round: [llength $misses] pins over the limit, [dict size $sized] drivers sized up"
-  if {![dict size $sized]} {
-    break
-  }
-}
-repair_design -slew_margin 5 -cap_margin 5
-
-# Setup lost to the larger input pins, before hold is judged on the final drivers
-repair_timing -setup -sequence "sizeup,swap" -max_passes 50
-
-# Hold. Repair buffers a miss's loads only where setup keeps SETUP_CRITICAL, so no endpoint that is
-# setup-critical gets delay from it.
-repair_timing -hold -hold_margin $margin -setup_margin $critical -max_buffer_percent 2
-
-# What repair left are endpoints whose setup is critical, such as SRAM inputs behind the switch. The
-# delay goes on the nearest pin of the hold path back from the endpoint whose own setup slack keeps
-# SETUP_CRITICAL with it: a branch that the endpoint's long paths do not pass, so only the short path
-# slows down. A buffer that takes the branch below SETUP_CRITICAL is taken out again, by its object,
-# since remove_buffers with a name that matches nothing removes every buffer.
-set branch_cell [expr {[env_list HOLD_BRANCH_CELL] ne "" ? $::env(HOLD_BRANCH_CELL) : "BUFx2_ASAP7_75t_R"}]
-proc delay_short_branch {endpoint} {
-  global critical margin branch_cell
-  set added 0
-  for {set step 0} {$step < 4} {incr step} {
-    set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
-    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $margin} {
-      break
-    }
-    set pins [[$path_end path] pins]
-    if {[lindex $pins 0] ne $endpoint} {
-      set pins [lreverse $pins]
-    }
-    set placed 0
-    foreach pin $pins {
-      if {[get_property $pin direction] ne "input" || [get_property $pin is_port] || [sta::is_clock $pin] ||
-          [slack $pin slack_max] < $critical} {
-        continue
-      }
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      set buffer [insert_buffer -buffer_cell $branch_cell -load_pins [list $pin] -buffer_name hold_branch \
-        -net_name hold_branch_net -location [list [um $x] [um $y]]]
-      if {[slack $pin slack_max] < $critical} {
-        rsz::remove_buffers_cmd [list $buffer]
-        continue
-      }
-      incr added
-      set placed 1
-      break
-    }
-    if {!$placed} {
-      break
+  # The endpoints are taken from the paths first: a path found earlier points into timing data that a
+  # later query or edit can free, and OpenSTA then stops on an assertion in its vertex table.
+  set branch_buffers 0
+  set left {}
+  set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    $path_end pin
+  }]
+  foreach endpoint $endpoints {
+    incr branch_buffers [delay_short_branch $endpoint]
+    if {[slack $endpoint slack_min] < 0} {
+      lappend left [format "%s %.1f ps" [get_full_name $endpoint] [slack $endpoint slack_min]]
     }
   }
-  return $added
-}
-# The endpoints are taken from the paths first: a path found earlier points into timing data that a
-# later query or edit can free, and OpenSTA then stops on an assertion in its vertex table.
-set branch_buffers 0
-set left {}
-set endpoints [lmap path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-  $path_end pin
-}]
-foreach endpoint $endpoints {
-  incr branch_buffers [delay_short_branch $endpoint]
-  if {[slack $endpoint slack_min] < 0} {
-    lappend left [format "%s %.1f ps" [get_full_name $endpoint] [slack $endpoint slack_min]]
+  puts "eco_b0: $branch_buffers delay cells on short branches, [llength $left] hold misses left"
+  foreach line [lrange $left 0 19] {
+    puts "  $line"
   }
-}
-puts "eco_b0: $branch_buffers delay cells on short branches, [llength $left] hold misses left"
-foreach line [lrange $left 0 19] {
-  puts "  $line"
 }
 
 # Endpoints behind the new hold buffers, the ECO's endpoints for the run record
@@ -363,6 +390,23 @@ foreach corner $corners {
 }
 set figures_after [figures]
 puts "eco_b0: B0 $figures_after"
+
+# Hold of every endpoint behind a new hold buffer, before and after the second pass; its worst hold
+# is that of the paths to and from the divided clocks alone
+if {[llength $hold_clocks]} {
+  set report [open $build_dir/6_final.hold_clocks.rpt w]
+  puts $report "hold at the fast corner, paths to and from $hold_clocks"
+  puts $report [format "%-16s %10s %10s" figure before after]
+  puts $report [format "%-16s %10s %10s" "worst hold" [dict get $figures_before hold] [dict get $figures_after hold]]
+  puts $report [format "\n%-70s %9s %9s" endpoint "before" "after"]
+  foreach name [lsort -dictionary [dict keys $touched_endpoints]] {
+    lassign [dict get $slack_before $name] setup_before hold_before
+    puts $report [format "%-70s %9.1f %9.1f" $name $hold_before [slack [dict get $touched_endpoints $name] slack_min]]
+  }
+  close $report
+  puts "eco_b0: worst hold to and from $hold_clocks [dict get $figures_before hold] ps before, [dict get $figures_after hold] ps after (6_final.hold_clocks.rpt)"
+  exit
+}
 
 # Setup and hold of every endpoint behind a new hold buffer, A0 and B0
 set report [open $build_dir/6_final.endpoints.rpt w]

@@ -45,6 +45,11 @@ proc block_region_adjustments {} {
         }
       }
     }
+    if {[env_list CHANNEL_M6_CLOSED] ne ""} {
+      foreach channel [block_channels] {
+        set_global_routing_region_adjustment [lmap value $channel {um $value}] -layer M6 -adjustment 0.667
+      }
+    }
     if {[llength [env_list CHANNEL_LAYERS]]} {
       if {$channels == 0} {
         error "global_route: CHANNEL_LAYERS set, but no channel between two $block copies was found"
@@ -52,4 +57,47 @@ proc block_region_adjustments {} {
       puts "global_route: [env_list CHANNEL_LAYERS] closed in [expr {$channels / [llength [env_list CHANNEL_LAYERS]]}] channels between $block copies"
     }
   }
+}
+
+# CHANNEL_M6_CLOSED closes two M6 tracks in three along the channels between stacked block copies for
+# the detailed route, as over a tile, and the global router counts the third that is left. With every
+# channel track open the result bus ran there on neighbouring tracks, with 16 to 20 fF of coupling to
+# each side and up to 221 ps at its landing buffers at SS, where the same crossing over a tile lands
+# at about 50 ps (run 020). The tracks left open are those of the crossings' pins (floorplan_top.tcl).
+proc block_channels {} {
+  set channels {}
+  foreach name [env_list BLOCKS] {
+    set boxes [lmap inst [block_insts $name] {$inst getBBox}]
+    foreach south $boxes {
+      foreach north $boxes {
+        if {[$south xMin] == [$north xMin] && [$south xMax] == [$north xMax] && [$north yMin] > [$south yMax]} {
+          lappend channels [list [$south xMin] [$south yMax] [$south xMax] [$north yMin]]
+        }
+      }
+    }
+  }
+  return $channels
+}
+proc close_channel_m6 {} {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set grid [$block findTrackGrid $m6]
+  set half [expr {[$m6 getWidth] / 2}]
+  set closures {}
+  foreach channel [block_channels] {
+    lassign $channel x0 y0 x1 y1
+    foreach y [$grid getGridY] {
+      if {$y - $half <= $y0 || $y + $half >= $y1} {
+        continue
+      }
+      if {round(($y - [dbu 0.020]) / double([dbu 0.064])) % 3 != 0} {
+        lappend closures [odb::dbObstruction_create $block $m6 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}]]
+      }
+    }
+  }
+  if {![llength $closures]} {
+    error "close_channel_m6: no M6 track closed, no channel between stacked block copies"
+  }
+  puts "close_channel_m6: [llength $closures] M6 tracks closed in the channels"
+  return $closures
 }
