@@ -325,6 +325,26 @@ tile-eco4: tile-eco3
 	  $(SCRIPTS)/gds.sh $(TILE_ECO4) malambo_tile,\
 	  $(TILE_ECO4)/6_final.odb $(TILE_ECO4)/6_final.gds $(TILE_ECO4)/6_final.spef $(TILE_ECO4)/6_final.v)
 
+# A fifth round for the clock nets over the specification's 60 ps by the extracted parasitics (87.0 ps
+# at SS behind one BUFx16f with ten leaf buffers, run 020): a twin of the driver for half of the loads
+# (ECO_CLOCK_SLEW), then the data rules of the fourth round. Not the final database until signed off.
+TILE_ECO5 := $(TILE)/eco5
+ECO_CLOCK_SLEW := 55
+.PHONY: tile-eco5
+tile-eco5: tile-eco4
+	$(call stage,$(TILE_ECO5),6_final,\
+	  $(TILE_ECO4)/6_final.odb $(TILE_ECO4)/6_final.spef $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/eco.tcl \
+	  $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(TILE_SETTINGS) BUILD_DIR=$(TILE_ECO5) INPUT=$(TILE_ECO4)/6_final.odb SPEF=$(TILE_ECO4)/6_final.spef \
+	  OUTPUT=$(TILE_ECO5)/6_final.odb HOLD_MARGIN=$(HOLD_MARGIN) ECO_REROUTE=nets ECO_WIRE_SLEW=$(ECO_WIRE_SLEW) \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_DRIVER_BUFFER=BUFx6f_ASAP7_75t_L \
+	  TOP_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) LEF_FILES='$(call lefs,$(TILE_SRAMS))',\
+	  $(OPENROAD) $(SCRIPTS)/eco.tcl && \
+	  INPUT=$(TILE_ECO5)/6_final.odb SPEF=$(TILE_ECO5)/6_final.spef $(OPENROAD) $(SCRIPTS)/extract.tcl && \
+	  INPUT=$(TILE_ECO5)/6_final.odb SPEF=$(TILE_ECO5)/6_final.spef STAGE=6_final $(OPENROAD) $(SCRIPTS)/report.tcl && \
+	  $(SCRIPTS)/gds.sh $(TILE_ECO5) malambo_tile,\
+	  $(TILE_ECO5)/6_final.odb $(TILE_ECO5)/6_final.gds $(TILE_ECO5)/6_final.spef $(TILE_ECO5)/6_final.v)
+
 # Each corner's view is written in a session of its own, so that no view takes another corner's
 # delays. The early views of the tile with its clock tree let the top be placed while the tile is
 # routed; the top's clock tree and routing take the routed tile's views. Both abstracts have the same

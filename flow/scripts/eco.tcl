@@ -205,6 +205,68 @@ for {set round 1} {$round <= [expr {[env_list ECO_SLEW_ROUNDS] ne "" ? $::env(EC
   }
 }
 
+# Clock nets whose loads see more than ECO_CLOCK_SLEW ps by the extracted parasitics: the driving
+# buffer gets a twin of its own cell for the half of its loads along the wider side, placed at their
+# centre, as the clock tree stage does on placement estimates (clock_tree.tcl). Twins sit at the same
+# depth, so the tree's balance is kept. After routing, one BUFx16f drove ten leaf buffers of a frame
+# buffer bank group and nine of them saw 70 to 87 ps at SS (run 020).
+if {[env_list ECO_CLOCK_SLEW] ne ""} {
+  set split 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+        ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $iterm $x $y]
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $points] < 4} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -real -index $axis $points]
+    set moved [lrange $points [expr {[llength $points] / 2}] end]
+    set inst [$driver getInst]
+    set name clock_eco_$split
+    set twin [odb::dbInst_create $block [$inst getMaster] "${name}_twin"]
+    set twin_net [odb::dbNet_create $block "${name}_twin_out"]
+    $twin_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $twin_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set x 0
+    set y 0
+    foreach point $moved {
+      lassign $point iterm load_x load_y
+      $iterm disconnect
+      $iterm connect $twin_net
+      incr x [expr {int($load_x) / [llength $moved]}]
+      incr y [expr {int($load_y) / [llength $moved]}]
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    puts "eco: [$net getName]: [format %.1f $worst] ps, [llength $moved] of [llength $points] loads to ${name}_twin"
+    incr split
+  }
+  puts "eco: $split clock nets over $::env(ECO_CLOCK_SLEW) ps split"
+}
+
 # Transition misses that global-route repair left, and those that extraction shows. ECO_SIZE_ONLY
 # leaves repair_design out and lets setup repair only size cells and swap pins: at the top,
 # repair_design and buffering moved buffers off the tiles and lengthened the result wires (run 016)
