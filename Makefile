@@ -215,7 +215,7 @@ tile-place: tile-gpl
 
 tile-cts: tile-place
 	$(call stage,$(TILE),4_cts,\
-	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TILE)/3_place.odb $(TILE_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/port_registers.tcl,\
 	  $(TILE_SETTINGS) INPUT=$(TILE)/3_place.odb OUTPUT=$(TILE)/4_cts.odb \
 	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN),\
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
@@ -460,7 +460,7 @@ top-place: top-gpl
 
 top-cts: top-place $(TOP_VIEWS_TARGET)
 	$(call stage,$(TOP),4_cts,\
-	  $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl,\
+	  $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/port_registers.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
 	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) \

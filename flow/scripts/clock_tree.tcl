@@ -739,48 +739,8 @@ estimate_parasitics -placement
 # delay buffers in front of its clock pin; one that late moves to the clock net within 30 um whose
 # registers arrive nearest the mean, where one is nearer by at least 5 ps. The estimates here are
 # placement ones, so the window is kept below the specification's.
-proc port_register_pins {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    if {[get_full_name $port] ni {scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]]
-  set pins [dict create]
-  foreach end $ends {
-    # a hardened block's clock pin is no port register: delayed as one, the top's first trial clocked
-    # tile_3 some 250 ps late and missed hold at its inputs by 512 ps (run 017)
-    set cell [get_cells -quiet -of_objects $end]
-    if {$cell eq "" || [string match fake* [get_property $cell ref_name]] ||
-        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin is_register_clock]} {
-        dict set pins [get_full_name $pin] $pin
-      }
-    }
-  }
-  return [dict values $pins]
-}
-proc clock_means {} {
-  set sums [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match fake* [get_property $cell ref_name]] || ![llength [get_property $pin clocks]]} {
-      continue
-    }
-    set clock [get_name [lindex [get_property $pin clocks] 0]]
-    dict incr counts $clock
-    dict set sums $clock [expr {[expr {[dict exists $sums $clock] ? [dict get $sums $clock] : 0.0}] + [get_property $pin arrival_max_rise]}]
-  }
-  set means [dict create]
-  dict for {clock sum} $sums {
-    dict set means $clock [expr {$sum / [dict get $counts $clock]}]
-  }
-  return $means
-}
+source [file dirname [info script]]/port_registers.tcl
+
 # The clock gate or port above a clock net, up through the tree's buffers: a register moves only
 # between nets under the same one
 proc gate_of {net} {

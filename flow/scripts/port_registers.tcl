@@ -1,7 +1,8 @@
 # Port registers on a routed level, against their clock's mean arrival
 
-# The registers behind the input ports and ahead of the output ports (scan_en aside), by clock pin;
-# a hardened block's clock pin is none
+# The registers behind the input ports and ahead of the output ports (scan_en aside), by clock pin.
+# A hardened block's clock pin is none: delayed as one, the top's first trial clocked tile_3 some
+# 250 ps late and missed hold at its inputs by 512 ps (run 017).
 proc port_register_pins {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
