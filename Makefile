@@ -463,7 +463,7 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 	  $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/port_registers.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
 	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
-	  SETUP_PASSES=$(TOP_SETUP_PASSES) \
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) PORT_CHAIN_BUFFER_PS=21 \
 	  MOVE_LATE_GATES=1 HOLD_UNREPAIRED_CLOCKS=axil_clk,\
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
 	  $(TOP)/4_cts.odb)
@@ -475,9 +475,9 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 # for one track at the west tiles' edge) and 12 cleared them in two minutes (run 018)
 # The M6 region one gcell wider at the tiles' west and east edges, and M2 to M4 closed in the channels
 # between the tiles, so that the buses that cross to the die's edges keep M6 (grt_regions.tcl, run 019)
-# Two M6 tracks in three closed along those channels for the detailed route, as over a tile, so that
-# the result bus does not run there on neighbouring tracks (grt_regions.tcl, run 020)
-TOP_CHANNEL_M6 := CHANNEL_M6_CLOSED=1
+# Two M6 tracks in three closed along the east channel for the detailed route, as over a tile, so
+# that the result bus does not run there on neighbouring tracks (grt_regions.tcl, runs 020 and 021)
+TOP_CHANNEL_M6 := CHANNEL_M6_CLOSED=east
 TOP_GRT_REGIONS := GRT_EDGE_MARGIN=0.6 CHANNEL_LAYERS='M2 M3 M4' $(TOP_CHANNEL_M6)
 top-grt: top-cts
 	$(call stage,$(TOP),5_grt,\
@@ -498,7 +498,7 @@ top-hold: top-grt
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_hold.odb CORNERS=fast \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
-	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS),\
+	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1,\
 	  $(OPENROAD) $(SCRIPTS)/hold_fast.tcl,\
 	  $(TOP)/5_hold.odb)
 

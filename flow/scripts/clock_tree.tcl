@@ -758,6 +758,10 @@ proc gate_of {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 set window [expr {[env_list PORT_REGISTER_WINDOW] ne "" ? $::env(PORT_REGISTER_WINDOW) : 20.0}]
+# Delay counted for each buffer of a chain (ps). The top's chain buffers take 21.4 ps each at SS on
+# placement estimates, and counted at 15 ps the result registers with three of them stood 22.7 to
+# 44.7 ps behind the mean by the end of this stage (run 021).
+set chain_step [expr {[env_list PORT_CHAIN_BUFFER_PS] ne "" ? $::env(PORT_CHAIN_BUFFER_PS) : 15.0}]
 set means [clock_means]
 # clock nets with register loads, by driver location
 set leaf_nets {}
@@ -799,7 +803,7 @@ foreach pin [port_register_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$offset < -$window} {
     incr early
-    set length [expr {max(1, round(-$offset / 15.0))}]
+    set length [expr {max(1, round(-$offset / $chain_step))}]
     set_delay_chain $iterm [$iterm getNet] {} $length "port_register_$early"
   } elseif {$offset > $window} {
     incr late

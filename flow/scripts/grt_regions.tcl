@@ -46,7 +46,7 @@ proc block_region_adjustments {} {
       }
     }
     if {[env_list CHANNEL_M6_CLOSED] ne ""} {
-      foreach channel [block_channels] {
+      foreach channel [closed_channels] {
         set_global_routing_region_adjustment [lmap value $channel {um $value}] -layer M6 -adjustment 0.667
       }
     }
@@ -59,11 +59,14 @@ proc block_region_adjustments {} {
   }
 }
 
-# CHANNEL_M6_CLOSED closes two M6 tracks in three along the channels between stacked block copies for
-# the detailed route, as over a tile, and the global router counts the third that is left. With every
-# channel track open the result bus ran there on neighbouring tracks, with 16 to 20 fF of coupling to
-# each side and up to 221 ps at its landing buffers at SS, where the same crossing over a tile lands
-# at about 50 ps (run 020). The tracks left open are those of the crossings' pins (floorplan_top.tcl).
+# CHANNEL_M6_CLOSED closes two M6 tracks in three along the channels between stacked block copies on
+# the sides of the die that it lists (west, east) for the detailed route, as over a tile, and the
+# global router counts the third that is left. With every channel track open the result bus ran along
+# the east channel on neighbouring tracks, with 16 to 20 fF of coupling to each side and up to 221 ps
+# at its landing buffers at SS, where the same crossing over a tile lands at about 50 ps (run 020).
+# The west channel stays open: closed, its mouth at the west edge, where fab_clk and the stream buses
+# enter, overflowed in nine gcells (run 021). The tracks left open are those of the crossings' pins
+# (floorplan_top.tcl).
 proc block_channels {} {
   set channels {}
   foreach name [env_list BLOCKS] {
@@ -78,13 +81,25 @@ proc block_channels {} {
   }
   return $channels
 }
+proc closed_channels {} {
+  set die [[ord::get_db_block] getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set channels {}
+  foreach channel [block_channels] {
+    lassign $channel x0 y0 x1 y1
+    if {[expr {($x0 + $x1) / 2 > $middle ? "east" : "west"}] in [env_list CHANNEL_M6_CLOSED]} {
+      lappend channels $channel
+    }
+  }
+  return $channels
+}
 proc close_channel_m6 {} {
   set block [ord::get_db_block]
   set m6 [[[ord::get_db] getTech] findLayer M6]
   set grid [$block findTrackGrid $m6]
   set half [expr {[$m6 getWidth] / 2}]
   set closures {}
-  foreach channel [block_channels] {
+  foreach channel [closed_channels] {
     lassign $channel x0 y0 x1 y1
     foreach y [$grid getGridY] {
       if {$y - $half <= $y0 || $y + $half >= $y1} {

@@ -36,8 +36,23 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 puts "hold_fast: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells added"
 legalize
-global_route -end_incremental -congestion_report_file $build_dir/5_hold.incremental.rpt \
-  {*}[env_list GLOBAL_ROUTE_ARGS]
+# The incremental route stopped once on a spine net with GRT-0183 (heap underflow in the 3D maze
+# route, run 021). The whole design is then routed globally again, which changes its wires (hold -18.2
+# ps at FF after the repair in that run), so hold is repaired once more on the new wires.
+set attempt 0
+while {[catch {global_route -end_incremental -congestion_report_file $build_dir/5_hold.incremental.rpt \
+      {*}[env_list GLOBAL_ROUTE_ARGS]} message]} {
+  if {[incr attempt] > 2} {
+    error "hold_fast: incremental global route stopped again: $message"
+  }
+  puts "hold_fast: incremental global route stopped ($message), routing every net again"
+  global_route -congestion_report_file $build_dir/5_hold.congestion.rpt {*}[env_list GLOBAL_ROUTE_ARGS] \
+    {*}[expr {[env_list RESISTANCE_AWARE] eq "1" ? "-resistance_aware" : ""}]
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+  legalize
+}
 
 check_placement -verbose
 global_connect
