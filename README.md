@@ -15,6 +15,11 @@ The routed tile of run 006 is in runs/tile_routed.png.
 
 Neither level is **signed off**. Figures of this section come from run 020
 (runs/020_wire_cuts_result_pins.rst), with the flow and configuration of the commit that records it.
+Since then the AXI4-Lite slave's BVALID and RVALID are gated with its synchronized reset (commit
+67b301b, run 021), so run 020's top no longer matches the RTL and its figures are those of the old
+layout. Run 021 (runs/021_axil_reset_rebuild.rst) rebuilt the tile from an empty build folder, which
+repeats run 020's stages exactly, and took the top on the mended RTL through its hold stage; the new
+top has not yet been routed, repaired or signed off.
 The tile's final database is its fourth repair round on the routed tile of run 017 (`make tile-eco4`,
 `build/malambo_tile/eco4/6_final`): `signoff run signoff/malambo_tile.toml --record` gives
 **SIGNOFF PASS** (28 checks pass, among them setup +1.5 ps at SS, hold +7.6 ps at FF, transition
@@ -81,6 +86,13 @@ typical-only views, and the top's timing on the tile's Liberty views.
 
 ## What is open
 
+- The top on the mended RTL (run 021): detailed route, final and repair stages, sign-off, flat timing,
+  scan shift and the project's checks; then B0 at both levels. The B0 top's second pass (hold to and
+  from `axil_clk` at FF alone with 10 ps of uncertainty) is written and has not run, so its before
+  and after figures are not measured.
+- `STATUS` shows every tile busy in the first three core cycles after a core reset (doc/interface.rst,
+  AXI4-Lite), so the first read after the reset can see the busy bits; left in the RTL as it is.
+
 - The tile (run 020): the sign-off command passes, but the tile is not signed off while two of its
   own figures on the final database fail (`scripts/clock_report.tcl` on sign-off's parasitics):
   clock-net transition 87.0 ps at SS on 16 of 10,460 clock pins, where one BUFx16f drives ten leaf
@@ -96,12 +108,14 @@ typical-only views, and the top's timing on the tile's Liberty views.
   misses above, each in `signoff/pending`. The 24 violations of the route and the 11 after the repair
   stage, and the LVS short, sit in one cluster of configuration nets against the supply stacks beside
   the store (item 7 of run 016, not worked on). 28 result crossings still land over 120 ps: they run
-  along the channel between the east tiles on neighbouring M6 tracks; a stage that closes two
-  channel tracks in three for one route (`make top-eco2`, `flow/scripts/eco_channels.tcl`) was
-  started and stopped for memory, and has no result. 37 spine pins behind landing buffers were left
-  by the repair stage, whose sizing skips every crossing buffer by name. The result registers'
-  clock delay buffers overshoot the mean by up to 66 ps. The top's IR drop (2.745%/3.490%) was not
-  traced. The project's figures (`scripts/project_checks.sh`, 17 pass, 12 fail, all listed): the top's
+  along the channel between the east tiles on neighbouring M6 tracks. 37 spine pins behind landing
+  buffers were left by the repair stage, whose sizing skipped every crossing buffer by name. The
+  result registers' clock delay buffers overshoot the mean by up to 66 ps. The top's IR drop
+  (2.745%/3.490%) was not traced. The flow of run 021 answers the first three: the top's routes close
+  two M6 tracks in three along the east channel, the repair stage sizes landing buffers and takes
+  chain buffers out of late port registers where setup allows, and the clock tree counts 21 ps per
+  chain buffer (no result register more than 28.8 ps from the mean at global route); none of it is
+  yet measured on a routed top. The project's figures (`scripts/project_checks.sh`, 17 pass, 12 fail, all listed): the top's
   clock transition 76.6 ps at SS on 2 pins, its port-register spread 66.1 ps, flat timing setup
   -13.5 ps at `scan_out[1]` from inside tile_3 and hold -4.1 ps at FF from `scan_in[2]` (sign-off
   with the tile's Liberty view meets both), and the IR sum; the top's SRAM clock lead now passes
@@ -222,11 +236,15 @@ fixed thread count (`THREADS`, 8 by default).
 | `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again (run 019) |
 | `make tile-eco4` | a fourth round: a pin whose transition is its wire's has the wire cut at its midpoint, the rest sized: the tile's final database, `build/malambo_tile/eco4/6_final` (run 020, SIGNOFF PASS) |
 | `make top-eco` | the top's repair on its routed database by sizing and hold buffers only: the top's final database, `build/malambo_top/eco/6_final` (run 020) |
-| `make top-eco2` | the wires along the channels between stacked tiles routed again on one M6 track in three (started in run 020, no result yet) |
+| `make tile-eco5` | a fifth round that gives a clock net over 55 ps by the extracted parasitics a twin driver for half its loads (written, not yet run; not the final database) |
+| `make tile-b0`, `make top-b0` | the B0 ECO on each level's final database; the top's runs twice, the second pass repairing hold to and from `axil_clk` at FF alone (not yet run) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
 
 The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 24 minutes on 15
-cores alone, 38 minutes beside other runs; 19 steps passed and none failed on 102484b, from an empty
-clone with an empty HOME).
+cores alone, 38 minutes beside other runs; 21 steps passed and none failed on b7764a9, from a clone
+with an empty HOME beside the tile's repair stage).
+
+`flow/scripts/eco_channels.tcl` is not part of the build: it ran as `make top-eco2` at commit 7d6477d
+on run 020's top, and the top's own routes now close the east channel's tracks (`CHANNEL_M6_CLOSED`).
