@@ -544,6 +544,9 @@ TOP_ECO := $(TOP)/eco
 # Port registers further than this (ps) behind their clock's mean lose delay buffers from their clock
 # pin's chain where their setup allows, within the specification's 30 ps (port_registers.tcl)
 PORT_REGISTER_LATE := 25
+# Hold margin of the top's repair: flat timing over both levels timed the input paths about 5 ps
+# shorter than sign-off on the tile's views (-4.1 ps at FF from scan_in[2] against +1.3 ps, run 020)
+TOP_ECO_HOLD_MARGIN := 10
 # the top's final database: the repair stage (run 020); the hand-off, B0 and sign-off take it
 TOP_FINAL := $(TOP_ECO)
 top-eco: top-final
@@ -552,7 +555,7 @@ top-eco: top-final
 	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/extract.tcl \
 	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
-	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
+	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
 	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
