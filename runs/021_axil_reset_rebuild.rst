@@ -41,9 +41,13 @@ The tile's RTL and flow are those of run 020, and the rebuild repeats its stages
     stage            run 021                                    earlier record
     6_final          setup -16.2 ps (TNS -167.5), hold -4.9 ps FF   017: -16.2 ps, -4.9 ps
     eco              315 cells, setup -2.8 ps, hold +3.3 ps FF        018r: 315 cells, -2.8, +3.3
+    eco2             553 cells, setup +1.4 ps, hold +7.6 ps FF        019: 553 cells, +1.4 (sign-off)
+    eco3             16 cells, setup +1.3 ps, hold +7.4 ps FF         019: +1.3, +7.4 (sign-off)
+    eco4             4 cells, setup +1.5 ps, hold +7.6 ps FF          020: +1.5, +7.6 (sign-off PASS)
 
 Stage times: synthesis 175 s, clock tree 957 s, global route 1,173 s, detailed route 3,449 s (peak
-28.5 GB), final 324 s, first repair round 4,339 s (beside the top's stages).
+28.5 GB), final 324 s, first repair round 4,339 s (beside the top's stages), second 3,833 s, third 1,833 s, fourth 2,043 s. The fourth round's database is again the tile's final one, and its views
+are written (``make tile-abstract``). It was not signed off again in this run.
 
 Top: rebuilt to the hold stage
 ------------------------------

@@ -341,6 +341,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 0
      - 
      - 24 (route), 11 (repair; sign-off 11)
+   * - 021
+     - tile
+     - 31cf132
+     - rebuilt from an empty build folder through the fourth repair round (``make tile-eco4``) and its views; each stage repeats runs 017 to 020
+     - -16.2 (final), -2.8 (eco), +1.5 (eco4)
+     - -167.5 (final), -3.9 (eco), 0 (eco4)
+     - -4.9 (FF, final), +3.3 (FF, eco), +7.6 (FF, eco4)
+     - 
+     - 
+     - 0 (router, route and eco)
+   * - 021
+     - top
+     - 31cf132
+     - the mended RTL synthesized and taken to the hold stage; chains at 21 ps a buffer, east channel's M6 two tracks in three closed
+     - -58.0 (4_cts), +0.4 (5_grt)
+     - 0.0 (5_grt)
+     - +5.1 (FF, 5_grt), +5.0 (FF, 5_hold)
+     - 0
+     - 
+     - not routed
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

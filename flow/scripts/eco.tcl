@@ -231,7 +231,38 @@ if {[env_list ECO_CLOCK_SLEW] ne ""} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
       }
     }
-    if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $points] < 4} {
+    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    # With fewer than four loads, a repeater of the driver's cell halfway to their centre instead
+    if {[llength $points] < 4} {
+      set inst [$driver getInst]
+      lassign [$inst getLocation] driver_x driver_y
+      set x 0
+      set y 0
+      foreach point $points {
+        lassign $point iterm load_x load_y
+        incr x [expr {int($load_x) / [llength $points]}]
+        incr y [expr {int($load_y) / [llength $points]}]
+      }
+      set name clock_eco_$split
+      set repeater [odb::dbInst_create $block [$inst getMaster] "${name}_repeater"]
+      set out [odb::dbNet_create $block "${name}_repeater_out"]
+      $out setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $out setNonDefaultRule [$net getNonDefaultRule]
+      }
+      foreach point $points {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $out
+      $repeater setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+      $repeater setPlacementStatus PLACED
+      puts "eco: [$net getName]: [format %.1f $worst] ps, ${name}_repeater halfway to its [llength $points] loads"
+      incr split
       continue
     }
     set xs [lmap point $points {lindex $point 1}]
@@ -259,12 +290,19 @@ if {[env_list ECO_CLOCK_SLEW] ne ""} {
       incr x [expr {int($load_x) / [llength $moved]}]
       incr y [expr {int($load_y) / [llength $moved]}]
     }
+    # beside a driver fed from a port or a clock gate, whose input wire has no other driver (clock_tree.tcl)
+    set input [[$inst findITerm A] getNet]
+    set source [$input getFirstOutput]
+    if {[$input getBTerms] ne {} ||
+        ($source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]])} {
+      lassign [$inst getLocation] x y
+    }
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     puts "eco: [$net getName]: [format %.1f $worst] ps, [llength $moved] of [llength $points] loads to ${name}_twin"
     incr split
   }
-  puts "eco: $split clock nets over $::env(ECO_CLOCK_SLEW) ps split"
+  puts "eco: $split clock nets over $::env(ECO_CLOCK_SLEW) ps split or repeated"
 }
 
 # Transition misses that global-route repair left, and those that extraction shows. ECO_SIZE_ONLY
