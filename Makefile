@@ -539,9 +539,9 @@ top-final: top-route tile-abstract
 # them too left 37 spine pins behind them over the limit in run 020). Only the touched nets, their
 # neighbours' and those in the detailed route's violations are routed again, and the route ends at the
 # same pass as the top's own. Hold to and from axil_clk is left, as in the stages that load both
-# corners (hold_fast.tcl). Clock nets over 55 ps get a twin driver or a repeater (ECO_CLOCK_SLEW): on
-# global-route parasitics the new top's fenced tready_block register sees 98.5 ps and the port
-# registers' branch repeater 78.5 ps (run 021).
+# corners (hold_fast.tcl). Clock nets over 55 ps get a twin driver, or with one load a larger one
+# (ECO_CLOCK_SLEW): on global-route parasitics the new top's fenced tready_block register sees
+# 98.5 ps and the port registers' branch repeater 78.5 ps (run 021).
 TOP_ECO := $(TOP)/eco
 # Port registers further than this (ps) behind their clock's mean lose delay buffers from their clock
 # pin's chain where their setup allows, within the specification's 30 ps (port_registers.tcl)

@@ -234,35 +234,16 @@ if {[env_list ECO_CLOCK_SLEW] ne ""} {
     if {$worst <= $::env(ECO_CLOCK_SLEW)} {
       continue
     }
-    # With fewer than four loads, a repeater of the driver's cell halfway to their centre instead
-    if {[llength $points] < 4} {
-      set inst [$driver getInst]
-      lassign [$inst getLocation] driver_x driver_y
-      set x 0
-      set y 0
-      foreach point $points {
-        lassign $point iterm load_x load_y
-        incr x [expr {int($load_x) / [llength $points]}]
-        incr y [expr {int($load_y) / [llength $points]}]
+    # A driver of a single load is sized up instead: a repeater would add its delay to that branch
+    # of the balanced tree
+    set inst [$driver getInst]
+    if {[llength $points] == 1} {
+      set bigger [next_size [[$inst getMaster] getName]]
+      if {$bigger ne ""} {
+        replace_cell [$inst getName] $bigger
+        puts "eco: [$net getName]: [format %.1f $worst] ps, [$inst getName] sized to $bigger"
+        incr split
       }
-      set name clock_eco_$split
-      set repeater [odb::dbInst_create $block [$inst getMaster] "${name}_repeater"]
-      set out [odb::dbNet_create $block "${name}_repeater_out"]
-      $out setSigType CLOCK
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $out setNonDefaultRule [$net getNonDefaultRule]
-      }
-      foreach point $points {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $out
-      }
-      [$repeater findITerm A] connect $net
-      [$repeater findITerm Y] connect $out
-      $repeater setLocation [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
-      $repeater setPlacementStatus PLACED
-      puts "eco: [$net getName]: [format %.1f $worst] ps, ${name}_repeater halfway to its [llength $points] loads"
-      incr split
       continue
     }
     set xs [lmap point $points {lindex $point 1}]
@@ -271,7 +252,6 @@ if {[env_list ECO_CLOCK_SLEW] ne ""} {
       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set points [lsort -real -index $axis $points]
     set moved [lrange $points [expr {[llength $points] / 2}] end]
-    set inst [$driver getInst]
     set name clock_eco_$split
     set twin [odb::dbInst_create $block [$inst getMaster] "${name}_twin"]
     set twin_net [odb::dbNet_create $block "${name}_twin_out"]
@@ -302,7 +282,7 @@ if {[env_list ECO_CLOCK_SLEW] ne ""} {
     puts "eco: [$net getName]: [format %.1f $worst] ps, [llength $moved] of [llength $points] loads to ${name}_twin"
     incr split
   }
-  puts "eco: $split clock nets over $::env(ECO_CLOCK_SLEW) ps split or repeated"
+  puts "eco: $split clock nets over $::env(ECO_CLOCK_SLEW) ps split or their driver sized"
 }
 
 # Transition misses that global-route repair left, and those that extraction shows. ECO_SIZE_ONLY
