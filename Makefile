@@ -327,7 +327,9 @@ tile-eco4: tile-eco3
 
 # A fifth round for the clock nets over the specification's 60 ps by the extracted parasitics (87.0 ps
 # at SS behind one BUFx16f with ten leaf buffers, run 020): a twin of the driver for half of the loads
-# (ECO_CLOCK_SLEW), then the data rules of the fourth round. Not the final database until signed off.
+# (ECO_CLOCK_SLEW), then the data rules of the fourth round. Run 021's result fails (twins at their
+# loads' centre lengthened the nets above them to 249 ps, hold -113.9 ps at FF), so it is not the
+# final database.
 TILE_ECO5 := $(TILE)/eco5
 ECO_CLOCK_SLEW := 55
 .PHONY: tile-eco5
@@ -539,9 +541,9 @@ top-final: top-route tile-abstract
 # them too left 37 spine pins behind them over the limit in run 020). Only the touched nets, their
 # neighbours' and those in the detailed route's violations are routed again, and the route ends at the
 # same pass as the top's own. Hold to and from axil_clk is left, as in the stages that load both
-# corners (hold_fast.tcl). Clock nets over 55 ps get a twin driver, or with one load a larger one
-# (ECO_CLOCK_SLEW): on global-route parasitics the new top's fenced tready_block register sees
-# 98.5 ps and the port registers' branch repeater 78.5 ps (run 021).
+# corners (hold_fast.tcl). The clock-net repair (ECO_CLOCK_SLEW) is left out until it keeps hold on
+# the tile (run 021), although on global-route parasitics the new top's fenced tready_block register
+# sees 98.5 ps and the port registers' branch repeater 78.5 ps.
 TOP_ECO := $(TOP)/eco
 # Port registers further than this (ps) behind their clock's mean lose delay buffers from their clock
 # pin's chain where their setup allows, within the specification's 30 ps (port_registers.tcl)
@@ -558,7 +560,7 @@ top-eco: top-final
 	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
-	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \

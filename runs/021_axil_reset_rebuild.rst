@@ -49,6 +49,43 @@ Stage times: synthesis 175 s, clock tree 957 s, global route 1,173 s, detailed r
 28.5 GB), final 324 s, first repair round 4,339 s (beside the top's stages), second 3,833 s, third 1,833 s, fourth 2,043 s. The fourth round's database is again the tile's final one, and its views
 are written (``make tile-abstract``). It was not signed off again in this run.
 
+Tile: clock-net repair (fifth round)
+------------------------------------
+
+The project's clock report on the rebuilt fourth round with the flow's extraction gives what run
+020's sign-off parasitics gave: clock-net transition 87.0 ps at SS on 16 of 10,460 pins
+(``clkbuf_leaf_16_frames/bank_group[3].banks/gated_clk/A``) and SRAM clock lead -4.0 ps at
+``bank_group[3].bank[3]`` wclk, where 7 SRAM clock pins are under 30 ps. ``make tile-eco5`` gives
+every buffered clock net over 55 ps by the extracted parasitics a twin of its driver for half of its
+loads, at their centre (a driver fed from a port or clock gate keeps its twin beside it; a driver of
+a single load is sized up, since a repeater would add its delay to that branch). Its first start
+repeated two nets of two loads, one of them a delay net of the tree, and was stopped for that. The run:
+
+::
+
+    eco: clknet_1_1__leaf_frames/bank_group[3].banks/gated_clk: 88.0 ps, 5 of 10 loads to clock_eco_4_twin
+    eco: 9 clock nets over 55 ps split or their driver sized
+    [INFO RSZ-0046] Found 242 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 298 hold buffers.
+    eco: 325 cells added, resized or moved, 1473 nets routed again
+
+The detailed route ended with no violation (1,977 s), but the stage's own report fails:
+
+::
+
+    setup WNS (slow)       0.1 ps
+    hold WNS (fast)        -113.9 ps
+    clock_eco_8_twin/A                    120.00  248.77 -128.77 (VIOLATED)
+    clock_split_0_17_twin/A               120.00  243.28 -123.28 (VIOLATED)
+    hold10995/A                           120.00  362.98 -242.98 (VIOLATED)
+
+A twin placed at the centre of its loads lengthens the net above it, whose wire was routed for the
+old driver alone, so the twins' own inputs now see up to 249 ps; and the hold repair ran on the old
+extraction, where the new clock nets had no parasitics, so its buffers were sized for clocks that
+the routed twins then changed. The fifth round is not taken: the tile's final database stays
+``eco4/6_final``. A next attempt should put each twin beside its driver, as the clock tree stage
+does for gate-fed drivers, and judge hold on an extraction made after the split.
+
 Top: rebuilt to the hold stage
 ------------------------------
 
@@ -117,6 +154,6 @@ Not run here
 ------------
 
 The top's detailed route, final and repair stages, its sign-off, flat timing, scan shift and the
-project's checks; the B0 stages at both levels; the tile's fifth repair round (``make tile-eco5``,
-clock nets) and a sign-off of the rebuilt tile. The B0 top's second pass (hold to and from
+project's checks; the B0 stages at both levels; a sign-off of the rebuilt tile or of its fifth
+round. The B0 top's second pass (hold to and from
 ``axil_clk`` at FF alone) is written and not yet run, so the hold figures it is to give are not here.

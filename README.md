@@ -90,6 +90,10 @@ typical-only views, and the top's timing on the tile's Liberty views.
   scan shift and the project's checks; then B0 at both levels. The B0 top's second pass (hold to and
   from `axil_clk` at FF alone with 10 ps of uncertainty) is written and has not run, so its before
   and after figures are not measured.
+- The tile's clock-net transition (87.0 ps) and SRAM clock lead (-4.0 ps) after the clock-net repair
+  of run 021 (`make tile-eco5`) failed: twins at their loads' centre lengthened the nets above them
+  (249 ps at their inputs) and hold ended at -113.9 ps at FF. The next attempt keeps each twin beside
+  its driver and repairs hold on an extraction made after the split.
 - `STATUS` shows every tile busy in the first three core cycles after a core reset (doc/interface.rst,
   AXI4-Lite), so the first read after the reset can see the busy bits; left in the RTL as it is.
 
@@ -236,7 +240,7 @@ fixed thread count (`THREADS`, 8 by default).
 | `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again (run 019) |
 | `make tile-eco4` | a fourth round: a pin whose transition is its wire's has the wire cut at its midpoint, the rest sized: the tile's final database, `build/malambo_tile/eco4/6_final` (run 020, SIGNOFF PASS) |
 | `make top-eco` | the top's repair on its routed database by sizing and hold buffers only: the top's final database, `build/malambo_top/eco/6_final` (run 020) |
-| `make tile-eco5` | a fifth round that gives a clock net over 55 ps by the extracted parasitics a twin driver for half its loads (written, not yet run; not the final database) |
+| `make tile-eco5` | a fifth round that gives a clock net over 55 ps by the extracted parasitics a twin driver for half its loads; its run 021 result fails (hold -113.9 ps at FF, twins' inputs at 249 ps) and is not the final database |
 | `make tile-b0`, `make top-b0` | the B0 ECO on each level's final database; the top's runs twice, the second pass repairing hold to and from `axil_clk` at FF alone (not yet run) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
