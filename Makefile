@@ -540,8 +540,10 @@ top-final: top-route tile-abstract
 # shorten the wire; the landing buffers are sized like any other driver (a pattern of names that took
 # them too left 37 spine pins behind them over the limit in run 020). Only the touched nets, their
 # neighbours' and those in the detailed route's violations are routed again, and the route ends at the
-# same pass as the top's own. Hold to and from axil_clk is left, as in the stages that load both
-# corners (hold_fast.tcl). The clock-net repair (ECO_CLOCK_SLEW) is left out until it keeps hold on
+# same pass as the top's own. Where the route's violations lie against a supply via stack on M2 to M5,
+# that stack is taken out first (ECO_CUT_STACKS): all 14 of run 022's route are signal wires against
+# the 3-cut landings of the stacks from the M7 straps to the spine's rails. Hold to and from axil_clk
+# is left, as in the stages that load both corners (hold_fast.tcl). The clock-net repair (ECO_CLOCK_SLEW) is left out until it keeps hold on
 # the tile (run 021), although on global-route parasitics the new top's fenced tready_block register
 # sees 98.5 ps and the port registers' branch repeater 78.5 ps.
 TOP_ECO := $(TOP)/eco
@@ -551,6 +553,9 @@ PORT_REGISTER_LATE := 25
 # Hold margin of the top's repair: flat timing over both levels timed the input paths about 5 ps
 # shorter than sign-off on the tile's views (-4.1 ps at FF from scan_in[2] against +1.3 ps, run 020)
 TOP_ECO_HOLD_MARGIN := 10
+# Cells whose pin lost its access points in the stage's detailed route (DRT-1231, run 022): their nets
+# and their neighbours' are routed again from the start
+TOP_ECO_ACCESS_INSTS := configuration/rdata_q[7]$$_DFFE_PP_
 # the top's final database: the repair stage (run 020); the hand-off, B0 and sign-off take it
 TOP_FINAL := $(TOP_ECO)
 top-eco: top-final
@@ -560,7 +565,7 @@ top-eco: top-final
 	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
 	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
-	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 ECO_CUT_STACKS=1 ECO_ACCESS_INSTS='$(TOP_ECO_ACCESS_INSTS)' $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \
@@ -582,7 +587,7 @@ SETUP_CRITICAL := 30
 b0_sdc = mkdir -p $(B0_SDC) && for mode in func shift; do \
     patch -s -o - constraints/$(1).$$mode.sdc eco/$(1).$$mode.sdc.patch > $(B0_SDC)/$(1).$$mode.sdc || exit 1; done
 
-.PHONY: tile-b0 tile-b0-abstract top-b0
+.PHONY: tile-b0 tile-b0-abstract top-b0 top-b0-hold-a0
 
 tile-b0: tile-eco4
 	$(call stage,$(TILE_B0),6_final,\
@@ -630,6 +635,23 @@ top-b0: top-eco tile-b0-abstract
 	  $(SCRIPTS)/gds.sh $(TOP_B0) malambo_top $(TILE_B0)/6_final.gds,\
 	  $(TOP_B0)/6_final.odb $(TOP_B0)/6_final.gds $(TOP_B0)/6_final.spef $(TOP_B0)/6_final.v \
 	  $(TOP_B0_SIZED)/6_final.endpoints.rpt $(TOP_B0)/6_final.hold_clocks.rpt)
+
+# The second pass of top-b0 alone on the A0 top's final database, with the B0 SDC and the A0 tile's
+# views: hold at FF to and from axil_clk with B0's 10 ps of uncertainty, before and after its repair
+# (6_final.hold_clocks.rpt), while the B0 tile is not built. A measurement; nothing takes its database.
+TOP_B0_HOLD_A0 := $(TOP)/b0_hold_a0
+top-b0-hold-a0: top-eco
+	$(call stage,$(TOP_B0_HOLD_A0),6_final,\
+	  $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(TILE_VIEWS) constraints/malambo_top.*.sdc \
+	  eco/malambo_top.*.patch $(COMMON_TCL) $(SCRIPTS)/eco_b0.tcl,\
+	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_B0_HOLD_A0) SDC_FILE=$(B0_SDC)/malambo_top.func.sdc \
+	  INPUT=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef OUTPUT=$(TOP_B0_HOLD_A0)/6_final.odb \
+	  HOLD_MARGIN=$(HOLD_MARGIN) SETUP_CRITICAL=$(SETUP_CRITICAL) CORNERS=fast B0_HOLD_CLOCKS=axil_clk \
+	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) LAYER_ADJUSTMENT=0.10 \
+	  GLOBAL_ROUTE_ARGS='-allow_congestion' LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
+	  $(call b0_sdc,malambo_top) && \
+	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco_b0.tcl,\
+	  $(TOP_B0_HOLD_A0)/6_final.odb $(TOP_B0_HOLD_A0)/6_final.hold_clocks.rpt)
 
 # Hand-off views of both levels
 HANDOFF := build/handoff

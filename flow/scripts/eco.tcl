@@ -379,6 +379,27 @@ proc add_neighbour_nets {inst} {
 foreach inst $added {
   add_neighbour_nets $inst
 }
+# ECO_ACCESS_INSTS: cells on which an earlier run of this stage stopped with DRT-1231; their nets and
+# their neighbours' are routed again from the start, since a second detailed route in one session does
+# not take up the first's state (run 022's top: 2,709 violations after the first pass, then 18,025
+# after the restart and still 1,976 nine passes on)
+foreach name [env_list ECO_ACCESS_INSTS] {
+  # names as the netlist writes them; the database keeps bus brackets escaped
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: ECO_ACCESS_INSTS names $name, which is not in the database"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  add_neighbour_nets $inst
+}
 # ECO_REROUTE=all routes every signal net again from its guides; ECO_REROUTE=data does so but keeps
 # the wires of the clock nets whose pins did not change: with every clock net routed again, the second
 # round of run 008 clocked an SRAM 72 ps after its input register at FF and lost 25.7 ps of hold there
@@ -433,6 +454,60 @@ if {[env_list ROUTE_DRC] ne ""} {
     }
   }
   puts "eco: $violated nets in the route's violations routed again, $unruled of them without their non-default rule"
+  # ECO_CUT_STACKS: a violation against VDD or VSS on M2 to M5 sits at a via stack from an M7 strap
+  # down to a row's M2 rail, whose 3-cut landings are wider than an M3 track (the top's spine, beside
+  # the store's SRAMs: item 7 of run 016, 14 violations in run 022's route). That stack goes: every
+  # supply shape centred within the stack's M6-M7 via in x and its rail in y, but not the rail or the
+  # strap. The rail keeps the stacks of its other straps.
+  if {[env_list ECO_CUT_STACKS] ne ""} {
+    set cut 0
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry [lrange [split [string map {"violation type:" \x01} $report] \x01] 1 end] {
+      if {![regexp {srcs:([^\n]*)} $entry -> sources] ||
+          ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x0 y0 x1 y1 layer]} {
+        error "eco: a violation of $::env(ROUTE_DRC) without sources or box: $entry"
+      }
+      if {$layer ni {M2 M3 M4 M5}} {
+        continue
+      }
+      lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {![regexp {^net:(VDD|VSS)$} $source -> supply]} {
+          continue
+        }
+        set boxes {}
+        set stacks {}
+        foreach swire [[$block findNet $supply] getSWires] {
+          foreach box [$swire getWires] {
+            lappend boxes $box
+            if {[$box getTechLayer] eq "NULL" && [$box getBlockVia] ne "NULL" && [string match {VIA[234][345]_*} [[$box getBlockVia] getName]] &&
+                [$box xMin] <= $x1 + 100 && [$box xMax] >= $x0 - 100 && [$box yMin] <= $y1 + 100 && [$box yMax] >= $y0 - 100} {
+              lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+          }
+        }
+        # each shape once, though two violations may name the same stack
+        set doomed [dict create]
+        foreach stack [lsort -unique $stacks] {
+          lassign $stack sx sy
+          foreach box $boxes {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getName] ni {M3 M4 M5 M6}} {
+              continue
+            }
+            if {abs(([$box xMin] + [$box xMax]) / 2 - $sx) <= 300 && abs(([$box yMin] + [$box yMax]) / 2 - $sy) <= 30} {
+              dict set doomed $box 1
+            }
+          }
+        }
+        foreach box [dict keys $doomed] {
+          odb::dbSBox_destroy $box
+          incr cut
+        }
+      }
+    }
+    puts "eco: $cut supply shapes of via stacks at the route's supply violations taken out"
+  }
 }
 proc destroy_wires {} {
   global touched
