@@ -162,6 +162,18 @@ done
 # IR drop of both levels together
 run "" ir_sum tclsh scripts/ir_sum.tcl "$TILE_SIGNOFF" "$TOP_SIGNOFF"
 
+# The top's drop at the tiles with each tile's power spread along its supply straps (sign-off takes it
+# at the centre of each strap pin): the tile's power from its sign-off run, the SRAMs' from the top's
+# limits file, the top's cells' from the top's sign-off run
+tile_power_mw=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['figures']['power_mw'])" \
+    "$TILE_SIGNOFF/report.json" 2>/dev/null)
+macro_mw=$(python3 -c "import tomllib,sys; print(' '.join(f'{k} {v}' for k, v in tomllib.load(open(sys.argv[1], 'rb'))['power']['macro_mw'].items()))" \
+    signoff/malambo_top.limits.toml 2>/dev/null)
+run "" ir_tile_load \
+    with_level malambo_top env ODB="$TOP_ODB" TILE_POWER_MW="$tile_power_mw" MACRO_MW="$macro_mw" \
+    POWER_TSV="$TOP_SIGNOFF/power/instances.tsv" CORNERS=typical BUILD_DIR=$out OUT=$out \
+    openroad -no_init -exit -threads $threads scripts/ir_tile_load.tcl
+
 # Table. A failure that signoff/pending lists is marked, and a row there whose key passes must go.
 pending=$(grep -oE '^[a-z_]+(/[A-Za-z0-9_]+)*' signoff/pending 2>/dev/null | grep -v '^#')
 failed=0
