@@ -148,8 +148,10 @@ bench run or flow run that covers it. Bench runs are named by their ``+test`` ar
      - No change: sign-off counts each hardened tile at its own run's power at the top. The top's power
        report is to show it.
      - top sign-off power check on the routed top (runs/013): passes at 261.4 mW, each tile counted
-       with the 59.51 mW of its own run, as the check's note states; the top's IR check fails (VDD
-       5.21%, VSS 1.75% against 1%)
+       with the 59.51 mW of its own run, as the check's note states; run 022: 261.27 mW, 59.59 mW a
+       tile. Its IR check fails (VDD 2.745%, VSS 3.490% against 1%) at the tiles, where it loads a
+       tile's power at the centre of each supply strap pin; ``scripts/ir_tile_load.tcl`` spreads it
+       along the straps and finds 0.032% and 0.034% there (a 'tool:' row in ``signoff/pending``)
    * - S4
      - ``fab_clk`` stops with ``s_axis_tready`` high, a core reset times out, and when ``fab_clk``
        restarts two beats are taken while the loader is in reset.

@@ -361,6 +361,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 0
      - 
      - not routed
+   * - 022
+     - tile
+     - this record's commit
+     - sign-off of run 021's fourth repair round again (SIGNOFF PASS, the figures of run 020)
+     - +1.5 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 
+     - 11,480
+     - 0 (router), drc passes (sign-off)
+   * - 022
+     - top
+     - this record's commit
+     - run 021's hold stage routed in detail (21 passes), final stage, repair stage with the supply stacks under the route's violations taken out; sign-off but drc
+     - -1.3 (final), -1.7 (repair), -9.7 (repair, sign-off)
+     - -28.2 (repair, sign-off)
+     - +3.6 (FF, repair, sign-off)
+     - 0
+     - 4,646
+     - 14 (route), 0 (repair; sign-off routing passes); kit deck not finished at this commit
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

@@ -9,42 +9,43 @@ transforms. The top holds the reference-window store, the configuration loader, 
 slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`malambo_tile`) is
 hardened once and placed four times under `malambo_top`.
 
-![routed top (run 020) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles and the result bus crossing the east tiles](runs/top_020_routed.png)
+![routed top (run 022) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles and the result bus crossing the east tiles on every third M6 track](runs/top_022_routed.png)
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-Neither level is **signed off**. Figures of this section come from run 020
-(runs/020_wire_cuts_result_pins.rst), with the flow and configuration of the commit that records it.
-Since then the AXI4-Lite slave's BVALID and RVALID are gated with its synchronized reset (commit
-67b301b, run 021), so run 020's top no longer matches the RTL and its figures are those of the old
-layout. Run 021 (runs/021_axil_reset_rebuild.rst) rebuilt the tile from an empty build folder, which
-repeats run 020's stages exactly, and took the top on the mended RTL through its hold stage; the new
-top has not yet been routed, repaired or signed off.
+Neither level is **signed off**. Figures of this section come from run 022
+(runs/022_top_routed_signed_off.rst) and, for the tile, run 020, with the flow and configuration of
+the commit that records run 022 and the RTL of commit 67b301b (the AXI4-Lite slave's BVALID and RVALID
+gated with its synchronized reset).
 The tile's final database is its fourth repair round on the routed tile of run 017 (`make tile-eco4`,
 `build/malambo_tile/eco4/6_final`): `signoff run signoff/malambo_tile.toml --record` gives
 **SIGNOFF PASS** (28 checks pass, among them setup +1.5 ps at SS, hold +7.6 ps at FF, transition
-119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS). Although the
+119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS; run 020, and again
+in run 022 on the database rebuilt in run 021). Although the
 sign-off command passes, the tile is not signed off while two of the project's own checks fail on it:
 clock-net transition (87.0 ps at SS against 60 ps) and SRAM clock lead (-4.0 ps at SS, -18.0 ps at FF,
-against 30 ps). The top was rebuilt from its floorplan with the result pins on
-every fifth crossing track (the east crossings had run on neighbouring channel tracks), routed in
-detail to its 21st pass (24 violations), taken to GDS on the tile's final views and repaired by sizing
-and hold buffers (`make top-eco`, `build/malambo_top/eco/6_final`, 11 router violations). Every sign-off
-check but DRC (`--only`) gives SIGNOFF FAIL with 22 checks passing, among them levels, bench,
-coverage, mutants, gatesim, equiv and crossings, and **every setup and hold item** (setup +1.7 ps
-at SS, outputs +14.1 ps, hold +1.3 ps at FF); open or failed are routing (11 rule violations, 7
-shorts, configuration nets against the supply stacks beside the store's SRAMs), LVS (1 short, VDD to
-VSS through two configuration nets), clocks (port skew 66.1 ps at `merger/res_data[65]`, whose clock
-delay buffers overshoot), electrical (93 pins over 120 ps, 56 of them crossings' landing buffers,
-worst 221.4 ps) and IR drop (VDD 2.745%, VSS 3.490% at the west tiles against 1%; 0.46% and 0.98% in
-run 019, which may not have counted the tiles' power; not traced). DRC was not run on this top. The
-scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
+against 30 ps). The top, rebuilt on the mended RTL, was routed in detail to its 21st pass (14
+violations, all signal wires against supply via stacks beside the store), taken to GDS on the tile's
+final views and repaired (`make top-eco`, `build/malambo_top/eco/6_final`): the stacks under those
+violations taken out, sizing, chain buffers out of late port registers, 16 hold buffers, and a
+detailed route that ends with no violation. Every sign-off check but DRC (`--only`) gives
+**SIGNOFF FAIL** with 22 checks passing, among them levels, bench, coverage, mutants, gatesim, equiv,
+crossings, routing (clean), LVS (no short), port skew (26.5 ps at SS against 42.1 ps) and hold
+(+3.6 ps at FF). Failed or open: setup -9.7 ps at SS on 8 endpoints from `res_ready` into the result
+registers, clock transition 61.2 ps at TT at `resets/tready_block` (limit 60), 119 pins over 120 ps
+of transition (75 of them landing buffers of the west crossings, worst 318.6 ps), IR drop (VDD 2.745%,
+VSS 3.490% at the west tiles: the sign-off command loads a hardened tile's power at the centre of each
+supply pin shape, which here measures one 1.3 um segment of minimum-width M6; the project's
+`scripts/ir_tile_load.tcl` stands in and gives under 0.04% at the tiles), and record (the run was
+not made with `--record`). The kit's DRC deck on this top was started beside it and had not finished at this commit. The scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
 The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in the last column (runs/README.rst). For run 020,
+Figures come from the commits and runs named in the last column (runs/README.rst). For run 022,
+"sign-off" of the top is `signoff run signoff/malambo_top.toml` with every check but drc (`--only`) on
+its repair stage (`eco/6_final`), and the tile's is run 020's, repeated in run 022. For run 020,
 "sign-off" is `signoff run signoff/malambo_tile.toml --record` on the tile's final database
 (`eco4/6_final`, SIGNOFF PASS) and, for the top, `signoff run signoff/malambo_top.toml -D stage=eco/6_final`
 with every check but drc (`--only`). For run 019, it is the same command on the third round's database and the
@@ -65,31 +66,50 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile data-net transition | at most 120 ps | no pin over at any corner, worst 119.5 ps at `cfg_rdata[21]` at SS (sign-off; 2 pins in 019, 135 before the repair stage in 017) | 020 |
 | tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 16.1 ps at most at SS, 11.9 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 020 |
 | tile clock nets at SS | at most 60 ps | 87.0 ps, 16 of 10,460 clock pins over: one BUFx16f drives ten leaf buffers over 29 to 36 fF (`scripts/clock_report.tcl`; 86.0 ps in 017) | 020 |
-| top port registers | within 5% of the period (42.1 ps) of the mean | 66.1 ps at `merger/res_data[65]`, 14 of 147 over (sign-off; 49.9 ps at `tready_block` in 019) | 020 |
+| top port registers | within 5% of the period (42.1 ps) of the mean; 30 ps (specification) | 26.5 ps at `merger/res_data[43]` at SS, none of 147 over (sign-off; 66.1 ps in 020); 26.5 ps SS, 14.0 ps FF over 515 registers (`scripts/clock_report.tcl`) | 022 |
 | tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 020 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 020 |
 | tile utilization | 48% within a point | 48.52% of the core in cells, taps and macros on the final database (`scripts/utilization.tcl`) | 020 |
-| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells; top 1.5% of 28,472 cells (`scripts/vt_share.tcl` on the final databases) | 020 |
-| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells); top 2.38% (1,503 cells) (`scripts/hold_buffers.tcl` on the final databases) | 020 |
+| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells (020); top 1.8% of 28,834 cells (022) (`scripts/vt_share.tcl` on the final databases) | 020, 022 |
+| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells, 020); top 3.03% (1,930 cells, 022) (`scripts/hold_buffers.tcl` on the final databases) | 020, 022 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | 1,368 of 4,104 M6 tracks free (33.3%), none covered by a strap (`scripts/check_floorplan.tcl`, 017); routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
-| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 020 with the tiles of run 020 (`scripts/scan_shift`) | CI on dc79074, 020 |
+| top hold to and from `axil_clk` at B0 | at least 0 with 10 ps at FF | -1.4 ps before and +5.2 ps after the B0 top's second pass (5 hold buffers), run on the A0 top with the B0 SDC (`make top-b0-hold-a0`; the B0 top is not built) | 022 |
+| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 022 with the routed tiles (`scripts/scan_shift`) | CI on dc79074, 022 |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top setup WNS at SS | at least 0 | +1.7 ps, `tile_1/cfg_rvalid` to `configuration/rdata_q[36]`; outputs +14.1 ps (sign-off of the repair stage; -4.1 and -40.4 ps in 019) | 020 |
-| top hold | at least 0 | +1.3 ps at FF, +2.7 ps at SS, on stream inputs into the FIFO (sign-off; -15.0 ps in 019) | 020 |
-| top IR drop | 1% of the 3% per rail | VDD 2.745%, VSS 3.490% at the west tiles (sign-off; 0.46% and 0.98% in 019, a run that may not have counted the tiles' power) | 020 |
-| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails (`scripts/ir_sum.tcl` on the two sign-off runs of run 020) | 020 |
-| top routing, DRC, LVS | clean | 11 router violations after the repair stage, the same 11 in sign-off's rule check (7 shorts); LVS 1 short (020); DRC 4 deck violations (M4.S.2) in 016, not run since | 020, 016 |
-| top transition | clock 60 ps, data 120 ps | clock passes (sign-off); 93 pins over 120 ps at SS, worst 221.4 ps at a crossing's landing buffer (sign-off; 268 in 019); clock 76.6 ps at SS on 2 of 6,538 clock pins by `scripts/clock_report.tcl` | 020 |
-| flat timing, both levels | setup and hold met | setup -13.5 ps at `scan_out[1]` from inside tile_3 (SS); hold -4.1 ps at FF from `scan_in[2]`; shift mode at SS passes (`scripts/flat_timing.tcl` on the sign-off runs of run 020) | 020 |
+| top setup WNS at SS | at least 0 | -9.7 ps, `res_ready` to `merger/res_data[30]`, 8 endpoints (sign-off of the repair stage; +1.7 ps in 020) | 022 |
+| top hold | at least 0 | +3.6 ps at FF, on `axil_clk` scan hops into the merger (sign-off; +1.3 ps in 020) | 022 |
+| top IR drop | 1% of the 3% per rail | sign-off: VDD 2.745%, VSS 3.490% at the west tiles, a figure of the command's load model (open, 'tool:'); `scripts/ir_tile_load.tcl` with the tiles' power spread along their straps: VDD 0.032%, VSS 0.034% at the tiles; sign-off's worst node elsewhere VDD 0.78%, VSS 0.92% | 022 |
+| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails with sign-off's top figure (`scripts/ir_sum.tcl`); with the top's worst node outside the tiles VDD 2.25%, VSS 2.17% | 022 |
+| top routing, DRC, LVS | clean | routing and LVS pass (sign-off; 11 violations and 1 LVS short in 020); DRC of the kit's deck not finished at this commit (4 M4.S.2 in 016) | 022 |
+| top transition | clock 60 ps, data 120 ps | clock 61.2 ps at TT at `resets/tready_block/CLK` (sign-off, 1 pin); 68.0 ps at SS on 4 of 6,262 clock pins at `port_split_0_repeater/A` (`scripts/clock_report.tcl`); data: 119 pins over 120 ps at SS, worst 318.6 ps, 75 of them the west crossings' landing buffers (sign-off; 93 pins, 221.4 ps, on the east side in 020) | 022 |
+| flat timing, both levels | setup and hold met | setup -7.5 ps at `scan_out[7]` from inside tile_3 (SS); hold -0.9 ps at FF from `scan_in[2]`; shift mode at SS passes (`scripts/flat_timing.tcl` on the sign-off runs of run 022) | 022 |
 
 ## What is open
 
-- The top on the mended RTL (run 021): detailed route, final and repair stages, sign-off, flat timing,
-  scan shift and the project's checks; then B0 at both levels. The B0 top's second pass (hold to and
-  from `axil_clk` at FF alone with 10 ps of uncertainty) is written and has not run, so its before
-  and after figures are not measured.
+- The top (run 022, runs/022_top_routed_signed_off.rst): setup -9.7 ps at SS from `res_ready` into
+  the result registers (sign-off times the input from the port registers' reference clock pin; the
+  repair stage's own timing saw -1.7 ps and stopped); 119 pins over 120 ps of transition, 75 of them
+  landing buffers of the west crossings, whose wires now leave their M6 track for the west channel
+  (`net134`: 125 um of M6, 58 um of M3, 18 um of M4; 47 ps on a straight track in run 020), not
+  traced further; clock transition 61.2 ps at TT at `resets/tready_block` (sign-off) and 68.0 ps at SS
+  at the port registers' repeater (`scripts/clock_report.tcl`). Each is in `signoff/pending`.
+- The top's IR drop: sign-off's 2.745% and 3.490% at the west tiles measure where the command puts a
+  hardened block's power (the centre of each supply pin shape, 1.333 um of minimum-width M6 from the
+  nearest V6 via on the west tiles, 0.087 um on the east ones). The row in `signoff/pending` is a
+  'tool:' row; `scripts/ir_tile_load.tcl` (the same solver, the tile's straps split into 0.9 um pieces)
+  stands in at the tiles, and sign-off's own figure at the top's cells (VDD 0.78%, VSS 0.92%) stands
+  for the rest. That script's worst node outside the tiles (VSS 5.3% on one spine rail fed by two
+  stacks over 47 um) differs from sign-off's 0.8% at the same cell with the same powers, cause not
+  found; it is printed for information only. The repair stage's removal of 12 supply stacks raised
+  sign-off's worst spine node from 0.46% to 0.78% (VDD) and 0.81% to 0.92% (VSS).
+- B0: the B0 top's second pass (hold to and from `axil_clk` at FF alone with 10 ps) ran on the A0 top
+  with the B0 SDC (`make top-b0-hold-a0`): -1.4 ps before, +5.2 ps after, 5 hold buffers. The B0 tile
+  and top and their sign-offs are not built (`make tile-b0` was started in run 022, see below).
+- DRC of the kit's deck on the top of run 022: started beside the sign-off run, not finished at this commit; the pending row keeps run 016's four M4.S.2 violations until it is in.
+- The top's sign-off of run 022 was made without `--record`, so `runs/signoff.csv` has no row for the
+  top and its record check fails.
 - The tile's clock-net transition (87.0 ps) and SRAM clock lead (-4.0 ps) after the clock-net repair
   of run 021 (`make tile-eco5`) failed: twins at their loads' centre lengthened the nets above them
   (249 ps at their inputs) and hold ended at -113.9 ps at FF. The next attempt keeps each twin beside
@@ -108,23 +128,11 @@ typical-only views, and the top's timing on the tile's Liberty views.
   transition miss on the second round's database, where the same extraction gives 23: its
   transition section is not to be trusted; the repair rounds read the extraction with
   `report_check_types` instead. The top's views come from this database.
-- The top (run 020, runs/020_wire_cuts_result_pins.rst): the routing, LVS, clocks, electrical and IR
-  misses above, each in `signoff/pending`. The 24 violations of the route and the 11 after the repair
-  stage, and the LVS short, sit in one cluster of configuration nets against the supply stacks beside
-  the store (item 7 of run 016, not worked on). 28 result crossings still land over 120 ps: they run
-  along the channel between the east tiles on neighbouring M6 tracks. 37 spine pins behind landing
-  buffers were left by the repair stage, whose sizing skipped every crossing buffer by name. The
-  result registers' clock delay buffers overshoot the mean by up to 66 ps. The top's IR drop
-  (2.745%/3.490%) was not traced. The flow of run 021 answers the first three: the top's routes close
-  two M6 tracks in three along the east channel, the repair stage sizes landing buffers and takes
-  chain buffers out of late port registers where setup allows, and the clock tree counts 21 ps per
-  chain buffer (no result register more than 28.8 ps from the mean at global route); none of it is
-  yet measured on a routed top. The project's figures (`scripts/project_checks.sh`, 17 pass, 12 fail, all listed): the top's
-  clock transition 76.6 ps at SS on 2 pins, its port-register spread 66.1 ps, flat timing setup
-  -13.5 ps at `scan_out[1]` from inside tile_3 and hold -4.1 ps at FF from `scan_in[2]` (sign-off
-  with the tile's Liberty view meets both), and the IR sum; the top's SRAM clock lead now passes
-  (48.4 ps SS, 30.8 ps FF). The scan shift simulation passes on all nine chains. DRC was not run on this top, nor B0 at
-  either level.
+- The top of run 020 (runs/020_wire_cuts_result_pins.rst), superseded by run 022: its route's and
+  repair stage's violations and its LVS short sat against the supply via stacks beside the store
+  (item 7 of run 016), which run 022's repair stage takes out; its result crossings landed over
+  120 ps on neighbouring M6 tracks in the east channel, which run 022 closes two tracks in three; its
+  result registers' clock delay buffers overshot the mean by up to 66 ps (26.5 ps in run 022).
 - The top's new stages (runs/017): the result registers stay in the spine (fenced at the east edge
   they missed by 108.5 ps at placement), `tready_block` sits at the west edge, every net across a
   tile has a BUFx12f on each side, the chains run along the spine from the south pins and `fab_clk`
@@ -239,9 +247,11 @@ fixed thread count (`THREADS`, 8 by default).
 | `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first, then hold with a 10 ps margin, every signal net routed again |
 | `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again (run 019) |
 | `make tile-eco4` | a fourth round: a pin whose transition is its wire's has the wire cut at its midpoint, the rest sized: the tile's final database, `build/malambo_tile/eco4/6_final` (run 020, SIGNOFF PASS) |
-| `make top-eco` | the top's repair on its routed database by sizing and hold buffers only: the top's final database, `build/malambo_top/eco/6_final` (run 020) |
+| `make top-eco` | the top's repair on its routed database by sizing and hold buffers only, with the supply stacks under the route's violations taken out: the top's final database, `build/malambo_top/eco/6_final` (run 022) |
 | `make tile-eco5` | a fifth round that gives a clock net over 55 ps by the extracted parasitics a twin driver for half its loads; its run 021 result fails (hold -113.9 ps at FF, twins' inputs at 249 ps) and is not the final database |
-| `make tile-b0`, `make top-b0` | the B0 ECO on each level's final database; the top's runs twice, the second pass repairing hold to and from `axil_clk` at FF alone (not yet run) |
+| `make tile-b0`, `make top-b0` | the B0 ECO on each level's final database; the top's runs twice, the second pass repairing hold to and from `axil_clk` at FF alone (not yet run to the end) |
+| `make top-b0-hold-a0` | the B0 top's second pass alone on the A0 top with the B0 SDC, for its before and after hold figures (run 022) |
+| `scripts/ir_tile_load.tcl` | the top's IR drop at the tiles with their power spread along their supply straps, the stand-in for sign-off's figure there (run by `scripts/project_checks.sh`) |
 | `make handoff` | GDS, netlists, SPEF and SDC of both levels, and the tile's LEF and Liberty, in `build/handoff` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each level, the project's checks (`scripts/project_checks.sh`) and the scan shift simulation |
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
