@@ -179,9 +179,13 @@ mean arrival with the tile's Liberty view, where they pass. The scan shift simul
 Not run
 -------
 
-DRC of the kit's deck on this top: started beside the sign-off run (``signoff run signoff/malambo_top.toml --only drc``, about 3.5 hours); its figure is not in this record. The B0 stages at both levels (``make tile-b0`` was
-started after this record's figures; see the README for how far it came), and so the B0 top's first
-pass and both B0 sign-offs. The top's sign-off was not made with ``--record``, so its figures are not
+DRC of the kit's deck on this top: started beside the sign-off run (``signoff run signoff/malambo_top.toml --only drc``, about 3.5 hours); its figure is not in this record. The B0 stages at both levels, and so the B0 top's first pass and both B0
+sign-offs. ``make tile-b0`` was started beside the sign-off runs and stopped when memory ran short,
+in its detailed route (20,659 violations after the first pass, 1,436 after the second). Before the
+route it had sized 2,362 drivers in six transition rounds (14,051 pins over B0's 80 ps by the A0
+extraction, then 1,005, 730, 661, 645 and 626), buffered 653 nets by estimate, repaired setup from
+-39.4 ps to +0.2 ps and hold to +5.0 ps at FF, and changed 3,256 cells; the 626 pins that sizing
+left are a warning that B0's transition target may need buffering or wire cuts as well. The top's sign-off was not made with ``--record``, so its figures are not
 in ``runs/signoff.csv``. No new fix was tried for the setup miss at ``res_ready``, the west crossings'
 transition, ``tready_block``'s clock transition or the port registers' repeater; the next layout of the
 top should start there: the repair stage's setup repair with a margin that covers sign-off's port

@@ -106,7 +106,10 @@ typical-only views, and the top's timing on the tile's Liberty views.
   sign-off's worst spine node from 0.46% to 0.78% (VDD) and 0.81% to 0.92% (VSS).
 - B0: the B0 top's second pass (hold to and from `axil_clk` at FF alone with 10 ps) ran on the A0 top
   with the B0 SDC (`make top-b0-hold-a0`): -1.4 ps before, +5.2 ps after, 5 hold buffers. The B0 tile
-  and top and their sign-offs are not built (`make tile-b0` was started in run 022, see below).
+  and top and their sign-offs are not built: `make tile-b0` was started in run 022 and stopped for
+  memory in its detailed route (6 transition rounds sized 2,362 drivers and left 626 pins over 80 ps
+  by the A0 extraction; 3,256 cells changed, 13,662 nets routed again, 1,436 violations after two
+  passes), so B0's transition target is not shown to be reachable by sizing alone.
 - DRC of the kit's deck on the top of run 022: started beside the sign-off run, not finished at this commit; the pending row keeps run 016's four M4.S.2 violations until it is in.
 - The top's sign-off of run 022 was made without `--record`, so `runs/signoff.csv` has no row for the
   top and its record check fails.
