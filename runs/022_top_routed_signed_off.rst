@@ -73,6 +73,11 @@ violation, no short), LVS (no short) and every port-skew item (core_clk 26.5 ps 
     routing, lvs, clocks: their pending rows of run 020 had nothing left under them (rows removed)
     record       no row for malambo_top in runs/signoff.csv (the run was not made with --record)
 
+With ``signoff/pending`` brought up to date (the three empty rows removed; rows for setup, clock
+transition, data transition and the IR 'tool:' row below), the same command again with ``--record``
+(-j 2, 45 minutes): **SIGNOFF PARTIAL**, 24 checks pass, open (each under its pending row): ir,
+slack, clocks, electrical; drc not run. Its 14 figures are in ``runs/signoff.csv``.
+
 Setup. Sign-off times ``res_ready`` from the reference clock pin that it takes for the port registers
 (``merger/buffer[1].second[87]/CLK`` at 680.8 ps); the repair stage's own timing saw -1.7 ps and its
 sizing and pin swaps stopped there. The path is 338 ps of ``res_ready``'s fan-out tree to the 132
@@ -185,8 +190,7 @@ in its detailed route (20,659 violations after the first pass, 1,436 after the s
 route it had sized 2,362 drivers in six transition rounds (14,051 pins over B0's 80 ps by the A0
 extraction, then 1,005, 730, 661, 645 and 626), buffered 653 nets by estimate, repaired setup from
 -39.4 ps to +0.2 ps and hold to +5.0 ps at FF, and changed 3,256 cells; the 626 pins that sizing
-left are a warning that B0's transition target may need buffering or wire cuts as well. The top's sign-off was not made with ``--record``, so its figures are not
-in ``runs/signoff.csv``. No new fix was tried for the setup miss at ``res_ready``, the west crossings'
+left are a warning that B0's transition target may need buffering or wire cuts as well. No new fix was tried for the setup miss at ``res_ready``, the west crossings'
 transition, ``tready_block``'s clock transition or the port registers' repeater; the next layout of the
 top should start there: the repair stage's setup repair with a margin that covers sign-off's port
 reference (about 10 ps), a look at why the west crossings leave their M6 tracks, and the clock nets

@@ -28,16 +28,16 @@ against 30 ps). The top, rebuilt on the mended RTL, was routed in detail to its 
 violations, all signal wires against supply via stacks beside the store), taken to GDS on the tile's
 final views and repaired (`make top-eco`, `build/malambo_top/eco/6_final`): the stacks under those
 violations taken out, sizing, chain buffers out of late port registers, 16 hold buffers, and a
-detailed route that ends with no violation. Every sign-off check but DRC (`--only`) gives
-**SIGNOFF FAIL** with 22 checks passing, among them levels, bench, coverage, mutants, gatesim, equiv,
+detailed route that ends with no violation. Every sign-off check but DRC (`--only`, `--record`)
+gives **SIGNOFF PARTIAL**: 24 checks pass, every failure is a row of `signoff/pending`, and DRC was
+left out. Passing are, among others, levels, bench, coverage, mutants, gatesim, equiv,
 crossings, routing (clean), LVS (no short), port skew (26.5 ps at SS against 42.1 ps) and hold
-(+3.6 ps at FF). Failed or open: setup -9.7 ps at SS on 8 endpoints from `res_ready` into the result
+(+3.6 ps at FF). Open: setup -9.7 ps at SS on 8 endpoints from `res_ready` into the result
 registers, clock transition 61.2 ps at TT at `resets/tready_block` (limit 60), 119 pins over 120 ps
 of transition (75 of them landing buffers of the west crossings, worst 318.6 ps), IR drop (VDD 2.745%,
 VSS 3.490% at the west tiles: the sign-off command loads a hardened tile's power at the centre of each
 supply pin shape, which here measures one 1.3 um segment of minimum-width M6; the project's
-`scripts/ir_tile_load.tcl` stands in and gives under 0.04% at the tiles), and record (the run was
-not made with `--record`). The kit's DRC deck on this top was started beside it and had not finished at this commit. The scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
+`scripts/ir_tile_load.tcl` stands in and gives under 0.04% at the tiles). The kit's DRC deck on this top was started beside it and had not finished at this commit. The scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
 The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
@@ -111,8 +111,6 @@ typical-only views, and the top's timing on the tile's Liberty views.
   by the A0 extraction; 3,256 cells changed, 13,662 nets routed again, 1,436 violations after two
   passes), so B0's transition target is not shown to be reachable by sizing alone.
 - DRC of the kit's deck on the top of run 022: started beside the sign-off run, not finished at this commit; the pending row keeps run 016's four M4.S.2 violations until it is in.
-- The top's sign-off of run 022 was made without `--record`, so `runs/signoff.csv` has no row for the
-  top and its record check fails.
 - The tile's clock-net transition (87.0 ps) and SRAM clock lead (-4.0 ps) after the clock-net repair
   of run 021 (`make tile-eco5`) failed: twins at their loads' centre lengthened the nets above them
   (249 ps at their inputs) and hold ended at -113.9 ps at FF. The next attempt keeps each twin beside
