@@ -668,9 +668,7 @@ taken.
 
 A write to a register marked R, or a read of one marked W, answers OKAY with no effect, and such a read
 returns 0. Bits outside the listed fields are not stored and read 0. ``STATUS``, ``CFG_SELECT``,
-``CFG_DATA_LO``, ``RUN_POSITION``, ``RUN_COUNT`` and ``LOADS`` read 0 after a core reset, except that the
-tile busy bits of ``STATUS`` stay set for the first three core cycles after the core leaves reset, so the
-first read of ``STATUS`` can still show them.
+``CFG_DATA_LO``, ``RUN_POSITION``, ``RUN_COUNT`` and ``LOADS`` read 0 after a core reset.
 
 A tile is busy in ``STATUS`` from the start of its pass until the pass has ended and its results have
 left the tile. RUN and configuration use this busy. Records that wait inside the block for

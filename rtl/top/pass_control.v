@@ -3,8 +3,9 @@
 // A RUN waits while a current-block load is under way and then starts, in one cycle, every tile of
 // its mask that is free, and busy tiles are left alone with run_error set. Because ctl_busy rises
 // up to three cycles after ctl_start, we count a tile busy for five cycles after its ctl_start and
-// then until its ctl_busy has been low for three cycles. A tile counts as running from its start
-// until its first result word arrives or it stops being busy.
+// then until its ctl_busy has been low for three cycles. After a reset no pass has started, so
+// every tile is free from the first cycle: its count of quiet cycles starts full. A tile counts as
+// running from its start until its first result word arrives or it stops being busy.
 module pass_control (
     input  wire       clk,
     input  wire       rst_n,
@@ -134,7 +135,7 @@ module pass_control (
             always @(posedge clk) begin
                 if (!rst_n) begin
                     shadow <= 3'd0;
-                    quiet <= 2'd0;
+                    quiet <= 2'd3;
                     result_seen <= 1'b0;
                 end
                 else begin

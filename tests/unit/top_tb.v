@@ -1248,6 +1248,104 @@ module top_tb;
         end
     endtask
 
+    // The first core-side accesses after a core reset: no pass has started, so STATUS reads 0 and a
+    // RUN starts every tile of its mask without run_error (doc/interface.rst, AXI4-Lite). The access
+    // is presented from 6 core cycles before the pin rises to 6 after it, with resets of both
+    // parities against axil_clk, so that the first edges at which the slave answers OKAY are met.
+    integer reset_length;
+    integer offset;
+    integer first_okay;
+    integer okay_count;
+    integer passes_at[0:3];
+
+    task automatic reset_then_access(input integer length, input integer at, input write_run,
+                                     output [1:0] answer, output [31:0] data);
+        begin
+            fork
+                begin
+                    #1;
+                    core_rst_n = 1'b0;
+                    repeat (length)
+                        @(posedge core_clk);
+                    #1;
+                    core_rst_n = 1'b1;
+                end
+                begin
+                    repeat (length + at)
+                        @(posedge core_clk);
+                    if (write_run) begin
+                        for (tile = 0; tile < 4; tile = tile + 1)
+                            passes_at[tile] = tile_passes(tile);
+                        axil_write(RUN, 32'h1F, answer);
+                        data = 32'd0;
+                    end
+                    else
+                        axil_read(STATUS, data, answer);
+                end
+            join
+        end
+    endtask
+
+    task test_first_access_after_core_reset;
+        begin
+            wait_idle;
+            for (tile = 0; tile < 4; tile = tile + 1)
+                set_tile(tile, 30, 1, 16'h0100);
+            // STATUS read
+            for (reset_length = 12; reset_length < 14; reset_length = reset_length + 1) begin
+                first_okay = 99;
+                okay_count = 0;
+                for (offset = -6; offset <= 6; offset = offset + 1) begin
+                    reset_then_access(reset_length, offset, 1'b0, response, value);
+                    if (response == OKAY) begin
+                        okay_count = okay_count + 1;
+                        if (first_okay == 99)
+                            first_okay = offset;
+                        check(value == 32'd0, "STATUS reads 0 at the first OKAY accesses after a core reset");
+                        if (value != 32'd0)
+                            $display("  reset of %0d cycles, read presented %0d core cycles from the pin rising: STATUS %h",
+                                     reset_length, offset, value);
+                    end
+                    else
+                        check((okay_count == 0) & (value == 32'd0), "SLVERR only before the first OKAY after a core reset");
+                    wait_link_up;
+                end
+                check((first_okay > -6) & (first_okay < 6), "the sweep meets the first OKAY read after a core reset");
+            end
+            // RUN
+            for (reset_length = 12; reset_length < 14; reset_length = reset_length + 1) begin
+                first_okay = 99;
+                okay_count = 0;
+                for (offset = -6; offset <= 6; offset = offset + 1) begin
+                    reset_then_access(reset_length, offset, 1'b1, response, value);
+                    if (response == OKAY) begin
+                        okay_count = okay_count + 1;
+                        if (first_okay == 99)
+                            first_okay = offset;
+                        all_once = 1'b1;
+                        for (tile = 0; tile < 4; tile = tile + 1)
+                            if (tile_passes(tile) != passes_at[tile] + 1)
+                                all_once = 1'b0;
+                        check(all_once, "a RUN at the first OKAY accesses after a core reset starts every tile of its mask");
+                        read_ok(STATUS, value);
+                        check(!value[10], "a RUN at the first OKAY accesses after a core reset sets no run_error");
+                        if (!all_once | value[10])
+                            $display("  reset of %0d cycles, RUN presented %0d core cycles from the pin rising: STATUS %h",
+                                     reset_length, offset, value);
+                        write_ok(STATUS, 32'h00000F00);
+                        wait_idle;
+                    end
+                    else begin
+                        check(okay_count == 0, "SLVERR only before the first OKAY after a core reset");
+                        check(tile_passes(0) == passes_at[0], "a RUN answered SLVERR starts nothing");
+                        wait_link_up;
+                    end
+                end
+                check((first_okay > -6) & (first_okay < 6), "the sweep meets the first OKAY RUN after a core reset");
+            end
+        end
+    endtask
+
     // core reset with fab_clk stopped and restarted during the reset
     task test_fab_stopped_restarted;
         begin
@@ -1469,6 +1567,7 @@ module top_tb;
         test_fab_reset;
         test_core_reset_stream;
         test_core_reset_axil;
+        test_first_access_after_core_reset;
         test_fab_stopped_restarted;
         test_fab_stopped_through;
         test_axil_reset;

@@ -115,8 +115,6 @@ typical-only views, and the top's timing on the tile's Liberty views.
   of run 021 (`make tile-eco5`) failed: twins at their loads' centre lengthened the nets above them
   (249 ps at their inputs) and hold ended at -113.9 ps at FF. The next attempt keeps each twin beside
   its driver and repairs hold on an extraction made after the split.
-- `STATUS` shows every tile busy in the first three core cycles after a core reset (doc/interface.rst,
-  AXI4-Lite), so the first read after the reset can see the busy bits; left in the RTL as it is.
 
 - The tile (run 020): the sign-off command passes, but the tile is not signed off while two of its
   own figures on the final database fail (`scripts/clock_report.tcl` on sign-off's parasitics):
