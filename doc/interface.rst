@@ -671,8 +671,10 @@ returns 0. Bits outside the listed fields are not stored and read 0. ``STATUS``,
 ``CFG_DATA_LO``, ``RUN_POSITION``, ``RUN_COUNT`` and ``LOADS`` read 0 after a core reset.
 
 A tile is busy in ``STATUS`` from the start of its pass until the pass has ended and its results have
-left the tile. RUN and configuration use this busy. Records that wait inside the block for
-``res_ready``, and a search record that waits for other tiles, do not keep a tile busy.
+left the tile. RUN and configuration use this busy. Outside the tile the block holds three records of
+each tile besides the record on the result port, so while ``res_ready`` is low a tile whose pass left
+more records stays busy until the rest have left it. A search record that waits for other tiles does
+not keep a tile busy.
 
 The write response of ``CFG_DATA_HI`` comes once the word is written in every selected tile, and the read
 data of ``CFG_READ_LO`` once it has been read, so configuration accesses never overtake each other.
