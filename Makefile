@@ -57,6 +57,10 @@ WEST_PIN_TRACK_STEP := 5
 TOP_ROW_MIN_WIDTH := 6.0
 # Setup repair passes after the top's tree and at its global route
 TOP_SETUP_PASSES := 10
+# Setup slack (ps) that the top's repairs at global route and on the routed database keep: sign-off
+# times the inputs from the reference clock pin that it takes for the port registers, and read
+# res_ready's paths 8.0 ps worse than the repair stage's own timing (-9.7 against -1.7 ps, run 022)
+TOP_SETUP_MARGIN := 10
 
 # Power grid
 M5_STRAP_PITCH := 5.4
@@ -74,6 +78,10 @@ SRAM_CLOCK_LEAD := 70
 # Transition at which the clock tree stage splits a tree net or repeats it, below the 60 ps of the
 # specification, since placement estimates and routed parasitics differ
 CLOCK_NET_SLEW := 55
+# The top's clock nets are longer, and their routed transition came out 6 to 13 ps over the placement
+# estimate: 61.2 ps at TT at resets/tready_block/CLK in sign-off and 68.0 ps at SS at
+# port_split_0_repeater/A in the own check, where the tree stage had split every net over 55 (run 022)
+TOP_CLOCK_NET_SLEW := 45
 HOLD_MARGIN := 5
 # The first repair round on the routed tile left 3.9 ps of hold at FF after its detailed route (run 008)
 ECO2_HOLD_MARGIN := 10
@@ -464,7 +472,7 @@ top-cts: top-place $(TOP_VIEWS_TARGET)
 	$(call stage,$(TOP),4_cts,\
 	  $(TOP)/3_place.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/clock_tree.tcl $(SCRIPTS)/port_registers.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/3_place.odb OUTPUT=$(TOP)/4_cts.odb \
-	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
+	  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) CLOCK_NET_SLEW=$(TOP_CLOCK_NET_SLEW) HOLD_MARGIN=$(HOLD_MARGIN) CTS_ARGS=-no_insertion_delay \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) PORT_CHAIN_BUFFER_PS=21 \
 	  MOVE_LATE_GATES=1 HOLD_UNREPAIRED_CLOCKS=axil_clk,\
 	  $(OPENROAD) $(SCRIPTS)/clock_tree.tcl,\
@@ -487,7 +495,7 @@ top-grt: top-cts
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/4_cts.odb OUTPUT=$(TOP)/5_grt.odb \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
-	  SETUP_PASSES=$(TOP_SETUP_PASSES) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) \
+	  SETUP_PASSES=$(TOP_SETUP_PASSES) SETUP_MARGIN=$(TOP_SETUP_MARGIN) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) \
 	  $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1,\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
@@ -564,7 +572,7 @@ top-eco: top-final
 	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/extract.tcl \
 	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
-	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
+	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
 	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 ECO_CUT_STACKS=1 ECO_ACCESS_INSTS='$(TOP_ECO_ACCESS_INSTS)' $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\

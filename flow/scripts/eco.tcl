@@ -302,7 +302,8 @@ foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
   set_false_path -hold -from [get_clocks $clock]
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
-repair_timing -setup -sequence [expr {[env_list ECO_SIZE_ONLY] eq "1" ? "sizeup,swap" : "sizeup,swap,buffer"}] -max_passes 50
+repair_timing -setup -sequence [expr {[env_list ECO_SIZE_ONLY] eq "1" ? "sizeup,swap" : "sizeup,swap,buffer"}] -max_passes 50 \
+  -setup_margin [expr {[env_list SETUP_MARGIN] ne "" ? $::env(SETUP_MARGIN) : 0}]
 
 # Only the new and resized cells move
 set added {}

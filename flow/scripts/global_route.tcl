@@ -31,7 +31,10 @@ global_route -end_incremental -congestion_report_file $build_dir/5_grt.increment
   {*}[env_list GLOBAL_ROUTE_ARGS]
 
 estimate_parasitics -global_routing
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes [expr {[env_list SETUP_PASSES] ne "" ? $::env(SETUP_PASSES) : 100}]
+# SETUP_MARGIN (ps): slack that setup repair keeps beyond the SDC's uncertainty, where sign-off's
+# timing of a level is known to read worse than the flow's
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes [expr {[env_list SETUP_PASSES] ne "" ? $::env(SETUP_PASSES) : 100}] \
+  -setup_margin [expr {[env_list SETUP_MARGIN] ne "" ? $::env(SETUP_MARGIN) : 0}]
 # With both corners loaded, OpenSTA gives a divided clock the slow corner's latency up to its gate
 # at the fast corner too: the top's axil_clk registers showed 230 ps of hold misses that a session
 # with the fast corner alone does not have, and the paths from axil_clk to core_clk took 1,654 hold
