@@ -59,7 +59,9 @@ TOP_ROW_MIN_WIDTH := 6.0
 TOP_SETUP_PASSES := 10
 # Setup slack (ps) that the top's repairs at global route and on the routed database keep: sign-off
 # times the inputs from the reference clock pin that it takes for the port registers, and read
-# res_ready's paths 8.0 ps worse than the repair stage's own timing (-9.7 against -1.7 ps, run 022)
+# res_ready's paths 8.0 ps worse than the repair stage's own timing (-9.7 against -1.7 ps, run 022).
+# The repair stage also reads its SDC after the extraction (ECO_SDC_AFTER_SPEF, eco.tcl), as sign-off
+# does: it then takes sign-off's reference register and gives its -9.7 ps on run 022's database.
 TOP_SETUP_MARGIN := 10
 
 # Power grid
@@ -572,7 +574,7 @@ top-eco: top-final
 	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/extract.tcl \
 	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
-	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
+	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_SDC_AFTER_SPEF=1 HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
 	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 ECO_CUT_STACKS=1 ECO_ACCESS_INSTS='$(TOP_ECO_ACCESS_INSTS)' $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\

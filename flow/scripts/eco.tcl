@@ -4,11 +4,29 @@
 
 set ::clock_tree_built 1
 source [file dirname [info script]]/common.tcl
-load_design $::env(INPUT)
+# The SDC's port budgets count from the register nearest the mean clock arrival when the SDC is read
+# (at_mean_arrival). Sign-off reads the parasitics first; read before them, the SDC took a reference
+# 30.4 ps after the mean at the top's hold stage (run 023). ECO_SDC_AFTER_SPEF reads the SDC after the
+# extraction, as sign-off does.
+if {[env_list ECO_SDC_AFTER_SPEF] eq "1"} {
+  read_db $::env(INPUT)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE_CELLS)
+} else {
+  load_design $::env(INPUT)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF)
+foreach label [array names ::clock_arrival::chosen] {
+  puts "eco: port reference $label"
 }
 
 # Each cell's master and origin before the repair: a cell that repair resizes or moves has new pins,
