@@ -381,6 +381,26 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 0
      - 4,646
      - 14 (route), 0 (repair; sign-off routing passes); kit deck not finished at this commit
+   * - 023
+     - tile
+     - this record's commit
+     - sign-off of run 021's fourth repair round again after the top's RTL change (SIGNOFF PASS, the figures of run 020)
+     - +1.5 (sign-off)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 
+     - 11,480
+     - 0 (router), drc passes (sign-off)
+   * - 023
+     - top
+     - this record's commit
+     - new RTL (tiles free after a core reset) from synthesis: clock nets split at 45 ps, 10 ps of setup margin, repair stage reading its SDC after the extraction; sign-off with --record
+     - -14.4 (global route), -10.0 (final), +0.7 (repair, SDC after extraction), +0.4 (repair, sign-off)
+     - 0 (repair, sign-off)
+     - +3.8 (FF, repair, sign-off)
+     - 0
+     - 4,678
+     - 10 (route), 0 (repair; sign-off routing passes); kit deck passes (sign-off)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

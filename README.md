@@ -9,41 +9,33 @@ transforms. The top holds the reference-window store, the configuration loader, 
 slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`malambo_tile`) is
 hardened once and placed four times under `malambo_top`.
 
-![routed top (run 022) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles and the result bus crossing the east tiles on every third M6 track](runs/top_022_routed.png)
+![routed top (run 023) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles and the result bus crossing the east tiles on every third M6 track](runs/top_023_routed.png)
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-Neither level is **signed off**. Figures of this section come from run 022
-(runs/022_top_routed_signed_off.rst) and, for the tile, run 020, with the flow and configuration of
-the commit that records run 022 and the RTL of commit 67b301b (the AXI4-Lite slave's BVALID and RVALID
-gated with its synchronized reset).
+Neither level is **signed off**. Figures of this section come from run 023
+(runs/023_status_reset_top_rebuilt.rst) for the top and run 020 for the tile, with the flow,
+configuration and RTL of the commit that records run 023 (the RTL change of that run: every tile
+counts as free from the first cycle after a core reset, commit c4998d3).
 The tile's final database is its fourth repair round on the routed tile of run 017 (`make tile-eco4`,
 `build/malambo_tile/eco4/6_final`): `signoff run signoff/malambo_tile.toml --record` gives
 **SIGNOFF PASS** (28 checks pass, among them setup +1.5 ps at SS, hold +7.6 ps at FF, transition
-119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS; run 020, and again
-in run 022 on the database rebuilt in run 021). Although the
-sign-off command passes, the tile is not signed off while two of the project's own checks fail on it:
-clock-net transition (87.0 ps at SS against 60 ps) and SRAM clock lead (-4.0 ps at SS, -18.0 ps at FF,
-against 30 ps). The top, rebuilt on the mended RTL, was routed in detail to its 21st pass (14
-violations, all signal wires against supply via stacks beside the store), taken to GDS on the tile's
-final views and repaired (`make top-eco`, `build/malambo_top/eco/6_final`): the stacks under those
-violations taken out, sizing, chain buffers out of late port registers, 16 hold buffers, and a
-detailed route that ends with no violation. Every sign-off check but DRC (`--only`, `--record`)
-gives **SIGNOFF PARTIAL**: 24 checks pass, every failure is a row of `signoff/pending`, and DRC was
-left out. Passing are, among others, levels, bench, coverage, mutants, gatesim, equiv,
-crossings, routing (clean), LVS (no short), port skew (26.5 ps at SS against 42.1 ps) and hold
-(+3.6 ps at FF). Open: setup -9.7 ps at SS on 8 endpoints from `res_ready` into the result
-registers, clock transition 61.2 ps at TT at `resets/tready_block` (limit 60), 119 pins over 120 ps
-of transition (75 of them landing buffers of the west crossings, worst 318.6 ps), IR drop (VDD 2.745%,
-VSS 3.490% at the west tiles: the sign-off command loads a hardened tile's power at the centre of each
-supply pin shape, which here measures one 1.3 um segment of minimum-width M6; the project's
-`scripts/ir_tile_load.tcl` stands in and gives under 0.04% at the tiles). The kit's DRC deck on this top was started beside it and had not finished at this commit. The scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
+119.5 ps at most, IR drop VDD 1.47% and VSS 1.25%, port skew, routing, DRC and LVS; run 020, again in
+runs 022 and 023). Although the sign-off command passes, the tile is not signed off while two of the
+project's own checks fail on it: clock-net transition (87.0 ps at SS against 60 ps) and SRAM clock
+lead (-4.0 ps at SS, -18.0 ps at FF, against 30 ps). The top was laid out again from synthesis on the
+new RTL (`make top-eco`, `build/malambo_top/eco/6_final`): detailed route to its 21st pass (10
+violations), final stage on the tile's views, and the repair stage (sizing, hold buffers, setup repair
+with 10 ps of margin on sign-off's port reference, the supply stacks under the route's violations
+taken out, a detailed route that ends with no violation). `signoff run signoff/malambo_top.toml --record` (every check, DRC included) gives **SIGNOFF OPEN**: 27 checks pass, among them setup (+0.4 ps at SS; -9.7 ps in run 022), hold (+3.8 ps at FF), clock transition (57.8 ps at TT), port skew (40.9 ps at SS against 42.1 ps), routing, LVS, the kit's DRC deck, levels, bench, coverage, mutants, gatesim, equiv and crossings; open under their rows of `signoff/pending` are data transition (148 pins over 120 ps, 79 of them landing buffers of the west crossings, worst 357.7 ps) and IR drop (VDD 2.745%, VSS 3.490% at the west tiles, the command's load model, 'tool:'; and VSS 1.127% on one spine rail, a miss of the layout). The project's own checks on the top fail on clock-net transition (61.8 ps at SS, one pin), port-register spread (40.9 ps against 30 ps), store SRAM clock lead at FF (24.6 ps against 30 ps), flat timing (setup -6.6 ps, hold -5.7 ps) and the IR sum. The scan shift simulation passes on all nine chains of the repaired top with the routed tiles.
 The tile has three ALU rows (`ROWS` = 3), chosen at the first
 synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
 ## Targets and measured results
 
-Figures come from the commits and runs named in the last column (runs/README.rst). For run 022,
+Figures come from the commits and runs named in the last column (runs/README.rst). For run 023,
+"sign-off" of the top is `signoff run signoff/malambo_top.toml --record` (every check) on its repair
+stage (`eco/6_final`), and the tile's is run 020's, repeated in run 023. For run 022,
 "sign-off" of the top is `signoff run signoff/malambo_top.toml` with every check but drc (`--only`) on
 its repair stage (`eco/6_final`), and the tile's is run 020's, repeated in run 022. For run 020,
 "sign-off" is `signoff run signoff/malambo_tile.toml --record` on the tile's final database
@@ -66,51 +58,58 @@ typical-only views, and the top's timing on the tile's Liberty views.
 | tile data-net transition | at most 120 ps | no pin over at any corner, worst 119.5 ps at `cfg_rdata[21]` at SS (sign-off; 2 pins in 019, 135 before the repair stage in 017) | 020 |
 | tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 16.1 ps at most at SS, 11.9 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 020 |
 | tile clock nets at SS | at most 60 ps | 87.0 ps, 16 of 10,460 clock pins over: one BUFx16f drives ten leaf buffers over 29 to 36 fF (`scripts/clock_report.tcl`; 86.0 ps in 017) | 020 |
-| top port registers | within 5% of the period (42.1 ps) of the mean; 30 ps (specification) | 26.5 ps at `merger/res_data[43]` at SS, none of 147 over (sign-off; 66.1 ps in 020); 26.5 ps SS, 14.0 ps FF over 515 registers (`scripts/clock_report.tcl`) | 022 |
+| top port registers | within 5% of the period (42.1 ps) of the mean; 30 ps (specification) | 40.9 ps at `merger/buffer[3].in_word[28]` at SS, none of 147 over 42.1 ps (sign-off; 26.5 ps in 022); over 515 registers 40.9 ps at SS (fails the specification's 30 ps), 29.8 ps at FF (`scripts/clock_report.tcl`) | 023 |
 | tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 020 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 020 |
 | tile utilization | 48% within a point | 48.52% of the core in cells, taps and macros on the final database (`scripts/utilization.tcl`) | 020 |
-| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells (020); top 1.8% of 28,834 cells (022) (`scripts/vt_share.tcl` on the final databases) | 020, 022 |
-| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells, 020); top 3.03% (1,930 cells, 022) (`scripts/hold_buffers.tcl` on the final databases) | 020, 022 |
+| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells (020); top 1.8% of 29,236 cells (023) (`scripts/vt_share.tcl` on the final databases) | 020, 023 |
+| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells, 020); top 3.53% (2,268 cells, 023) (`scripts/hold_buffers.tcl` on the final databases) | 020, 023 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | 1,368 of 4,104 M6 tracks free (33.3%), none covered by a strap (`scripts/check_floorplan.tcl`, 017); routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
-| top hold to and from `axil_clk` at B0 | at least 0 with 10 ps at FF | -1.4 ps before and +5.2 ps after the B0 top's second pass (5 hold buffers), run on the A0 top with the B0 SDC (`make top-b0-hold-a0`; the B0 top is not built) | 022 |
-| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 022 with the routed tiles (`scripts/scan_shift`) | CI on dc79074, 022 |
+| top hold to and from `axil_clk` at B0 | at least 0 with 10 ps at FF | -1.4 ps before and +5.2 ps after the B0 top's second pass (5 hold buffers), run on the A0 top of run 022 with the B0 SDC (`make top-b0-hold-a0`; the B0 top is not built; not run again on run 023's top) | 022 |
+| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 023 with the routed tiles (`scripts/scan_shift`) | CI on dc79074, 023 |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top setup WNS at SS | at least 0 | -9.7 ps, `res_ready` to `merger/res_data[30]`, 8 endpoints (sign-off of the repair stage; +1.7 ps in 020) | 022 |
-| top hold | at least 0 | +3.6 ps at FF, on `axil_clk` scan hops into the merger (sign-off; +1.3 ps in 020) | 022 |
-| top IR drop | 1% of the 3% per rail | sign-off: VDD 2.745%, VSS 3.490% at the west tiles, a figure of the command's load model (open, 'tool:'); `scripts/ir_tile_load.tcl` with the tiles' power spread along their straps: VDD 0.032%, VSS 0.034% at the tiles; sign-off's worst node elsewhere VDD 0.78%, VSS 0.92% | 022 |
-| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails with sign-off's top figure (`scripts/ir_sum.tcl`); with the top's worst node outside the tiles VDD 2.25%, VSS 2.17% | 022 |
-| top routing, DRC, LVS | clean | routing and LVS pass (sign-off; 11 violations and 1 LVS short in 020); DRC of the kit's deck not finished at this commit (4 M4.S.2 in 016) | 022 |
-| top transition | clock 60 ps, data 120 ps | clock 61.2 ps at TT at `resets/tready_block/CLK` (sign-off, 1 pin); 68.0 ps at SS on 4 of 6,262 clock pins at `port_split_0_repeater/A` (`scripts/clock_report.tcl`); data: 119 pins over 120 ps at SS, worst 318.6 ps, 75 of them the west crossings' landing buffers (sign-off; 93 pins, 221.4 ps, on the east side in 020) | 022 |
-| flat timing, both levels | setup and hold met | setup -7.5 ps at `scan_out[7]` from inside tile_3 (SS); hold -0.9 ps at FF from `scan_in[2]`; shift mode at SS passes (`scripts/flat_timing.tcl` on the sign-off runs of run 022) | 022 |
+| top setup WNS at SS | at least 0 | +0.4 ps, `resets/stream_hold` to `fifo/beat[76]`; `res_ready` paths +103.0 ps at TT (sign-off of the repair stage; -9.7 ps in 022, +1.7 ps in 020) | 023 |
+| top hold | at least 0 | +3.8 ps at FF, `slave/request_data[30]` to a configuration scan input (sign-off; +3.6 ps in 022) | 023 |
+| top IR drop | 1% of the 3% per rail | sign-off: VDD 2.745%, VSS 3.490% at the west tiles, a figure of the command's load model (open, 'tool:'); outside the tiles VDD 0.58%, VSS 1.127% on one spine rail at y 374.22 um (19 nodes over 1%, a miss of the layout); `scripts/ir_tile_load.tcl` with the tiles' power spread along their straps: VDD 0.032%, VSS 0.034% at the tiles | 023 |
+| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails with sign-off's top figure (`scripts/ir_sum.tcl`); with the top's worst node outside the tiles VDD 2.05%, VSS 2.38% | 023 |
+| top routing, DRC, LVS | clean | routing and LVS pass; the kit's DRC deck passes on 381 of 1,904 windows (sign-off; 4 M4.S.2 in 016) | 023 |
+| top transition | clock 60 ps, data 120 ps | clock 57.8 ps at TT at `resets/tready_block/CLK` (sign-off passes); 61.8 ps at SS on 1 of 6,278 clock pins at the same pin (`scripts/clock_report.tcl`); data: 148 pins over 120 ps at SS, worst 357.7 ps, 79 of them the west crossings' landing buffers (sign-off; 119 pins, 318.6 ps in 022) | 023 |
+| flat timing, both levels | setup and hold met | setup -6.6 ps at `scan_out[7]` from inside tile_3 (SS); hold -5.7 ps at FF from `scan_in[5]`; shift mode at SS passes (`scripts/flat_timing.tcl` on the sign-off runs of run 023) | 023 |
 
 ## What is open
 
-- The top (run 022, runs/022_top_routed_signed_off.rst): setup -9.7 ps at SS from `res_ready` into
-  the result registers (sign-off times the input from the port registers' reference clock pin; the
-  repair stage's own timing saw -1.7 ps and stopped); 119 pins over 120 ps of transition, 75 of them
-  landing buffers of the west crossings, whose wires now leave their M6 track for the west channel
-  (`net134`: 125 um of M6, 58 um of M3, 18 um of M4; 47 ps on a straight track in run 020), not
-  traced further; clock transition 61.2 ps at TT at `resets/tready_block` (sign-off) and 68.0 ps at SS
-  at the port registers' repeater (`scripts/clock_report.tcl`). Each is in `signoff/pending`.
+- The top (run 023, runs/023_status_reset_top_rebuilt.rst): 148 pins over 120 ps of transition
+  at SS, 79 of them landing buffers of the west crossings. The global route sends 74 of the 331 west
+  crossings along the M6 of the channel between the west tiles, reached by about 30 um of M3 at each
+  end, after its first route overflows beside the channel where the broadcast bus enters the tiles'
+  pins; closing that channel to the global router leaves 535 gcells over, and an incremental reroute
+  with it closed kept the same routes (run 023). The project's own clock checks on the top fail by
+  little: clock-net transition 61.8 ps at SS at `resets/tready_block` (sign-off's 57.8 ps at TT
+  passes), port-register spread 40.9 ps at SS against the specification's 30 ps (sign-off's 42.1 ps
+  passes; 26.5 ps in run 022), and the store SRAMs' clock lead 24.6 ps at FF against 30 ps (34.5 ps at
+  SS). Flat timing over both levels misses setup by 6.6 ps at `scan_out[7]` and hold by 5.7 ps at FF
+  from `scan_in[5]`, paths that sign-off meets on the tile's Liberty view. Each is in
+  `signoff/pending`.
 - The top's IR drop: sign-off's 2.745% and 3.490% at the west tiles measure where the command puts a
   hardened block's power (the centre of each supply pin shape, 1.333 um of minimum-width M6 from the
-  nearest V6 via on the west tiles, 0.087 um on the east ones). The row in `signoff/pending` is a
-  'tool:' row; `scripts/ir_tile_load.tcl` (the same solver, the tile's straps split into 0.9 um pieces)
-  stands in at the tiles, and sign-off's own figure at the top's cells (VDD 0.78%, VSS 0.92%) stands
-  for the rest. That script's worst node outside the tiles (VSS 5.3% on one spine rail fed by two
-  stacks over 47 um) differs from sign-off's 0.8% at the same cell with the same powers, cause not
-  found; it is printed for information only. The repair stage's removal of 12 supply stacks raised
-  sign-off's worst spine node from 0.46% to 0.78% (VDD) and 0.81% to 0.92% (VSS).
-- B0: the B0 top's second pass (hold to and from `axil_clk` at FF alone with 10 ps) ran on the A0 top
-  with the B0 SDC (`make top-b0-hold-a0`): -1.4 ps before, +5.2 ps after, 5 hold buffers. The B0 tile
+  nearest V6 via on the west tiles, 0.087 um on the east ones): the 'tool:' part of the row in
+  `signoff/pending`, for which `scripts/ir_tile_load.tcl` (the same solver, the tile's straps split
+  into 0.9 um pieces) stands in at the tiles. Beneath it the top misses on its own: VSS 1.127% on one
+  M2 rail of the spine at y 374.22 um (19 nodes from x 188.2 to 191.3 um over 1%; 0.92% in run 022),
+  the rail that `scripts/ir_tile_load.tcl` already found weakest, so the spine's grid needs more
+  stacks there; VDD outside the tiles is 0.58%.
+- The flow's stages before the repair stage read the SDC before any parasitics, so they take another
+  port reference register than sign-off (30 ps later than the mean at the hold stage of run 023); the
+  repair stage reads it after the extraction and matches sign-off. The global-route stage's setup
+  figure (-14.4 ps in run 023) is therefore not sign-off's.
+- B0: the B0 top's second pass (hold to and from `axil_clk` at FF alone with 10 ps) ran on run 022's
+  A0 top with the B0 SDC (`make top-b0-hold-a0`; not run again on run 023's top): -1.4 ps before, +5.2 ps after, 5 hold buffers. The B0 tile
   and top and their sign-offs are not built: `make tile-b0` was started in run 022 and stopped for
   memory in its detailed route (6 transition rounds sized 2,362 drivers and left 626 pins over 80 ps
   by the A0 extraction; 3,256 cells changed, 13,662 nets routed again, 1,436 violations after two
   passes), so B0's transition target is not shown to be reachable by sizing alone.
-- DRC of the kit's deck on the top of run 022: started beside the sign-off run, not finished at this commit; the pending row keeps run 016's four M4.S.2 violations until it is in.
 - The tile's clock-net transition (87.0 ps) and SRAM clock lead (-4.0 ps) after the clock-net repair
   of run 021 (`make tile-eco5`) failed: twins at their loads' centre lengthened the nets above them
   (249 ps at their inputs) and hold ended at -113.9 ps at FF. The next attempt keeps each twin beside
