@@ -255,8 +255,9 @@ fixed thread count (`THREADS`, 8 by default).
 | `tests/run_bench.sh` | the model check and every bench run with Verilator |
 
 The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 24 minutes on 15
-cores alone, 38 minutes beside other runs; 21 steps passed and none failed on cbf33d7 and again on 6f9daf1 (with the new top unit test), each in about 17 minutes, from a clone with an empty HOME
-beside the top's DRC run).
+cores alone, 38 minutes beside other runs; 21 steps passed and none failed on cbf33d7 in about 17 minutes beside the top's DRC run, and on
+6f9daf1 (with the new top unit test) in about 17 minutes with nothing beside it, each from a clone
+with an empty HOME).
 
 `flow/scripts/eco_channels.tcl` is not part of the build: it ran as `make top-eco2` at commit 7d6477d
 on run 020's top, and the top's own routes now close the east channel's tracks (`CHANNEL_M6_CLOSED`).
