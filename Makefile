@@ -258,7 +258,7 @@ tile-final: tile-route
 	  $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.spef $(TILE)/6_final.v)
 
 # Transition, hold and setup repair on the routed tile, its last misses after extraction (run 006),
-# and the rail vias that the grid left out beside the SRAMs (run 008). The third round's result
+# and the rail vias that the grid left out beside the SRAMs (run 008). The fourth round's result
 # (tile-eco4) is the tile's final database: the views, the top, the hand-off and sign-off take it.
 TILE_ECO := $(TILE)/eco
 TILE_ECO2 := $(TILE)/eco2
@@ -498,19 +498,23 @@ top-grt: top-cts
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) HOLD_UNREPAIRED_CLOCKS=axil_clk \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
 	  SETUP_PASSES=$(TOP_SETUP_PASSES) SETUP_MARGIN=$(TOP_SETUP_MARGIN) CROSSING_BUFFER=$(TOP_CROSSING_BUFFER) M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) \
-	  $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1,\
+	  $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1 SDC_AFTER_PARASITICS=1,\
 	  $(OPENROAD) $(SCRIPTS)/global_route.tcl,\
 	  $(TOP)/5_grt.odb)
 
 # Hold at the fast corner alone, for the paths to and from the divided clocks that the stages with
-# both corners leave (hold_fast.tcl says why)
+# both corners leave (hold_fast.tcl says why). The west crossings then get guides along their own M6
+# row (crossing_guides.tcl), here and for any that the repair stage routes again.
+TOP_STRAIGHT_CROSSINGS := 1
 top-hold: top-grt
 	$(call stage,$(TOP),5_hold,\
-	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/hold_fast.tcl $(SCRIPTS)/grt_regions.tcl,\
+	  $(TOP)/5_grt.odb $(TOP_VIEWS) $(TOP_SDC) $(COMMON_TCL) $(SCRIPTS)/hold_fast.tcl $(SCRIPTS)/grt_regions.tcl \
+	  $(SCRIPTS)/crossing_guides.tcl,\
 	  $(TOP_ROUTE_SETTINGS) INPUT=$(TOP)/5_grt.odb OUTPUT=$(TOP)/5_hold.odb CORNERS=fast \
 	  TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) HOLD_MARGIN=$(HOLD_MARGIN) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion -congestion_iterations $(TOP_GRT_ITERATIONS)' \
-	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1,\
+	  M6_REGION_ADJUSTMENT=$(TOP_M6_REGION_ADJUSTMENT) $(TOP_GRT_REGIONS) RESISTANCE_AWARE=1 SDC_AFTER_PARASITICS=1 \
+	  STRAIGHT_CROSSINGS=$(TOP_STRAIGHT_CROSSINGS),\
 	  $(OPENROAD) $(SCRIPTS)/hold_fast.tcl,\
 	  $(TOP)/5_hold.odb)
 
@@ -560,22 +564,27 @@ TOP_ECO := $(TOP)/eco
 # Port registers further than this (ps) behind their clock's mean lose delay buffers from their clock
 # pin's chain where their setup allows, within the specification's 30 ps (port_registers.tcl)
 PORT_REGISTER_LATE := 25
-# Hold margin of the top's repair: flat timing over both levels timed the input paths about 5 ps
-# shorter than sign-off on the tile's views (-4.1 ps at FF from scan_in[2] against +1.3 ps, run 020)
+# Hold margin of the top's repair
 TOP_ECO_HOLD_MARGIN := 10
+# Flat timing counts the core_clk ports' budgets from a reference register that it picks among the
+# tiles' registers too, 18.8 ps earlier at FF than the top's own (run 023), so the repair gives the
+# hold paths from those ports this much more (eco.tcl)
+TOP_FLAT_REFERENCE_OFFSET := 20
+TOP_FLAT_REFERENCE_PORTS := axil_phase res_ready scan_in[*]
 # Cells whose pin lost its access points in the stage's detailed route (DRT-1231, run 022): their nets
 # and their neighbours' are routed again from the start
 TOP_ECO_ACCESS_INSTS := configuration/rdata_q[7]$$_DFFE_PP_
-# the top's final database: the repair stage (run 020); the hand-off, B0 and sign-off take it
+# the top's final database: the repair stage; the hand-off, B0 and sign-off take it
 TOP_FINAL := $(TOP_ECO)
 top-eco: top-final
 	$(call stage,$(TOP_ECO),6_final,\
 	  $(TOP)/6_final.odb $(TOP)/6_final.spef $(TOP)/5_route.drc $(TILE_VIEWS) $(TILE_FINAL)/6_final.gds $(TOP_SDC) \
 	  $(COMMON_TCL) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_regions.tcl $(SCRIPTS)/port_registers.tcl $(SCRIPTS)/extract.tcl \
-	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh,\
+	  $(SCRIPTS)/report.tcl $(SCRIPTS)/gds.sh $(SCRIPTS)/crossing_guides.tcl,\
 	  $(TOP_SETTINGS) BUILD_DIR=$(TOP_ECO) PORT_REGISTER_LATE=$(PORT_REGISTER_LATE) PORT_REGISTER_SETUP=5 INPUT=$(TOP)/6_final.odb SPEF=$(TOP)/6_final.spef \
-	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_SDC_AFTER_SPEF=1 HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
-	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 ECO_CUT_STACKS=1 ECO_ACCESS_INSTS='$(TOP_ECO_ACCESS_INSTS)' $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
+	  OUTPUT=$(TOP_ECO)/6_final.odb ROUTE_DRC=$(TOP)/5_route.drc HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) ECO_SDC_AFTER_SPEF=1 \
+	  FLAT_REFERENCE_OFFSET=$(TOP_FLAT_REFERENCE_OFFSET) FLAT_REFERENCE_PORTS='$(TOP_FLAT_REFERENCE_PORTS)' HOLD_UNREPAIRED_CLOCKS=axil_clk ECO_REROUTE=nets \
+	  ECO_SIZE_ONLY=1 ECO_SLEW_ROUNDS=$(ECO_SLEW_ROUNDS) ECO_KEEP_CROSSINGS=1 ECO_CUT_STACKS=1 STRAIGHT_CROSSINGS=$(TOP_STRAIGHT_CROSSINGS) ECO_ACCESS_INSTS='$(TOP_ECO_ACCESS_INSTS)' $(TOP_CHANNEL_M6) TOP_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) DRT_END_ITER=$(TOP_DRT_END_ITER) \
 	  LAYER_ADJUSTMENT=0.10 GLOBAL_ROUTE_ARGS='-allow_congestion' \
 	  LEF_FILES='$(call lefs,$(TOP_SRAMS),$(TILE)/malambo_tile.lef)',\
 	  openroad -no_init -threads $(TOP_ROUTE_THREADS) -exit $(SCRIPTS)/eco.tcl && \

@@ -319,6 +319,16 @@ foreach clock [env_list HOLD_UNREPAIRED_CLOCKS] {
   set_false_path -hold -to [get_clocks $clock]
   set_false_path -hold -from [get_clocks $clock]
 }
+# Flat timing over both levels takes core_clk's port reference from every register, the tiles'
+# included, where the top alone sees only its own: the reference was a tile register whose early
+# arrival lay 18.8 ps before the top's at FF, and scan_in[5] missed hold there by 5.7 ps with
+# +13.1 ps here (run 023). FLAT_REFERENCE_OFFSET (ps) starts the hold paths from the ports in
+# FLAT_REFERENCE_PORTS that much earlier for the repair.
+if {[env_list FLAT_REFERENCE_OFFSET] ne ""} {
+  set reference $::clock_arrival::chosen([lindex [array names ::clock_arrival::chosen core_clk,*] 0])
+  set_input_delay -clock core_clk -reference_pin $reference -min -$::env(FLAT_REFERENCE_OFFSET) \
+    [get_ports [env_list FLAT_REFERENCE_PORTS]]
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
 repair_timing -setup -sequence [expr {[env_list ECO_SIZE_ONLY] eq "1" ? "sizeup,swap" : "sizeup,swap,buffer"}] -max_passes 50 \
   -setup_margin [expr {[env_list SETUP_MARGIN] ne "" ? $::env(SETUP_MARGIN) : 0}]
@@ -539,6 +549,10 @@ proc destroy_wires {} {
 destroy_wires
 puts "eco: [llength $added] cells added, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental {*}[env_list GLOBAL_ROUTE_ARGS]
+if {[env_list STRAIGHT_CROSSINGS] eq "1"} {
+  source [file dirname [info script]]/crossing_guides.tcl
+  straighten_west_crossings
+}
 if {[env_list ECO_STOP] eq "route"} {
   write_db $build_dir/6_eco_placed.odb
   exit

@@ -21,6 +21,14 @@ global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_grt
 
 # Repair on global-route parasitics, both corners
 estimate_parasitics -global_routing
+# The SDC takes each port budget's reference register (at_mean_arrival) when it is read. Sign-off
+# reads it after the parasitics; read before them, the top's reference was 30.4 ps after the mean
+# and its setup at this stage -14.4 ps against sign-off's +0.4 ps (run 023). SDC_AFTER_PARASITICS
+# reads it again here.
+if {[env_list SDC_AFTER_PARASITICS] eq "1"} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 if {[env_list CROSSING_BUFFER] ne ""} {

@@ -26,6 +26,10 @@ block_region_adjustments
 # the global route of the database's guides
 global_route -start_incremental
 estimate_parasitics -global_routing
+if {[env_list SDC_AFTER_PARASITICS] eq "1"} {
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+}
 
 set before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
 puts [format "hold_fast: hold WNS before repair %.1f ps" $before]
@@ -57,6 +61,10 @@ while {[catch {global_route -end_incremental -congestion_report_file $build_dir/
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
+if {[env_list STRAIGHT_CROSSINGS] eq "1"} {
+  source [file dirname [info script]]/crossing_guides.tcl
+  straighten_west_crossings
+}
 write_db $::env(OUTPUT)
 report_stage 5_hold [list "hold WNS before" [format "%.1f ps" $before] "hold WNS (fast)" \
   [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]]

@@ -38,8 +38,12 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch $v6_pitch
 # (MACRO_HALO, 0.54 um there) leaves open to cells, had no stack along the SRAM's whole width and were
 # fed over up to 25 um of M1 and M2 rail: the top's IR drop peaked there (VDD 5.21% at (189.6, 330.8),
 # VSS 1.75% at (190.4, 181.4), below store/bank[1] and bank[3], run 013). The grid's halo is now the
-# placement halo.
+# placement halo, less 20 nm: a rail that lies on the halo's edge, as the VSS rail at y 374.22 um
+# above store/bank[0] and bank[1] does (373.68 + 0.54), reaches 9 nm into a halo of the full width,
+# and the grid then left that rail without a stack over both SRAMs' width, fed only at x 144.2 and
+# 165.8 um, 25.5 um from its east end: sign-off's VSS drop outside the tiles, 1.127% (run 023)
 lassign $::env(MACRO_HALO) halo_x halo_y
+set halo_y [expr {$halo_y - 0.02}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACROS) \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_connect -grid sram -layers {M4 M7} -cut_pitch $v6_pitch
