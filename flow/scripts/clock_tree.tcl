@@ -621,6 +621,28 @@ proc sram_only {net} {
   return 1
 }
 
+# A strong buffer beside the driver of a net, between it and an SRAM tree's root; an earlier tap
+# of the same root is taken out first
+proc set_sram_tap {iterm net tap prefix} {
+  set block [ord::get_db_block]
+  $iterm disconnect
+  if {$tap ne {}} {
+    set out [[$tap findITerm Y] getNet]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $out
+  }
+  set tap [odb::dbInst_create $block $::port_buffer "${prefix}_tap"]
+  set out [odb::dbNet_create $block "${prefix}_tap_out"]
+  $out setSigType CLOCK
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $out
+  $iterm connect $out
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  $tap setLocation [expr {int($x)}] [expr {int($y)}]
+  $tap setPlacementStatus PLACED
+  return $tap
+}
+
 proc group_lead {group} {
   lassign $group clock_pins inputs
   return [expr {[driver_arrival $inputs] - [mean_arrival $clock_pins]}]
@@ -691,7 +713,26 @@ dict for {key group} $sram_groups {
       }
     }
   }
-  set chain [set_delay_chain $root_input $root_net {} 0 sram_tree_$index]
+  if {[env_list SRAM_ROOT_TAP] eq "1" && $short > 0} {
+    # At the top the move above counts from the driver of the net that the root joins, and the
+    # wire from there to the root left bank[1] 26 ps short of the lead (run 023). The root now
+    # hangs on a tap buffer beside that driver, so that the tree net gains no long wire, and it
+    # climbs one net at a time, measured after each, until the lead is met.
+    set level [lsearch -index 0 -exact $above $root_net]
+    set tap {}
+    while {1} {
+      set tap [set_sram_tap $root_input [lindex $above $level 0] $tap sram_tree_$index]
+      estimate_parasitics -placement
+      if {[group_lead $group] >= $sram_lead - 8.0 || $level == [llength $above] - 1} {
+        break
+      }
+      incr level
+    }
+    set root_net [[$tap findITerm Y] getNet]
+    set chain {}
+  } else {
+    set chain [set_delay_chain $root_input $root_net {} 0 sram_tree_$index]
+  }
   estimate_parasitics -placement
   for {set pass 0} {$pass < 4} {incr pass} {
     set excess [expr {[group_lead $group] - $sram_lead}]
@@ -827,6 +868,39 @@ foreach pin [port_register_pins] {
       $iterm connect [lindex $best 1]
       dict incr taken [[lindex $best 1] getName]
       incr moved
+    } elseif {[env_list PORT_REGISTER_CLIMB] eq "1"} {
+      # With no nearer net, the register climbs its own branch past tree buffers, one at a time and
+      # measured after each, and goes back one where it would pass the window's early side. At the
+      # top the result buffer's registers at the die's south edge came 44.6 ps late behind a leaf
+      # 100 um from its parent (run 023).
+      set climbed 0
+      while {$offset > $window} {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+            [string match *_delay_* [[$driver getInst] getName]]} {
+          break
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {[$upper getBTerms] ne {}} {
+          break
+        }
+        $iterm disconnect
+        $iterm connect $upper
+        estimate_parasitics -placement
+        set climbed_offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {$climbed_offset < -$window} {
+          $iterm disconnect
+          $iterm connect $net
+          estimate_parasitics -placement
+          break
+        }
+        set offset $climbed_offset
+        set climbed 1
+      }
+      if {$climbed} {
+        incr moved
+      }
     }
   }
 }
