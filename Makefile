@@ -570,10 +570,10 @@ TOP_ECO_HOLD_MARGIN := 10
 # tiles' registers too, 18.8 ps earlier at FF than the top's own (run 023), so the repair gives the
 # hold paths from those ports this much more (eco.tcl)
 TOP_FLAT_REFERENCE_OFFSET := 20
-TOP_FLAT_REFERENCE_PORTS := axil_phase res_ready scan_in[*]
-# Cells whose pin lost its access points in the stage's detailed route (DRT-1231, run 022): their nets
-# and their neighbours' are routed again from the start
-TOP_ECO_ACCESS_INSTS := configuration/rdata_q[7]$$_DFFE_PP_
+TOP_FLAT_REFERENCE_PORTS := axil_phase res_ready $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)])
+# Cells whose pin lost its access points in the stage's detailed route (DRT-1231, runs 022 and 024):
+# their nets and their neighbours' are routed again from the start
+TOP_ECO_ACCESS_INSTS := configuration/rdata_q[7]$$_DFFE_PP_ registers/read_high[21]$$_SDFFE_PN0P_
 # the top's final database: the repair stage; the hand-off, B0 and sign-off take it
 TOP_FINAL := $(TOP_ECO)
 top-eco: top-final
