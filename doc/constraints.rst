@@ -73,7 +73,9 @@ Port budgets
 A port delay is the share of the cycle outside the level. Every delay is written against
 ``at_mean_arrival`` of its clock, which gives ``-clock`` alone before the clock tree and adds the
 reference pin of the register nearest the mean clock arrival once ``::clock_tree_built`` is 1. The
-flow sources the SDC again after clock tree synthesis with that variable set. Tree latency therefore
+flow sources the SDC again after clock tree synthesis with that variable set. The register is chosen
+when the SDC is read, so the top's global-route, hold and repair stages read it again once they have
+their parasitics, as sign-off does. Tree latency therefore
 does not eat into a budget, but the port registers must stay within 30 ps of their mean.
 
 Every input of the top is driven by ``BUFx2_ASAP7_75t_R`` and every output sees 4 fF. The flow can set

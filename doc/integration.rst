@@ -223,7 +223,7 @@ The static drop limit of 3% per rail is shared between the levels, since their d
 the tile (``signoff/malambo_tile.limits.toml``) and 1% in the top (``signoff/malambo_top.limits.toml``).
 ``scripts/ir_sum.tcl`` adds the worst drops of the two sign-off runs and holds the sum to 3%. SRAM power
 is taken as the specification's estimates (1.8 mW for a 64 x 64, 1.2 mW for a 128 x 64, 1.5 mW for a
-256 x 64), so every IR and power figure below is an estimate. The top of run 023 draws 261.39 mW in
+256 x 64), so every IR and power figure below is an estimate. The top of run 024 draws 261.46 mW in
 sign-off's power check (estimate), 59.59 mW of it in each tile.
 
 The sign-off command loads a hardened tile's power at the centre of each of its M6 supply pin shapes,
@@ -294,8 +294,13 @@ The views leave out the following:
 - Shift mode. They are written with ``scan_en`` held at 0.
 
 Flat timing (``scripts/flat_timing.tcl``) reads the tiles as netlists with their own SPEF and checks
-what the views leave out across the hierarchy. On run 016 it timed the result outputs 20.4 ps worse
-than sign-off on the views.
+what the views leave out across the hierarchy. Note that it also moves the port budgets of
+``core_clk``. The SDC takes the register nearest the clock's mean arrival as the reference of every
+budget, and flat timing counts the tiles' registers into that mean, so it picks a tile register. In
+run 023 that register's early arrival lay 18.8 ps before the top's own reference at FF, so every
+hold path from a ``core_clk`` input read 18.8 ps worse flat than in sign-off, and the output paths
+read worse for setup in the same way. The top's repair stage therefore gives the hold paths from
+the ``core_clk`` inputs 20 ps beyond its own margin (``TOP_FLAT_REFERENCE_OFFSET``).
 
 Steppings and hand-off
 ----------------------
@@ -346,7 +351,7 @@ A0 is the stepping built so far. Timing through the SRAMs rests on typical-only 
 sign-off timing on the tile's Liberty views, so those figures are estimates. The tile's final database
 is its fourth repair round (run 020, ``build/malambo_tile/eco4/6_final``), signed off with
 ``signoff run signoff/malambo_tile.toml --record``: SIGNOFF PASS.
-The top of run 023 (``build/malambo_top/eco/6_final``, its repair stage, on the RTL of commit c4998d3)
+The top of run 024 (``build/malambo_top/eco/6_final``, its repair stage, on the RTL of commit c4998d3)
 passes setup, hold, clock transition, port skew, routing, LVS and the kit's DRC deck in sign-off, and is
 open on data transition and IR drop (below).
 
@@ -377,42 +382,41 @@ open on data transition and IR drop (below).
      - 020
    * - top setup WNS at SS
      - at least 0
-     - +0.4 ps (sign-off; -9.7 ps in run 022)
-     - 023
+     - +8.8 ps (sign-off; +0.4 ps in run 023)
+     - 024
    * - top hold at FF
      - at least 0
-     - +3.8 ps (sign-off)
-     - 023
+     - +4.6 ps (sign-off)
+     - 024
    * - top routing, LVS, DRC
      - clean
      - routing, LVS and the kit's deck pass (sign-off)
-     - 023
+     - 024
    * - top transition at SS
      - data 120 ps, clock 60 ps
-     - 148 pins over, worst 357.7 ps at a west crossing's landing buffer (sign-off); clock 57.8 ps at
-       TT at ``resets/tready_block`` (sign-off), 61.8 ps at SS at the same pin
+     - 43 pins over, worst 181.4 ps at a west crossing's landing buffer (sign-off); clock: sign-off
+       passes, 86.2 ps at SS at ``port_split_0_repeater/A`` on the ``fab_clk`` wire
        (``scripts/clock_report.tcl``)
-     - 023
+     - 024
    * - top port registers
      - within 42.1 ps of the mean
-     - 40.9 ps at ``merger/buffer[3].in_word[28]`` (sign-off); against the specification's 30 ps it
-       fails at SS (``scripts/clock_report.tcl``)
-     - 023
+     - 23.3 ps at ``merger/buffer[3].in_word[25]`` (sign-off and ``scripts/clock_report.tcl``), within
+       the specification's 30 ps at SS and FF
+     - 024
    * - static IR drop per rail (estimates)
      - tile 2%, top 1%, both 3%
      - tile VDD 1.47%, VSS 1.25%; top, sign-off: VDD 2.745%, VSS 3.490% at the west tiles (the
-       command's load model), 0.58% and 1.127% elsewhere (VSS over 1% on one spine rail); top at the
-       tiles with their power spread (``scripts/ir_tile_load.tcl``): 0.032% and 0.034%
-     - 023
+       command's load model), 0.417% and 0.816% elsewhere; top at the tiles with their power spread
+       (``scripts/ir_tile_load.tcl``): 0.032% and 0.034%
+     - 024
    * - flat timing
      - at least 0
-     - setup -6.6 ps at ``scan_out[7]`` from inside ``tile_3``, hold -5.7 ps at FF from ``scan_in[5]``
-       (estimate)
-     - 023
+     - setup +1.5 ps at SS, hold +4.6 ps at FF (estimate)
+     - 024
 
 ``make tile-b0`` and ``make top-b0`` have not been run to their end, so the B0 sign-off of both
 levels, the cells touched and the hold-buffer area of each ECO are pending. The B0 top's second pass,
-run alone on the A0 top of run 022 (not again on run 023's) with the B0 SDC (``make top-b0-hold-a0``), takes the worst hold to
+run alone on the A0 top of run 022 (not again on runs 023 and 024) with the B0 SDC (``make top-b0-hold-a0``), takes the worst hold to
 and from ``axil_clk`` at FF with 10 ps of uncertainty from -1.4 ps to +5.2 ps with 5 hold buffers. Two checks on the A0 databases with B0's 10 ps hold uncertainty
 (``scripts/sram_hold.tcl``) point to a small ECO at the SRAMs. In the tile, 4 of 2,491 SRAM input pins
 fall short at FF by at most 1.0 ps (run 015). At the top, all 296 store SRAM inputs hold, the least by
@@ -425,9 +429,8 @@ Open items
 
 - Tile (run 020, signed off): the project's clock-net transition (87.0 ps at SS, 88.0 ps at FF) and the
   SRAM clock lead at one frame-buffer bank (least -4.0 ps at SS and -18.0 ps at FF against 30 ps).
-- Top (run 023): data transition and IR drop (the command's figure at the tiles as 'tool:', with
-  ``scripts/ir_tile_load.tcl`` standing in, and VSS 1.127% on one spine rail) in sign-off, and the
-  project's clock transition, port-register spread and store SRAM clock lead at one corner each.
-- Both levels: flat timing in func mode at SS and in both modes at FF, and the IR sum on both rails
-  (from sign-off's top figure).
+- Top (run 024): data transition (43 pins at SS) and IR drop (the command's figure at the tiles as
+  'tool:', with ``scripts/ir_tile_load.tcl`` standing in) in sign-off, and the project's clock
+  transition at one pin on the ``fab_clk`` wire at SS and FF.
+- Both levels: the IR sum on both rails (from sign-off's top figure at the tiles). Flat timing passes.
 - B0: neither level has been built or signed off, so nothing is listed yet.

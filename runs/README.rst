@@ -401,6 +401,16 @@ estimates; routed figures on the flow's own extraction unless a sign-off run is 
      - 0
      - 4,678
      - 10 (route), 0 (repair; sign-off routing passes); kit deck passes (sign-off)
+   * - 024
+     - top
+     - this record's commit
+     - from the grid stage: store-edge rail fed, west crossings along their own M6 row, SDC read after the parasitics at global route, SRAM roots on taps and port registers climbing in the clock tree, 20 ps more hold from the core_clk inputs; sign-off with --record
+     - +9.7 (global route), +8.8 (repair, sign-off)
+     - 0 (repair, sign-off)
+     - +4.6 (FF, repair, sign-off)
+     - 0
+     - 4,692
+     - 36 (route), 0 (repair; sign-off routing passes); kit deck passes (sign-off)
 
 Runs 002c and 003b are the tile and top of the README; 003b is placed with the abstract of the tile of
 002c (003 used the tile of 002b). Layout pictures are made with

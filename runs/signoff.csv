@@ -13,16 +13,16 @@ malambo_tile,synth_cells,78203
 malambo_tile,timed_endpoints,38394
 malambo_tile,wire_length_um,563919
 malambo_top,bench_cycles_per_candidate,16
-malambo_top,cell_area_um2,4677.67
+malambo_top,cell_area_um2,4692.11
 malambo_top,core_area_um2,183967
 malambo_top,die_area_um2,185939
 malambo_top,excepted_endpoints,1108
 malambo_top,exceptions,18
-malambo_top,hold_slack_ns,0.003833
+malambo_top,hold_slack_ns,0.004572
 malambo_top,max_delays_ns,0.8
 malambo_top,period_ns,0.8417
-malambo_top,power_mw,261.386
-malambo_top,setup_slack_ns,0.000377
+malambo_top,power_mw,261.464
+malambo_top,setup_slack_ns,0.008835
 malambo_top,synth_cells,18760
 malambo_top,timed_endpoints,23430
-malambo_top,wire_length_um,550789
+malambo_top,wire_length_um,546898

@@ -10,27 +10,28 @@ slave, a 256-bit AXI4-Stream pixel input and a 128-bit result port. The tile (`m
 hardened once and placed four times under `malambo_top`. Three ALU rows (`ROWS` = 3) were chosen at
 the first synthesis, so the design has 80 SRAMs rather than the 84 planned at four rows.
 
-![routed top (run 023) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles and the result bus crossing the east tiles on every third M6 track](runs/top_023_routed.png)
+![routed top (run 024) with M6 shown: four tiles as outlines, the spine with the store SRAMs and the merger, the stream and AXI4-Lite buses crossing the west tiles straight along their rows and the result bus crossing the east tiles](runs/top_024_routed.png)
 
 The routed tile of run 006 is in runs/tile_routed.png.
 
-Neither level is **signed off**. The figures in this README come from the commit that records run 023
-(6f9daf1, runs/023_status_reset_top_rebuilt.rst). The tile's final database is its fourth repair
-round (`make tile-eco4`, `build/malambo_tile/eco4/6_final`), made in run 020 and rebuilt in run 021.
-Its sign-off gives **SIGNOFF PASS** (run 020, and again in runs 022 and 023 on the rebuilt database),
-but two of the project's own checks fail on it, clock-net transition and SRAM clock lead. The top's
-final database is the repair stage of run 023 (`make top-eco`, `build/malambo_top/eco/6_final`),
-laid out again from synthesis on the RTL of commit c4998d3, in which every tile counts as free from
-the first cycle after a core reset. Its sign-off gives **SIGNOFF OPEN**, with data transition and IR
-drop open under their rows of `signoff/pending`. The project's own checks on the top fail on clock-net
-transition, port-register spread, the store SRAMs' clock lead, flat timing over both levels and the IR
-drop of both levels together. The table below gives the figures, and "What is open" gives the causes.
+Neither level is **signed off**. The figures in this README come from the commit that records run 024
+(runs/024_top_straight_crossings.rst). The tile's final database is its fourth repair round
+(`make tile-eco4`, `build/malambo_tile/eco4/6_final`), made in run 020 and rebuilt in run 021. Its
+sign-off gives **SIGNOFF PASS** (run 020, and again in runs 022 and 023 on the rebuilt database), but
+two of the project's own checks fail on it, clock-net transition and SRAM clock lead. The top's final
+database is the repair stage of run 024 (`make top-eco`, `build/malambo_top/eco/6_final`), laid out
+from its grid stage on the RTL of commit c4998d3. Its sign-off gives **SIGNOFF OPEN**, with data
+transition (43 pins) and IR drop (the command's figure at the tiles) open under their rows of
+`signoff/pending`. The project's own checks on the top fail on clock-net transition at one pin and
+on the IR drop of both levels together, which takes the command's figure. The table below gives the
+figures, and "What is open" gives the causes.
 
 ## Targets and measured results
 
 Figures come from the runs and commits named in the last column (runs/README.rst). For the top,
 "sign-off" is `signoff run signoff/malambo_top.toml --record` with every check on the repair stage of
-run 023, and a figure "in 022" is from run 022's sign-off of its own repair stage, which left out drc.
+run 024, and a figure "in 023" or "in 022" is from those runs' sign-off of their own repair stage
+(run 022's left out drc).
 For the tile, "sign-off" is `signoff run signoff/malambo_tile.toml --record` on its final database in
 run 020. Runs 022 and 023 repeated it on the database rebuilt in run 021 and got the same figures.
 Two rows keep figures that no later run measured again: SRAM input hold at B0, from
@@ -47,57 +48,50 @@ on the tile's Liberty views.
 | tile data-net transition | at most 120 ps | no pin over at any corner, worst 119.5 ps at `cfg_rdata[21]` at SS (sign-off) | 020 |
 | tile port registers | within 5% of the period (42.1 ps) of their mean; 30 ps (specification) | all 594 within, 16.1 ps at most at SS, 11.9 ps at FF (sign-off passes; `scripts/clock_report.tcl`) | 020 |
 | tile clock nets at SS | at most 60 ps | 87.0 ps, 16 of 10,460 clock pins over: one BUFx16f drives ten leaf buffers over 29 to 36 fF (`scripts/clock_report.tcl`) | 020 |
-| top port registers | within 5% of the period (42.1 ps) of the mean; 30 ps (specification) | 40.9 ps at `merger/buffer[3].in_word[28]` at SS, none of 147 over 42.1 ps (sign-off; 26.5 ps in 022); over 515 registers 40.9 ps at SS (fails the specification's 30 ps), 29.8 ps at FF (`scripts/clock_report.tcl`) | 023 |
+| top port registers | within 5% of the period (42.1 ps) of the mean; 30 ps (specification) | sign-off's port skew 23.3 ps at SS (40.9 ps in 023); over 515 registers 23.3 ps at SS and 17.8 ps at FF at `merger/buffer[3].in_word[25]` (`scripts/clock_report.tcl`; 40.9 ps at SS in 023) | 024 |
+| top store SRAM clock lead | at least 30 ps ahead of the registers that feed the SRAMs | least 56.4 ps at SS (`store/bank[2]`), 37.2 ps at FF (`store/bank[0]`) (`scripts/clock_report.tcl`; 24.6 ps at FF in 023) | 024 |
 | tile IR drop | 2% of the 3% per rail | VDD 1.47%, VSS 1.25% (sign-off) | 020 |
 | tile routing, DRC, LVS | clean | routing, DRC and LVS pass (sign-off) | 020 |
 | tile utilization | 48% within a point | 48.52% of the core in cells, taps and macros on the final database (`scripts/utilization.tcl`) | 020 |
-| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells (020); top 1.8% of 29,236 cells (023) (`scripts/vt_share.tcl` on the final databases) | 020, 023 |
-| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells, 020); top 3.53% (2,268 cells, 023) (`scripts/hold_buffers.tcl` on the final databases) | 020, 023 |
+| SLVT share | at most 25% of cells per level | tile 4.7% of 89,933 cells (020); top 1.6% of 29,479 cells (024) (`scripts/vt_share.tcl` on the final databases) | 020, 024 |
+| hold buffers | at most 10% of cell area | tile 2.21% (3,485 cells, 020); top 3.86% (2,487 cells, 024) (`scripts/hold_buffers.tcl` on the final databases) | 020, 024 |
 | tile outline | 1:2, pins on one long edge, M1 to M6 | die 132.354 x 262.710 um, core 130.194 x 260.550 um | 004, 006 |
 | free M6 tracks over the tile | a third kept for the top | 1,368 of 4,104 M6 tracks free (33.3%), none covered by a strap (`scripts/check_floorplan.tcl`, 017); routed use over row 0: M5 11.4%, M6 6.9% of the tile's own tracks (015); the routed top uses 12.0% and 12.6% of the open tracks over the west tiles (016) | 015, 016, 017 (R11) |
 | SRAM input hold at B0 (R8) | the ECO within 6% of cells | 4 of 2,491 pins short at FF with 10 ps, worst -1.0 ps: about 4 cells (0.00%) | 015 |
-| top hold to and from `axil_clk` at B0 | at least 0 with 10 ps at FF | -1.4 ps before and +5.2 ps after the B0 top's second pass (5 hold buffers), run on the A0 top of run 022 with the B0 SDC (`make top-b0-hold-a0`, not run on run 023's top) | 022 |
-| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 023 with the routed tiles (`scripts/scan_shift`) | CI on dc79074, 023 |
+| top hold to and from `axil_clk` at B0 | at least 0 with 10 ps at FF | -1.4 ps before and +5.2 ps after the B0 top's second pass (5 hold buffers), run on the A0 top of run 022 with the B0 SDC (`make top-b0-hold-a0`, not run on the tops of runs 023 and 024) | 022 |
+| scan chains | 8 in the tile, 9 at the top | all pass the shift simulation on the placed levels (CI) and on the repaired top of run 024 with the routed tiles (`scripts/scan_shift`) | CI on dc79074, 024 |
 | four-state reset (R3) | no control output unknown after reset | passes; fails on its bad-input case | CI on dc79074 |
-| top setup WNS at SS | at least 0 | +0.4 ps, `resets/stream_hold` to `fifo/beat[76]`; `res_ready` paths +103.0 ps at TT (sign-off of the repair stage; -9.7 ps in 022) | 023 |
-| top hold | at least 0 | +3.8 ps at FF, `slave/request_data[30]` to a configuration scan input (sign-off; +3.6 ps in 022) | 023 |
-| top IR drop | 1% of the 3% per rail | sign-off: VDD 2.745%, VSS 3.490% at the west tiles, a figure of the command's load model (open, 'tool:'); outside the tiles VDD 0.58%, VSS 1.127% on one spine rail at y 374.22 um (19 nodes over 1%, a miss of the layout); `scripts/ir_tile_load.tcl` with the tiles' power spread along their straps: VDD 0.032%, VSS 0.034% at the tiles | 023 |
-| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails with sign-off's top figure (`scripts/ir_sum.tcl`); with the top's worst node outside the tiles VDD 2.05%, VSS 2.38% | 023 |
-| top routing, DRC, LVS | clean | routing and LVS pass; the kit's DRC deck passes on 381 of 1,904 windows (sign-off) | 023 |
-| top transition | clock 60 ps, data 120 ps | clock 57.8 ps at TT at `resets/tready_block/CLK` (sign-off passes); 61.8 ps at SS on 1 of 6,278 clock pins at the same pin (`scripts/clock_report.tcl`); data: 148 pins over 120 ps at SS, worst 357.7 ps, 79 of them the west crossings' landing buffers (sign-off; 119 pins, 318.6 ps in 022) | 023 |
-| flat timing, both levels | setup and hold met | setup -6.6 ps at `scan_out[7]` from inside tile_3 (SS); hold -5.7 ps at FF from `scan_in[5]`; shift mode at SS passes (`scripts/flat_timing.tcl` on the sign-off runs of run 023) | 023 |
+| top setup WNS at SS | at least 0 | +8.8 ps, `merger/buffer[2].first_valid` to `merger/buffer[0].first[100]`; `res_ready` paths +9.6 ps (sign-off of the repair stage; +0.4 ps in 023) | 024 |
+| top hold | at least 0 | +4.6 ps at FF, `merger/buffer[0].in_word[73]` to `slave/arready_q` (sign-off; +3.8 ps in 023) | 024 |
+| top IR drop | 1% of the 3% per rail | sign-off: VDD 2.745%, VSS 3.490% at the west tiles, a figure of the command's load model (open, 'tool:'); outside the tiles VDD 0.417%, VSS 0.816% (1.127% in 023); `scripts/ir_tile_load.tcl` with the tiles' power spread along their straps: VDD 0.032%, VSS 0.034% at the tiles | 024 |
+| IR drop of both levels | 3% per rail | VDD 1.47% + 2.75% = 4.22%, VSS 1.25% + 3.49% = 4.74%, fails with sign-off's top figure at the tiles (`scripts/ir_sum.tcl`); with the top's worst node outside the tiles VDD 1.89%, VSS 2.07% | 024 |
+| top routing, DRC, LVS | clean | routing and LVS pass; the kit's DRC deck passes on 381 of 1,904 windows (sign-off) | 024 |
+| top transition | clock 60 ps, data 120 ps | clock: sign-off passes (22 of 22 clock items); 86.2 ps at SS and 84.1 ps at FF at `port_split_0_repeater/A`, 1 of 6,386 clock pins (`scripts/clock_report.tcl`; 61.8 ps at one other pin in 023); data: 43 pins over 120 ps at SS, worst 181.4 ps at a west crossing's landing buffer (sign-off; 148 pins, 357.7 ps in 023; 119 pins, 318.6 ps in 022) | 024 |
+| flat timing, both levels | setup and hold met | met: setup +1.5 ps at SS, hold +4.6 ps at FF in func mode, shift mode +48.3 ps at SS (`scripts/flat_timing.tcl` on the sign-off runs; -6.6 ps and -5.7 ps in 023) | 024 |
 
 ## What is open
 
 Every failing check below stands with its figure in `signoff/pending`.
 
-- Top data transition (run 023). Sign-off finds 148 pins over 120 ps at SS, worst 357.7 ps, and 79
-  of them are landing buffers of the west crossings. The global route sends 74 of the 331 west
-  crossings along the M6 of the channel between the west tiles, reached by about 30 um of M3 at each
-  end. It does so after its first route overflows beside the channel, where the broadcast bus enters
-  the tiles' pins. Closing that channel to the global router leaves 535 gcells over, and an
-  incremental reroute with it closed kept the same routes.
-- Top IR drop (run 023). Sign-off's 2.745% (VDD) and 3.490% (VSS) at the west tiles measure where
+- Top data transition (run 024). Sign-off finds 43 pins over 120 ps at SS (8 at TT and at FF). The
+  worst two, 180.5 and 181.4 ps, are the landing buffers of two west crossings whose port pins lie
+  in the west channel's north edge row, so their wires run 140 um side by side on neighbouring M6
+  tracks of the open channel. Two more landing pins reach 130 ps, and the other 39 are spine pins
+  between 120 and 151 ps, mostly in the merger and the FIFO, for which the repair stage's sizing
+  rounds found no larger size. The other west crossings now run straight along their own M6 row
+  (`flow/scripts/crossing_guides.tcl`).
+- Top IR drop (run 024). Sign-off's 2.745% (VDD) and 3.490% (VSS) at the west tiles measure where
   the command puts a hardened block's power, at the centre of each supply pin shape. That point lies
   1.333 um of minimum-width M6 from the nearest V6 via on the west tiles and 0.087 um on the east
-  ones. This is the 'tool:' part of the IR row, and `scripts/ir_tile_load.tcl` (the same solver, with
-  the tile's straps split into 0.9 um pieces) stands in for it at the tiles. Beneath it the top
-  misses on its own layout with VSS 1.127% on one M2 rail of the spine at y 374.22 um (19 nodes from
-  x 188.2 to 191.3 um over 1%). `scripts/ir_tile_load.tcl` had already found this rail the weakest,
-  so the spine's grid needs more stacks there. VDD outside the tiles is 0.58%. The sum over both
-  levels fails with sign-off's top figure (`scripts/ir_sum.tcl`).
-- Top clock checks (run 023). The project's clock checks on the top fail by little. Clock-net
-  transition is 61.8 ps at SS at `resets/tready_block`, the register fenced at the west edge
-  (sign-off's 57.8 ps at TT passes). The port registers spread 40.9 ps at SS against the
-  specification's 30 ps (sign-off's 42.1 ps passes, 26.5 ps in run 022). The store SRAMs' clock lead
-  is 24.6 ps at FF against 30 ps (34.5 ps at SS). The spread and the lead were not traced in run 023.
-- Flat timing over both levels (run 023) misses setup by 6.6 ps at `scan_out[7]` and hold by 5.7 ps
-  at FF from `scan_in[5]`. Sign-off meets both paths on the tile's Liberty view.
-- Port reference in the flow (run 023). The flow's stages before the repair stage read the SDC
-  before any parasitics, so they take another port reference register than sign-off (30 ps later
-  than the mean at the hold stage of run 023). The repair stage reads it after the extraction and
-  matches sign-off. The global-route stage's setup figure (-14.4 ps in run 023) is therefore not
-  sign-off's.
+  ones. This is the 'tool:' row of `signoff/pending`, and `scripts/ir_tile_load.tcl` (the same
+  solver, with the tile's straps split into 0.9 um pieces) stands in for it at the tiles. Outside the
+  tiles the top passes (VDD 0.417%, VSS 0.816%). The sum over both levels fails with sign-off's
+  figure at the tiles (`scripts/ir_sum.tcl`).
+- Top clock-net transition (run 024). The project's clock check reads 86.2 ps at SS and 84.1 ps at FF
+  at `port_split_0_repeater/A`, the end of the 143 um `fab_clk` wire from its port buffer at the west
+  edge along the west channel. Its route there has 30.8 um of M4 beside M6, where the west
+  crossings whose pins lie in the channel's south edge row take the neighbouring M6 tracks.
+  Sign-off's clock transition passes.
 - Tile clock tree (run 020's database, rebuilt in run 021). By `scripts/clock_report.tcl` on
   sign-off's parasitics, clock-net transition is 87.0 ps at SS on 16 of 10,460 clock pins, where one
   BUFx16f drives ten leaf buffers. The SRAM clock lead at one frame-buffer bank is -4.0 ps at SS and
@@ -112,7 +106,7 @@ Every failing check below stands with its figure in `signoff/pending`.
   changed and 13,662 nets routed again, so B0's transition target is not shown to be reachable by
   sizing alone. On the A0 tile 12,138 input pins on 1,885 nets are over 80 ps at SS (run 020), and
   its worst data transition of 119.5 ps is 0.5 ps inside A0's limit. The B0 top's second pass ran
-  only on run 022's A0 top (`make top-b0-hold-a0`, figures in the table).
+  only on run 022's A0 top (`make top-b0-hold-a0`, figures in the table), not on run 023's or 024's.
 
 ### Design and bench
 
@@ -156,13 +150,13 @@ fixed thread count (`THREADS`, 8 by default).
 | command | what it does |
 |---|---|
 | `bash .ci/run` (or `make ci`) | the landing checks: benches, mutants and coverage through sign-off, the four-state reset simulation, the tile flow to global placement with its scan shift simulation, macro and supply checks, the early sign-off of both levels and the floorplan check with its bad-input cases |
-| `make tile-final`, `make top-final` | synthesis and the own stages through routing, fill and GDS |
+| `make tile-final`, `make top-final` | synthesis and the own stages through routing, fill and GDS; at the top, the west crossings get guides along their own M6 row after the hold stage (`flow/scripts/crossing_guides.tcl`) |
 | `make tile-eco` | the tile's repair on its routed database (rail vias, transition, hold and setup, every signal net but the clock nets routed again from its guides, extraction and GDS), `build/malambo_tile/eco/6_final` |
 | `make top-route TOP_TILE_VIEWS=early` | the top's clock tree, global and detailed route on the tile's early views (its clock-tree database), so that the top is routed while the tile is; same outline, pins and obstructions, other timing |
 | `make tile-eco2` | a second repair round that sizes drivers by the extracted transitions first, then hold with a 10 ps margin, every signal net but the clock nets routed again |
 | `make tile-eco3` | a third round for the last transition misses: drivers sized or, with no larger size, buffered; only the touched nets routed again (run 019) |
 | `make tile-eco4` | a fourth round: a pin whose transition is its wire's has the wire cut at its midpoint, the rest sized: the tile's final database, `build/malambo_tile/eco4/6_final` (run 020, rebuilt in run 021; SIGNOFF PASS) |
-| `make top-eco` | the top's repair on its routed database, which reads the SDC after the extraction as sign-off does. It sizes drivers for transition, adds hold buffers and repairs setup by sizing and pin swaps, hold and setup each with 10 ps of margin, and takes out the supply stacks under the route's violations. Its result is the top's final database, `build/malambo_top/eco/6_final` (run 023) |
+| `make top-eco` | the top's repair on its routed database, which reads the SDC after the extraction as sign-off does. It sizes drivers for transition, adds hold buffers and repairs setup by sizing and pin swaps, hold and setup each with 10 ps of margin (20 ps more on hold from the `core_clk` inputs, for flat timing's port reference), and takes out the supply stacks under the route's violations. Its result is the top's final database, `build/malambo_top/eco/6_final` (run 024) |
 | `make tile-eco5` | a fifth round that gives a clock net over 55 ps by the extracted parasitics a twin driver for half its loads; its run 021 result fails (hold -113.9 ps at FF, twins' inputs at 249 ps) and is not the final database |
 | `make tile-b0`, `make top-b0` | the B0 ECO on each level's final database; the top's runs twice, the second pass repairing hold to and from `axil_clk` at FF alone (neither has run to the end; `make tile-b0` was stopped for memory in run 022) |
 | `make top-b0-hold-a0` | the B0 top's second pass alone on the A0 top with the B0 SDC, for its before and after hold figures (run 022) |
