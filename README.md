@@ -15,7 +15,7 @@ the first synthesis, so the design has 80 SRAMs rather than the 84 planned at fo
 The routed tile of run 006 is in runs/tile_routed.png.
 
 Neither level is **signed off**. The figures in this README come from the commit that records run 024
-(runs/024_top_straight_crossings.rst). The tile's final database is its fourth repair round
+(0264fab, runs/024_top_straight_crossings.rst). The tile's final database is its fourth repair round
 (`make tile-eco4`, `build/malambo_tile/eco4/6_final`), made in run 020 and rebuilt in run 021. Its
 sign-off gives **SIGNOFF PASS** (run 020, and again in runs 022 and 023 on the rebuilt database), but
 two of the project's own checks fail on it, clock-net transition and SRAM clock lead. The top's final
