@@ -167,8 +167,8 @@ fixed thread count (`THREADS`, 8 by default).
 
 The test command is `bash .ci/run`, which CI runs on every landing (about 18 to 24 minutes on 15
 cores alone, 38 minutes beside other runs; 21 steps passed and none failed on cbf33d7 in about 17 minutes beside the top's DRC run, and on
-6f9daf1 (with the new top unit test) in about 17 minutes with nothing beside it, each from a clone
-with an empty HOME).
+6f9daf1 (with the new top unit test) and on 12cb026 (run 024's flow) in about 17 minutes each with
+nothing beside it, each from a clone with an empty HOME).
 
 `flow/scripts/eco_channels.tcl` is not part of the build. It runs as `make top-eco2` at commit 7d6477d,
 where its run on run 020's top was stopped for memory without a result. The top's own routes now
